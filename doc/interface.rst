@@ -1,0 +1,392 @@
+Anapaest-MLSE interface
+=======================
+
+This page gives everything that can be seen at the ports and through the register ring of ``mlse_top`` and
+``mlse_tile``. The arithmetic behind the outputs is in the specification (``plan.rst``). Bit 0 of a vector is its
+least significant bit.
+
+Top ports
+---------
+
+All ports of ``mlse_top`` are listed below. Timing is given against the clock in the second column. Ports marked
+asynchronous pass a synchronizer before use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 8 56
+
+   * - port
+     - clock
+     - dir
+     - meaning
+   * - ``core_clk``
+     - \-
+     - in
+     - core clock, 830 MHz (1.205 ns)
+   * - ``ring_clk``
+     - \-
+     - in
+     - register ring clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - \-
+     - in
+     - scan shift clock, 100 MHz, used only while ``test_mode`` is 1
+   * - ``core_rst_n``
+     - async
+     - in
+     - core reset, active low
+   * - ``ring_rst_n``
+     - async
+     - in
+     - ring reset, active low
+   * - ``eq_valid``
+     - core
+     - in
+     - the word on ``eq_sample`` is valid
+   * - ``eq_sample[1023:0]``
+     - core
+     - in
+     - 128 samples, sample ``i`` (8-bit two's complement) on bits ``8i+7:8i``, sample 0 first in time. At half
+       rate only ``eq_sample[511:0]`` (samples 0 to 63) is read.
+   * - ``eq_align_lock``
+     - core
+     - in
+     - the upstream alignment is locked, so ``eq_align_phase`` is valid for this word
+   * - ``eq_align_phase[3:0]``
+     - core
+     - in
+     - bit position (0 to 9) of the first RS symbol boundary in this word's decided bit stream
+   * - ``fec_valid[25:0]``
+     - core
+     - out
+     - thermometer code, lane ``k`` carries a symbol when bit ``k`` is 1 (lanes are filled from 0 upward)
+   * - ``fec_data[259:0]``
+     - core
+     - out
+     - lane ``k`` on bits ``10k+9:10k``, the first bit in stream order on bit ``10k``
+   * - ``fec_min_rel[103:0]``
+     - core
+     - out
+     - lane ``k`` on bits ``4k+3:4k``, the least reliability of the symbol's ten bits
+   * - ``fec_weak_idx[103:0]``
+     - core
+     - out
+     - lane ``k`` on bits ``4k+3:4k``, index (0 to 9) of the least reliable bit, the lowest index on a tie
+   * - ``ring_in_valid``, ``ring_in_sof``, ``ring_in_data[15:0]``
+     - ring
+     - in
+     - ring word from the host, ``sof`` marks a frame header
+   * - ``ring_out_valid``, ``ring_out_sof``, ``ring_out_data[15:0]``
+     - ring
+     - out
+     - ring word back to the host
+   * - ``test_mode``
+     - static
+     - in
+     - 1 puts ``scan_clk`` on the core and ring clock trees
+   * - ``scan_en``
+     - static
+     - in
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - scan
+     - in/out
+     - scan chains, see `Scan chains`_
+
+Tile ports
+----------
+
+``mlse_tile`` has one parameter, ``WINDOW``, which is never overridden at the top. Every input except the clocks is
+registered at the pin, and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 8 56
+
+   * - port
+     - clock
+     - dir
+     - meaning
+   * - ``core_clk``
+     - \-
+     - in
+     - core clock from the top's per-tile clock gate (``scan_clk`` in shift mode)
+   * - ``ring_clk``
+     - \-
+     - in
+     - ring clock (``scan_clk`` in shift mode)
+   * - ``core_rst_n``
+     - core
+     - in
+     - synchronous core reset, active low, from the top's reset pipeline
+   * - ``ring_rst_n``
+     - ring
+     - in
+     - synchronous ring reset, active low, from the top's reset pipeline
+   * - ``win_valid``
+     - core
+     - in
+     - the window on ``win_sample`` is valid
+   * - ``win_sample[WINDOW*8-1:0]``
+     - core
+     - in
+     - window sample ``j`` on bits ``8j+7:8j``, sample 0 first in time
+   * - ``dec_valid``
+     - core
+     - out
+     - the decisions of one window are on ``dec_bit`` and ``dec_rel``
+   * - ``dec_bit[31:0]``
+     - core
+     - out
+     - decided symbol ``i`` (0 to 15) as Gray bits, the first (MSB) on ``2i`` and the second (LSB) on ``2i+1``
+   * - ``dec_rel[127:0]``
+     - core
+     - out
+     - reliability of ``dec_bit[k]`` on bits ``4k+3:4k``, 0 (least) to 15
+   * - ``cfg_loaded``
+     - core
+     - out
+     - the active configuration has been loaded by a commit since the last core reset
+   * - ``ring_in_valid``, ``ring_in_sof``, ``ring_in_data[15:0]``
+     - ring
+     - in
+     - ring word from the previous node
+   * - ``ring_out_valid``, ``ring_out_sof``, ``ring_out_data[15:0]``
+     - ring
+     - out
+     - ring word to the next node
+   * - ``scan_en``
+     - static
+     - in
+     - scan shift enable and clock gate test enable
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - scan
+     - in/out
+     - chain 0 on the core tree, chain 1 on the ring tree
+
+Scan chains
+-----------
+
+The chains never mix the core and ring trees. In the RTL the scan outputs are tied low; the flow swaps the flops
+for scan flops and stitches the chains by location.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top chain
+     - contents
+   * - 0 to 7
+     - core chain (chain 0) of tile 0 to tile 7
+   * - 8
+     - the top's own core-tree flops
+   * - 9
+     - the top's own ring-tree flops
+   * - 10
+     - the ring chains (chain 1) of tiles 0 to 7, in that order
+
+Register ring
+-------------
+
+The ring carries register reads and writes from the host on ``ring_clk``. It runs from the left edge through the
+top's node, then tiles 0 to 7 in order, and back out on ``ring_out_*``. Each node registers the ring word once, so a
+word leaves ``ring_out`` nine ring cycles after it enters ``ring_in``. A word with ``valid`` low is an idle word, and
+every idle word leaves with ``sof`` and ``data`` zero.
+
+Frames
+~~~~~~
+
+A frame is two valid words, a header with ``sof`` 1 and a data word with ``sof`` 0, which is the next valid word
+after the header. Idle words may stand between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header bits
+     - field
+     - meaning
+   * - 15:14
+     - ``op``
+     - 0 none, 1 write, 2 read, 3 none
+   * - 13
+     - ``bcast``
+     - broadcast: a write is taken by every tile, a read by no node
+   * - 12:9
+     - ``hops``
+     - hop count: 0 addresses the top's node, ``k+1`` addresses tile ``k``
+   * - 8
+     - \-
+     - 0, passed on unchanged
+   * - 7:0
+     - ``addr``
+     - register address
+
+Every node passes every header on with ``hops`` decremented by one, modulo 16, and takes the frame whose ``hops`` it
+receives as 0 (broadcast frames aside). The count then wraps to 15, so no later node takes it. A taken write is
+applied when its data word arrives, and that data word is passed on unchanged. A taken read replaces the data word
+with the register's value. A data word that no header precedes is passed on unchanged. A header that arrives in
+place of a data word ends the earlier frame, which is then dropped by every node that took it.
+
+Tile registers
+~~~~~~~~~~~~~~
+
+Shadow registers live on ``ring_clk``. A commit copies them into the active registers on ``core_clk``, where the
+datapath reads them. Reads return the shadows. Unlisted addresses read 0 and ignore writes, and unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - ``NODE_ID``
+     - RO
+     - 0xA501
+     - node type, tile
+   * - 0x01
+     - ``COMMIT``
+     - WO
+     - \-
+     - writing bit 0 as 1 requests a commit; reads 0
+   * - 0x02
+     - ``STATUS``
+     - RO, W1C
+     - 0x0000
+     - bit 0 ``commit_pending``, bit 1 ``cfg_loaded``, bit 2 ``write_error`` (sticky, write 1 to clear), bit 3
+       ``core_in_reset``
+   * - 0x04
+     - ``H0``
+     - RW
+     - 0x20
+     - ``h0``, bits 7:0
+   * - 0x05
+     - ``H1``
+     - RW
+     - 0x00
+     - ``h1``, bits 7:0
+   * - 0x06
+     - ``H2``
+     - RW
+     - 0x00
+     - ``h2``, bits 7:0
+   * - 0x07
+     - ``NOISE_SCALE``
+     - RW
+     - 0x10
+     - ``noise_scale``, bits 7:0
+   * - 0x08
+     - ``OFFSET``
+     - RW
+     - 0x0
+     - ``offset``, bits 3:0
+   * - 0x10 to 0x1F
+     - ``NL0`` to ``NL15``
+     - RW
+     - 0x00
+     - ``nl[addr-0x10]``, bits 7:0
+
+The active registers reset to the same values as the shadows. ``STATUS`` bits 1 and 3 are synchronized from the
+core side, so they follow it by up to three ring cycles.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - ``NODE_ID``
+     - RO
+     - 0xA500
+     - node type, top
+   * - 0x01
+     - ``COMMIT``
+     - WO
+     - \-
+     - writing bit 0 as 1 requests a commit of ``RATE``; reads 0
+   * - 0x02
+     - ``STATUS``
+     - RO, W1C
+     - 0x0000
+     - bits 0 to 3 as in a tile; bit 4 ``half_rate`` (the rate in effect), bit 5 ``ready`` (words are accepted)
+   * - 0x03
+     - ``LOADED``
+     - RO
+     - 0x00
+     - bit ``k`` is tile ``k``'s ``cfg_loaded``
+   * - 0x04
+     - ``RATE``
+     - RW
+     - 0x0
+     - bit 0: 1 selects half rate
+
+Commit
+~~~~~~
+
+Writing ``COMMIT`` toggles the node's commit toggle, and ``commit_pending`` is set until the core side has copied the
+shadows and acknowledged. The core side sees the toggle through a two-flop synchronizer, copies the shadows into the
+active registers in one core cycle, and returns an acknowledge toggle through a synchronizer. In a tile the table
+``T`` follows one cycle after the copy, and ``cfg_loaded`` rises with it. A commit takes 5 to 8 ring cycles from the
+data word of its frame to ``commit_pending`` falling.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - a shadow write while a commit is pending
+     - the write is dropped and ``write_error`` is set, so the copy always sees stable shadows
+   * - a commit while a commit is pending
+     - the request is dropped and ``write_error`` is set
+   * - a commit while the core reset is asserted (``core_in_reset``)
+     - the request is dropped and ``write_error`` is set
+   * - a commit during traffic
+     - taken at once. The windows inside the tile during the copy, which belong to the words accepted from about
+       ``WINDOW+8`` cycles before the copy until the copy, may be decided with a mix of the old and new settings.
+       Every other word is decided with one of them. The testbench compares only the words accepted before the
+       commit frame and those accepted ``WINDOW+16`` cycles after ``commit_pending`` reads 0
+   * - a commit to a stopped tile (half rate)
+     - stays pending until the tile's clock restarts, then completes
+   * - a rate change with traffic
+     - ``ready`` falls when the commit of ``RATE`` reaches the core side, and every word until ``ready`` rises again is
+       dropped. The host must hold ``eq_valid`` low from before the commit until ``STATUS`` shows the new
+       ``half_rate`` and ``ready``, because the equalizer has no other way to learn which word is the first at the
+       new rate. The gearbox is cleared, so the first locked word aligns it again
+   * - a phase slip while locked
+     - the gearbox realigns on the first locked word whose phase differs from its prediction, dropping the partial
+       symbol in the residue and the word's bits before the new phase
+   * - lock low while aligned
+     - the gearbox keeps its alignment and predicted phase
+   * - a core reset alone, in traffic
+     - clears the input stage, every valid chain, the gearbox, every node's active registers (to the reset values)
+       and ``cfg_loaded``, and the top's rate in effect (to full rate). Words are dropped from the assertion until
+       every running node is loaded again by a commit; there is no automatic commit. The ring, the shadows and any
+       frame in flight are not touched. A commit that was pending is cancelled: the core side takes the toggle's
+       level without a copy and acknowledges it, so ``commit_pending`` clears. The clocks of stopped tiles run during
+       the reset
+   * - the first access after a core reset ends
+     - a ring access is served in every cycle; ``core_in_reset`` reads 1 until the release has passed the
+       synchronizers. The first word after the release is dropped until the nodes are loaded
+   * - a ring reset alone, in traffic
+     - clears every node's frame state, shadows (to the reset values), commit toggle and ``write_error``, and drops the
+       frames in flight. Traffic runs on in the active registers. Each core side sees the ring reset through a
+       synchronizer, ignores the commit toggle while it is asserted and takes its new level on release without a
+       copy. The clocks of stopped tiles run during the ring reset and 16 core cycles after it, so that their core
+       sides do the same
+   * - a frame cut by a ring reset
+     - dropped by every node; no write of it is applied unless its data word had passed that node before the reset
+   * - the first access after a ring reset ends
+     - every node leaves reset on the same ring edge, and a header in the first ring cycle after the release is taken
+   * - ``ring_in`` while the ring reset is asserted
+     - ignored; ``ring_out`` stays idle

@@ -1,0 +1,300 @@
+Anapaest-MLSE specification
+===========================
+
+Anapaest-MLSE decides the PAM4 symbols of one 224G receiver lane and gives every decided bit a 4-bit reliability
+for the soft-decision FEC decoder. Every core cycle the lane's equalizer delivers a word of 128 eight-bit samples
+(106.25 GBd at 830 MHz). The block cuts the word into eight overlapping windows, decides 16 symbols in each window
+with a reduced-state Viterbi detector, and packs the 256 decided bits and their reliabilities into 10-bit RS symbols.
+
+The block has two levels. ``mlse_tile`` is a hardened partition holding one detector. It is placed eight times, as
+``u_tile0`` to ``u_tile7``, and tile ``k`` decides symbols ``16k`` to ``16k+15`` of the word. ``mlse_top`` holds the
+input staging, the distribution of windows, the gather and gearbox, the top's ring node with the rate register, the
+clock muxes, the per-tile clock gates and the reset synchronizers. There are no macros.
+
+This page is the specification that the reference model (``model/``), the RTL and the testbench are written from.
+Ports and registers are in ``interface.rst``.
+
+Number formats
+--------------
+
+Every quantity is an integer. Samples are 8-bit two's complement. A PAM4 symbol is one of four levels with index
+``q`` from 0 to 3 and value ``L(q)``, carried as two Gray-coded bits (first bit, then second bit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - index ``q``
+     - level ``L(q)``
+     - Gray bits (first, second)
+   * - 0
+     - -3
+     - 0, 0
+   * - 1
+     - -1
+     - 0, 1
+   * - 2
+     - +1
+     - 1, 1
+   * - 3
+     - +3
+     - 1, 0
+
+The configuration of a tile is held in its active registers (``interface.rst`` gives the ring addresses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - format
+     - meaning
+   * - ``h0``, ``h1``, ``h2``
+     - 8-bit two's complement
+     - channel taps in sample units: cursor, first and second post-cursor
+   * - ``nl[4a+b]``
+     - 8-bit two's complement, 16 entries
+     - nonlinear correction for current level index ``a`` and previous level index ``b``
+   * - ``noise_scale``
+     - 8-bit unsigned
+     - scale from path metric difference to reliability, in units of 1/128
+   * - ``offset``
+     - 4-bit unsigned
+     - the shift of each reliability toward the traced-back decision
+
+The model of the received sample is ``y(n) = h0*L(a(n)) + h1*L(a(n-1)) + h2*L(a(n-2)) + nl[4*a(n)+a(n-1)] + noise``.
+
+Supported configurations
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decisions are specified for every register value, but the detector is designed for ``16 <= h0 <= 40``,
+``0 <= h1 <= 0.6*h0``, ``0 <= h2 <= 0.3*h0``, ``|nl| <= h0/4`` and ``3*(h0+h1+h2) + max|nl| <= 127``, so that a
+noiseless sample never saturates. Within this range a noiseless run decides every symbol correctly, which the
+testbench's noiseless run checks at the largest taps (see ``model/README.rst`` for the figures).
+
+Windows
+-------
+
+``WINDOW`` (W) is the number of trellis steps of a tile, an even number from 22 to 28. ``LEAD = (W-16)/2`` is the
+length of the lead-in before the 16 decided symbols and of the tail after them. Tile ``k``'s window at full rate holds
+samples ``16k-LEAD`` to ``16k+15+LEAD`` of the sample stream, where sample ``s`` of word ``N`` is stream sample
+``128N+s``. Window sample ``j`` (0 to W-1) is step ``j`` of the trellis. Steps ``LEAD`` to ``LEAD+15`` are decided.
+
+Tile 0's lead-in comes from the previous word and tile 7's tail from the next word. When the word that a lead-in or
+tail comes from was not valid (the first word after a reset, the first and last word of a burst, or any word during
+which ``eq_valid`` was low), those samples are replaced by zero. At half rate the word is samples 0 to 63, tile 3's
+tail comes from the next word's samples 0 to ``LEAD-1``, and tile 0's lead-in from the previous word's samples
+``64-LEAD`` to 63.
+
+Tile function
+-------------
+
+The tile is a systolic chain: the steps of a window are processed one per cycle and one per stage, so the chain holds
+W windows at a time and takes a new one every cycle. Every step below is written for one window.
+
+Tentative levels
+~~~~~~~~~~~~~~~~
+
+A slicer chain runs ahead of the trellis and gives each step a tentative level ``t(j)``, which selects the
+candidate pair. A slicer step computes, from the sample and the two previous tentative levels,
+
+- ``z = y(j) - h1*t(j-1) - h2*t(j-2)`` (11-bit signed; ``t`` may be 0 before the window, see below),
+- ``t(j) = -3`` if ``z < -2*h0``, else ``-1`` if ``z < 0``, else ``+1`` if ``z < 2*h0``, else ``+3``,
+- ``err(j) = min(|z - h0*t(j)|, 63)``.
+
+The levels before the window are unknown, so the lead-in runs four slicer chains, ``p = 0`` to 3. Chain ``p``
+starts with ``t_p(-1) = L(p)`` and ``t_p(-2) = 0``, and accumulates ``E_p(j) = min(E_p(j-1) + err_p(j), 255)`` with
+``E_p(-1) = 0``. At each lead-in step ``j < LEAD`` the selected chain ``p*(j)`` is the one with the least ``E_p(j)``
+(the lowest ``p`` on a tie), and ``z(j)`` and ``t(j)`` are that chain's. From step ``LEAD`` on, one chain continues
+from the levels of chain ``p*(LEAD-1)``: ``t(LEAD-1) = t_{p*}(LEAD-1)`` and ``t(LEAD-2) = t_{p*}(LEAD-2)``.
+
+Running four chains in the lead-in avoids a fault of a single chain started from zero: with a large first
+post-cursor, a chain that starts with the wrong history can slice wrongly for the whole window without noise, and
+then the correct level is never a candidate.
+
+Candidate pairs
+~~~~~~~~~~~~~~~
+
+Each step has a pair of adjacent levels, the two nearest ``z(j)/h0``. The pair index is ``c(j) = 0`` if
+``z(j) < -h0``, else 1 if ``z(j) < h0``, else 2. The pair's candidates are the level indices ``c(j)`` (candidate 0)
+and ``c(j)+1`` (candidate 1). The trellis has two states per step, one per candidate.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+The table ``T[a][b] = h0*L(a) + h1*L(b) + nl[4a+b]`` (11-bit signed) is derived from the active registers after
+every commit. For a state ``a`` at step ``j``, a predecessor ``b`` at step ``j-1``, and the level ``s`` that the
+predecessor's survivor holds at step ``j-2``:
+
+- ``d = y(j) - T[a][b]`` (12-bit signed), the partial error,
+- ``e = d - h2*L(s)`` (13-bit signed), with ``h2*L(s)`` taken as 0 where ``s`` is unknown,
+- ``m = min(|e|, 31)``, and the branch metric ``BM = (m*m) >> 2`` (0 to 240).
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+Path metrics are 13-bit unsigned and start from zero in each window. No normalization is needed, because 28 steps
+of at most 240 fit 13 bits.
+
+- Step 0 has one predecessor, the level ``L(p*(0))`` of the chain selected at step 0, with ``s`` unknown.
+  ``PM(0,a) = BM(a, p*(0), unknown)``.
+- Step 1 has the two candidates of step 0 as predecessors, and both survivors hold ``L(p*(0))`` at step -1.
+- From step 2 on, each predecessor ``b`` brings its own ``s``, the level its survivor chose at step ``j-2``
+  (the third tap is fed back per survivor).
+
+``PM(j,a) = min over b of PM(j-1,b) + BM(a,b,s(b))``. On a tie the predecessor with candidate index 0 wins. The
+decision ``dec(j,a)`` is the winning predecessor's candidate index.
+
+Survivors
+~~~~~~~~~
+
+Register exchange. Each state's survivor holds the level of its own step, the level of the step before (for the
+third tap), and the levels of the decided steps reached so far. At each step a state copies the survivor of the
+predecessor it selected and appends its own level.
+
+Reliability
+~~~~~~~~~~~
+
+At each decided step ``j``, from the path metrics of that step:
+
+- the leader is candidate 1 if ``PM(j,1) < PM(j,0)``, else candidate 0,
+- ``r(j) = min(15, (min(|PM(j,1) - PM(j,0)|, 511) * noise_scale) >> 7)``.
+
+This is the temporary reliability of the soft-output reference ("Advanced MLSE with Simple Soft Output Achieving High
+NGMI for SD-FEC in IM-DD Transmission with Severe Bandwidth Limitation", section 2, Eq. (1)), with the metric
+difference taken between the two states of the reduced trellis and ``noise_scale`` standing for ``1/(2 sigma^2)``.
+It waits in a delay line until the window's decision.
+
+Decision and reliability offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the last step, the state with the smaller ``PM(W-1,a)`` (candidate 0 on a tie) gives the 16 decided levels
+of steps ``LEAD`` to ``LEAD+15``. Decided symbol ``i`` is step ``LEAD+i``. Its two Gray bits are ``dec_bit[2i]``
+(first) and ``dec_bit[2i+1]`` (second).
+
+The two candidates of a pair differ in exactly one Gray bit (the second bit for pairs 0 and 2, the first bit for
+pair 1). That bit's reliability is shifted toward the traced-back decision by ``offset``, as in the soft-output
+reference, section 2, Eq. (2):
+
+- if the decided level is the leader, ``rel = min(15, r + offset)``,
+- otherwise ``rel = max(0, offset - r)``.
+
+The other bit is shared by both candidates, so the reduced trellis holds no path in which it differs. Its
+reliability is 15. This overstates its confidence when the candidate pair itself is wrong, which happens only when
+the tentative level is off by two levels.
+
+Top function
+------------
+
+Input staging
+~~~~~~~~~~~~~
+
+The top registers ``eq_valid``, ``eq_sample``, ``eq_align_lock`` and ``eq_align_phase`` at the notch pins. A word is
+accepted when ``eq_valid`` is 1 and the block is ready (every running node has ``cfg_loaded``, no reset is in
+progress and no rate change is in progress, see ``interface.rst``). A word that is not accepted is dropped and counts
+as not valid. The neighbours of a word are the words sampled one cycle before and one cycle after it. Word ``N`` is
+cut into windows one cycle after its next neighbour is sampled. Each word carries its valid bit, its rate and the
+valid bits of its neighbours, and a neighbour's samples are replaced by zero where that neighbour is not valid.
+
+Gather and RS symbols
+~~~~~~~~~~~~~~~~~~~~~
+
+The decided bits of a word form a stream in symbol order: stream bit ``2s`` is the first Gray bit of symbol ``s`` and
+bit ``2s+1`` its second, where symbol ``s`` is tile ``s/16``'s decided symbol ``s mod 16``. A full-rate word has 256
+bits, a half-rate word 128 (tiles 0 to 3). An RS symbol is ten consecutive stream bits. Bit ``i`` of an RS symbol
+(0 to 9, in stream order) goes to ``fec_data[10k+i]`` of its lane ``k``. ``fec_min_rel`` is the least reliability of
+its ten bits, and ``fec_weak_idx`` the lowest ``i`` with that reliability.
+
+Gearbox
+~~~~~~~
+
+The gearbox keeps an ``aligned`` flag and a residue of up to nine bits. While aligned, the residue's length ``R``
+predicts the phase of the next word, ``P = (10 - R) mod 10``. Stream positions count bits of accepted words only, so a
+gap in traffic moves nothing. For each accepted word in order:
+
+#. If ``eq_align_lock`` was 1 with ``eq_align_phase`` from 0 to 9, and the gearbox is not aligned or the phase
+   differs from ``P``, the gearbox realigns: the residue and the word's bits before the phase are dropped, and the
+   symbols start at the phase's bit.
+#. Otherwise, if aligned, the word's bits follow the residue.
+#. Otherwise (not aligned and not locked), the word's bits are dropped.
+#. The available bits are cut into as many whole RS symbols as they hold, which leave in the same cycle on lanes 0
+   upward, in stream order. The rest is the new residue.
+
+A phase of 10 to 15 with lock high is treated as no lock. At full rate 25 or 26 symbols leave per word in steady
+state (24 to 26 on a realignment), at half rate 12 or 13. With a correct upstream lock the phase moves by 4 modulo 10
+per full-rate word (256 bits) and by 2 per half-rate word (128 bits), which the prediction follows. A core reset and
+a rate change clear ``aligned`` and the residue. ``fec_valid`` is a thermometer code, and every output lane that is
+not valid is zero.
+
+Rate
+~~~~
+
+At half rate, tiles 4 to 7 are stopped and ``eq_sample[511:0]`` carries 64 samples. The rate register is in the top
+node (``interface.rst``). Going to half rate, the top stops accepting words, waits until the valid chains of tiles 4
+to 7 are empty, then stops their clocks. Going back, it restarts their clocks, waits for their ``cfg_loaded``, then
+accepts words again. The rate of each word travels with it through the top.
+
+Pipeline and latency
+--------------------
+
+Latency is counted in core cycles from the edge that samples a word at the ``eq_*`` ports to the edge that presents
+an RS symbol holding that word's bits at the ``fec_*`` ports, in continuous traffic. The specification's limit is
+``WINDOW + 14`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - core cycles
+   * - input register and word delay
+     - 2
+   * - window cut and distribution register
+     - 1
+   * - tile input register
+     - 1
+   * - slicer, pair and partial error, branch metric
+     - 3
+   * - ACS chain
+     - WINDOW
+   * - decision, reliability and tile output register
+     - 1
+   * - gather register, gearbox shift, minimum and output register
+     - 4
+   * - bits held in the residue until the next word
+     - up to 1
+   * - total
+     - up to WINDOW + 13
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches
+   * - ``core_clk``
+     - 1.205 ns
+     - the datapath in the top and the tiles
+   * - ``ring_clk``
+     - 10 ns, asynchronous
+     - ring nodes and shadow registers
+   * - ``scan_clk``
+     - 10 ns, asynchronous
+     - every flop in shift mode
+
+The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift`` (``test_mode`` 1, ``scan_en`` 1). In shift mode
+two clock muxes in the top put ``scan_clk`` on the core and ring trees, and every clock gate's test enable is
+``scan_en``. The tile has no clock mux, so its ``core_clk`` and ``ring_clk`` pins carry ``scan_clk`` in shift mode.
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low. Each passes a two-flop synchronizer in the top and
+reaches the flops as a synchronous reset through a register pipeline to the tiles, because ASAP7's scan flops have
+no asynchronous reset. Only control state is reset, and datapath flops have no reset. What each reset does alone is
+in ``interface.rst``. The clocks of stopped tiles run while either reset is asserted and for 16 core cycles after
+its release, so that every tile's core side sees both resets.
+
+Clock gating
+------------
+
+Every pipeline stage's flops sit behind one clock gate enabled by that stage's valid bit. Configuration registers
+sit behind a gate enabled by their load. The valid chain, the synchronizers and the reset pipeline are the only
+ungated flops. Every output is zero while its valid is low.

@@ -1,0 +1,29 @@
+# Anapaest-MLSE tile: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 50000                      # ceiling: twice the tile's estimate of 25,000 cells
+
+[limits]
+ir_drop_pct = 0.8                  # the tile's share of 2.4% at full load (3% at 1.25 times full load); the top has 1.6%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.205
+uncertainty_ns = [0.008, 0.036]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.036]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.036]

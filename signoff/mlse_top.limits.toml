@@ -1,0 +1,67 @@
+# Anapaest-MLSE top level: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 26000                      # ceiling: twice the top's own estimate of 13,000 cells
+
+[limits]
+ir_drop_pct = 1.6                  # the top's share of 2.4% at full load (3% at 1.25 times full load); the tile has 0.8%
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.205
+uncertainty_ns = [0.008, 0.036]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.036]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.036]
+
+[[timing.port]]
+name = ["eq_*"]
+modes = ["func"]
+input_ns = [0.0, 0.48]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["fec_*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["func"]
+output_ns = [0.0, 4.5]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]                       # every other port, in every mode
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[goal]]
+figure = "bench_symbols_per_cycle"
+min = 127.5
+
+[[goal]]
+figure = "latency_margin_cycles"
+value = "bench_window_symbols + 14 - bench_latency_cycles"
+min = 0
