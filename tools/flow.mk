@@ -1,0 +1,56 @@
+# Tool commands of the flow
+
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+EQUIVALENCE := eqcheck
+
+TILE_STAGE_SCRIPTS := flow/common/platform.tcl flow/tile/settings.tcl
+
+# tile synthesis
+$(TILE_BUILD)/1_synth.v: tools/synth.tcl $(TILE_RTL) $(TILE_FUNC_SDC)
+	mkdir -p $(TILE_BUILD)
+	$(SYNTHESIS) tools/synth.tcl out $(TILE_BUILD) top mlse_tile sdc $(TILE_FUNC_SDC) threads $(THREADS) \
+	    sources "$(TILE_RTL)" 2>&1 | tee $(TILE_BUILD)/1_synth.log
+
+# tile physical stages
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/1_synth.v flow/tile/floorplan.tcl $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC)
+	$(ROUTER) -exit flow/tile/floorplan.tcl 2>&1 | tee $(TILE_BUILD)/2_floorplan.log
+
+$(TILE_BUILD)/3_pdn.odb: $(TILE_BUILD)/2_floorplan.odb flow/tile/pdn.tcl $(TILE_STAGE_SCRIPTS)
+	$(ROUTER) -exit flow/tile/pdn.tcl 2>&1 | tee $(TILE_BUILD)/3_pdn.log
+
+$(TILE_BUILD)/4_scan.odb: $(TILE_BUILD)/3_pdn.odb flow/tile/scan.tcl flow/common/scan.tcl $(TILE_STAGE_SCRIPTS)
+	$(ROUTER) -exit flow/tile/scan.tcl 2>&1 | tee $(TILE_BUILD)/4_scan.log
+
+$(TILE_BUILD)/5_place.odb: $(TILE_BUILD)/4_scan.odb flow/tile/place.tcl flow/common/scan.tcl $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC)
+	$(ROUTER) -exit flow/tile/place.tcl 2>&1 | tee $(TILE_BUILD)/5_place.log
+
+# tile views, one corner a session
+$(TILE_BUILD)/views/mlse_tile_%.lib: $(TILE_BUILD)/5_place.odb flow/tile/views.tcl $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC)
+	mkdir -p $(TILE_BUILD)/views
+	FLOW_CORNER=$* $(ROUTER) -exit flow/tile/views.tcl 2>&1 | tee $(TILE_BUILD)/views/$*.log
+
+# tile constraint and grid checks, one mode a session
+$(TILE_BUILD)/checks/%.ok: $(TILE_BUILD)/5_place.odb flow/tile/check.tcl $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC)
+	mkdir -p $(TILE_BUILD)/checks
+	FLOW_MODE=$* $(ROUTER) -exit flow/tile/check.tcl 2>&1 | tee $(TILE_BUILD)/checks/$*.log
+	touch $@
+
+# tile equivalence of the placed netlist with the RTL
+# The checker refuses inputs in its working folder and paths through links, so it runs in the real folder
+# with its inputs one folder below. Scan outputs leave both designs, and the job holds scan_en low.
+TILE_EQUIVALENCE := $(TILE_BUILD)/equivalence
+TILE_LIBERTY := $(foreach group,AO_LVT INVBUF_LVT OA_LVT SIMPLE_LVT SEQ_LVT AO_SLVT INVBUF_SLVT OA_SLVT SIMPLE_SLVT, \
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_SS_nldm_*))
+
+$(TILE_EQUIVALENCE)/pass: $(TILE_BUILD)/5_place.odb $(TILE_RTL) tools/mlse_tile.eqcheck.yaml scripts/drop_ports.py
+	rm -rf $(TILE_EQUIVALENCE)
+	mkdir -p $(TILE_EQUIVALENCE)/in $(TILE_EQUIVALENCE)/lib
+	for lib in $(TILE_LIBERTY); do case $$lib in *.gz) gunzip -c $$lib ;; *) cat $$lib ;; esac \
+	    > $(TILE_EQUIVALENCE)/lib/$$(basename $$lib .gz); done
+	$(SYNTHESIS) ref --top mlse_tile $(addprefix --lib ,$(wildcard $(TILE_EQUIVALENCE)/lib/*.lib)) \
+	    --remove-port scan_out -o $(TILE_EQUIVALENCE)/in/reference.v $(TILE_RTL)
+	python3 scripts/drop_ports.py scan_out < $(TILE_BUILD)/5_place.v > $(TILE_EQUIVALENCE)/in/placed.v
+	cp tools/mlse_tile.eqcheck.yaml $(TILE_EQUIVALENCE)/job.yaml
+	cd $$(realpath $(TILE_EQUIVALENCE)) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee run.log
+	touch $@
