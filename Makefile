@@ -1,0 +1,42 @@
+# Anapaest-MLSE build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS := 8
+PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+export THREADS PLATFORM_DIR
+
+# tile
+TILE_BUILD := build/mlse_tile
+TILE_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv)
+TILE_FUNC_SDC := constraints/mlse_tile.func.sdc
+TILE_SHIFT_SDC := constraints/mlse_tile.shift.sdc
+TILE_CORNERS := SS TT FF
+export TILE_BUILD
+
+include tools/flow.mk
+-include flow/top.mk
+
+.PHONY: synth-tile floorplan-tile pdn-tile scan-tile place-tile views-tile
+.PHONY: check-floorplan-tile check-constraints-tile early-tile equivalence-tile ci-tile
+
+synth-tile: $(TILE_BUILD)/1_synth.v
+floorplan-tile: $(TILE_BUILD)/2_floorplan.odb
+pdn-tile: $(TILE_BUILD)/3_pdn.odb
+scan-tile: $(TILE_BUILD)/4_scan.odb
+place-tile: $(TILE_BUILD)/5_place.odb
+views-tile: $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/mlse_tile_$(corner).lib)
+
+check-floorplan-tile: $(TILE_BUILD)/5_place.odb
+	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/5_place.def --settings flow/tile/settings.tcl
+
+check-constraints-tile: $(TILE_BUILD)/checks/func.ok $(TILE_BUILD)/checks/shift.ok
+
+early-tile: $(TILE_BUILD)/5_place.odb
+	signoff run signoff/mlse_tile.toml -j $(THREADS) --early $(TILE_BUILD)/5_place.def --out build/signoff/mlse_tile.early
+
+equivalence-tile: $(TILE_BUILD)/equivalence/pass
+
+ci-tile: place-tile check-constraints-tile check-floorplan-tile early-tile equivalence-tile

@@ -1,0 +1,26 @@
+# Tile constraint and grid checks
+
+source flow/common/platform.tcl
+source flow/tile/settings.tcl
+
+read_db $build/5_place.odb
+
+# constraints of one mode
+# A name that matches nothing and any gap that check_setup finds stop the flow.
+set mode $::env(FLOW_MODE)
+set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+utl::teeStringBegin
+read_sdc $sdc
+set text [utl::teeStringEnd]
+set unmatched [regexp -all -inline -line {^.*\[WARNING STA-\d+\].*not found.*$} $text]
+if {[llength $unmatched]} { error "constraints: $mode names what the design lacks:\n[join $unmatched \n]" }
+
+utl::teeStringBegin
+check_setup -verbose
+set text [utl::teeStringEnd]
+if {[string trim $text] ne ""} { error "constraints: check_setup finds gaps in $mode" }
+puts "constraints: $sdc matches the design and leaves no gap"
+
+# supply nets
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -1,0 +1,58 @@
+# Tile placement
+
+source flow/common/platform.tcl
+source flow/common/scan.tcl
+source flow/tile/settings.tcl
+
+read_db $build/4_scan.odb
+read_sdc $func_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# first placement
+global_placement -timing_driven -density $place_density
+
+# chains by place
+# Chain 0 takes the flops of the core clock tree and chain 1 those of the ring tree, so no chain mixes trees.
+set block [ord::get_db_block]
+set core {}
+set ring {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    switch $root {
+        core_clk { lappend core $inst }
+        ring_clk { lappend ring $inst }
+        default  { error "scan: [$inst getName] is clocked from '$root'" }
+    }
+}
+set stripe [expr {10.0 * [$block getDbUnitsPerMicron]}]
+puts "scan: chain 0 holds [stitch_chain [order_by_location $core $stripe] {scan_in[0]} {scan_out[0]} BUFx2_ASAP7_75t_L] flops"
+puts "scan: chain 1 holds [stitch_chain [order_by_location $ring $stripe] {scan_in[1]} {scan_out[1]} BUFx2_ASAP7_75t_L] flops"
+
+# port buffers
+buffer_ports
+
+# placement with the chains
+global_placement -timing_driven -incremental -density $place_density
+
+# electrical repair
+# The scan enable stands under case analysis, so it gets its buffer tree only by name.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# legal places
+detailed_placement
+check_placement -verbose
+
+# placed timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/5_place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build/5_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_place_electrical.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $build/5_place.odb
+write_def $build/5_place.def
+write_verilog $build/5_place.v

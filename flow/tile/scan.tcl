@@ -1,0 +1,20 @@
+# Tile scan flops
+
+source flow/common/platform.tcl
+source flow/common/scan.tcl
+source flow/tile/settings.tcl
+
+read_db $build/3_pdn.odb
+
+set swapped [swap_scan_flops scan_en]
+puts "scan: $swapped flops swapped for scan flops"
+
+# leftover plain flops
+set left 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match DFF* [[$inst getMaster] getName]]} { incr left }
+}
+if {$left} { error "scan: $left flops have no scan twin" }
+
+write_db $build/4_scan.odb
+write_def $build/4_scan.def

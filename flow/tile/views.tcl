@@ -1,0 +1,29 @@
+# Tile abstract and timing views
+
+source flow/common/platform.tcl
+source flow/tile/settings.tcl
+
+read_db $build/5_place.odb
+
+# Writes a copy of the constraints without driving cells. The model would otherwise count the driver of the
+# clock port into every arc, and the top times its own drivers.
+set views $build/views
+file mkdir $views
+set source [open $func_sdc]
+set copy [open $views/views.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* [string trim $line]]} { puts $copy $line }
+}
+close $source
+close $copy
+read_sdc $views/views.sdc
+
+estimate_parasitics -placement
+write_timing_model -library_name mlse_tile_$corner -cell_name $design $views/${design}_$corner.lib
+puts "views: $views/${design}_$corner.lib"
+
+# one abstract serves every corner
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    puts "views: $views/$design.lef"
+}
