@@ -1,0 +1,463 @@
+// Detector datapath of one tile
+
+module mlse_trellis #(
+    parameter int WINDOW = 24
+) (
+    input  logic [WINDOW+4:1]   stage_clk,
+    input  logic [WINDOW*8-1:0] sample,
+    input  logic [7:0]          h0,
+    input  logic [7:0]          h1,
+    input  logic [7:0]          h2,
+    input  logic [7:0]          noise_scale,
+    input  logic [3:0]          offset,
+    input  logic [175:0]        table_t,
+    input  logic                load,
+    output logic [31:0]         dec_bit,
+    output logic [127:0]        dec_rel
+);
+
+    localparam int LEAD = (WINDOW - 16) / 2;
+    localparam logic [7:0] CHAIN_START = 8'b11_10_01_00;
+
+    // survivor entries held after each step, and their place in the flat vector
+    function automatic int path_width(int step);
+        int decided;
+        decided = step - 1 - LEAD;
+        if (step == WINDOW - 1) begin
+            return 16;
+        end
+        if (decided < 0) begin
+            decided = 0;
+        end
+        if (decided > 16) begin
+            decided = 16;
+        end
+        return decided + 1;
+    endfunction
+
+    function automatic int path_offset(int step);
+        int total;
+        total = 0;
+        for (int earlier = 1; earlier < step; earlier++) begin
+            total += 2 * path_width(earlier);
+        end
+        return total;
+    endfunction
+
+    localparam int PATH_BITS = path_offset(WINDOW);
+
+    // skewed samples, y(j) registered at edge j
+    logic [7:0]  skewed [WINDOW];
+
+    // lead-in chains
+    logic [7:0]  leadin_sample [LEAD];
+    logic [7:0]  leadin_level [LEAD];
+    logic [7:0]  leadin_pair [LEAD];
+    logic [23:0] leadin_error [LEAD];
+    logic [7:0]  leadin_history [2:LEAD];
+    logic [31:0] leadin_total [LEAD-1];
+    logic [1:0]  select_last;
+
+    // step LEAD, still four chains
+    logic [7:0]  join_sample;
+    logic [7:0]  join_level;
+    logic [7:0]  join_pair;
+    logic [7:0]  join_history;
+    logic [1:0]  join_chosen_level;
+    logic [1:0]  join_chosen_history;
+
+    // single chain from step LEAD+1 on
+    logic [7:0]  chain_sample [LEAD+1:WINDOW-1];
+    logic [1:0]  chain_level [LEAD+1:WINDOW-1];
+    logic [1:0]  chain_pair [LEAD+1:WINDOW-1];
+    logic [1:0]  chain_history [LEAD+2:WINDOW-1];
+
+    // pair stage: c(j), c(j-1), c(j-2) and the sample
+    logic [7:0]  pair_sample [WINDOW];
+    logic [1:0]  pair_now [WINDOW];
+    logic [1:0]  pair_last [WINDOW];
+    logic [1:0]  pair_tap [1:WINDOW-1];
+
+    // branch metrics and add-compare-select
+    logic [15:0] branch_first;
+    logic [31:0] branch_second;
+    logic [63:0] branch [2:WINDOW-1];
+    logic [15:0] metric_first;
+    logic [25:0] metric [1:WINDOW-1];
+    logic [PATH_BITS-1:0] path;
+
+    // reliabilities of the decided steps, in time for the decision
+    logic [111:0] reliability_ready;
+
+    // skew the window so that each sample meets its step
+    assign skewed[0] = sample[7:0];
+
+    for (genvar step = 1; step < WINDOW; step++) begin : g_skew
+        mlse_delay_line #(
+            .WIDTH (8),
+            .DEPTH (step)
+        ) u_skew (
+            .clk (stage_clk[step:1]),
+            .d   (sample[8*step +: 8]),
+            .q   (skewed[step])
+        );
+    end
+
+    // slicers of the lead-in, four chains with their errors
+    for (genvar step = 0; step < LEAD; step++) begin : g_leadin
+        logic [7:0] prev;
+        logic [7:0] prev2;
+        logic [7:0] tap2;
+
+        // Chain p starts from L(p) with nothing before it, so the first step
+        // sees a zero second tap and the second step sees L(p) two steps back.
+        if (step == 0) begin : g_first
+            assign prev = CHAIN_START;
+            assign prev2 = CHAIN_START;
+            assign tap2 = 8'd0;
+        end else if (step == 1) begin : g_second
+            assign prev = leadin_level[0];
+            assign prev2 = CHAIN_START;
+            assign tap2 = h2;
+        end else begin : g_rest
+            assign prev = leadin_level[step-1];
+            assign prev2 = leadin_history[step];
+            assign tap2 = h2;
+        end
+
+        mlse_leadin_slicer u_slicer (
+            .clk         (stage_clk[step+1]),
+            .sample_in   (skewed[step]),
+            .level_prev  (prev),
+            .level_prev2 (prev2),
+            .h0          (h0),
+            .h1          (h1),
+            .h2          (tap2),
+            .sample_out  (leadin_sample[step]),
+            .level_out   (leadin_level[step]),
+            .pair_out    (leadin_pair[step]),
+            .error_out   (leadin_error[step])
+        );
+    end
+
+    // carry each chain's level two steps back
+    for (genvar step = 2; step <= LEAD; step++) begin : g_leadin_history
+        mlse_delay_line #(
+            .WIDTH (8),
+            .DEPTH (1)
+        ) u_history (
+            .clk (stage_clk[step]),
+            .d   (leadin_level[step-2]),
+            .q   (leadin_history[step])
+        );
+    end
+
+    // pick the chain with the least error sum at each lead-in step
+    for (genvar step = 0; step < LEAD; step++) begin : g_leadin_pair
+        logic [31:0] total_prev;
+        logic [7:0]  total [4];
+        logic [1:0]  select;
+
+        if (step == 0) begin : g_first
+            assign total_prev = 32'd0;
+        end else begin : g_rest
+            assign total_prev = leadin_total[step-1];
+        end
+
+        // accumulate each chain's error, saturating at 255
+        for (genvar chain = 0; chain < 4; chain++) begin : g_chain
+            logic [8:0] sum;
+
+            assign sum = 9'(total_prev[8*chain +: 8]) + 9'(leadin_error[step][6*chain +: 6]);
+            assign total[chain] = sum[8] ? 8'd255 : sum[7:0];
+        end
+
+        // least sum, lowest chain on a tie
+        always_comb begin
+            if (total[0] <= total[1] && total[0] <= total[2] && total[0] <= total[3]) begin
+                select = 2'd0;
+            end else if (total[1] <= total[2] && total[1] <= total[3]) begin
+                select = 2'd1;
+            end else if (total[2] <= total[3]) begin
+                select = 2'd2;
+            end else begin
+                select = 2'd3;
+            end
+        end
+
+        mlse_delay_line #(
+            .WIDTH (10),
+            .DEPTH (1)
+        ) u_pair (
+            .clk (stage_clk[step+2]),
+            .d   ({leadin_pair[step][2*select +: 2], leadin_sample[step]}),
+            .q   ({pair_now[step], pair_sample[step]})
+        );
+
+        // Step 0 takes the chosen chain's start level as its predecessor.
+        if (step == 0) begin : g_start
+            mlse_delay_line #(
+                .WIDTH (2),
+                .DEPTH (1)
+            ) u_start (
+                .clk (stage_clk[2]),
+                .d   (select),
+                .q   (pair_last[0])
+            );
+        end
+
+        if (step < LEAD - 1) begin : g_total
+            mlse_delay_line #(
+                .WIDTH (32),
+                .DEPTH (1)
+            ) u_total (
+                .clk (stage_clk[step+2]),
+                .d   ({total[3], total[2], total[1], total[0]}),
+                .q   (leadin_total[step])
+            );
+        end else begin : g_select
+            mlse_delay_line #(
+                .WIDTH (2),
+                .DEPTH (1)
+            ) u_select (
+                .clk (stage_clk[step+2]),
+                .d   (select),
+                .q   (select_last)
+            );
+        end
+    end
+
+    // step LEAD continues every chain once more, then the chosen one goes on alone
+    mlse_slicer #(
+        .CHAINS (4)
+    ) u_join_slicer (
+        .clk         (stage_clk[LEAD+1]),
+        .sample_in   (skewed[LEAD]),
+        .level_prev  (leadin_level[LEAD-1]),
+        .level_prev2 (leadin_history[LEAD]),
+        .h0          (h0),
+        .h1          (h1),
+        .h2          (h2),
+        .sample_out  (join_sample),
+        .level_out   (join_level),
+        .pair_out    (join_pair)
+    );
+
+    mlse_delay_line #(
+        .WIDTH (8),
+        .DEPTH (1)
+    ) u_join_history (
+        .clk (stage_clk[LEAD+1]),
+        .d   (leadin_level[LEAD-1]),
+        .q   (join_history)
+    );
+
+    assign join_chosen_level = join_level[2*select_last +: 2];
+    assign join_chosen_history = join_history[2*select_last +: 2];
+
+    mlse_delay_line #(
+        .WIDTH (10),
+        .DEPTH (1)
+    ) u_join_pair (
+        .clk (stage_clk[LEAD+2]),
+        .d   ({join_pair[2*select_last +: 2], join_sample}),
+        .q   ({pair_now[LEAD], pair_sample[LEAD]})
+    );
+
+    // single slicer chain
+    for (genvar step = LEAD + 1; step < WINDOW; step++) begin : g_chain
+        logic [1:0] prev;
+        logic [1:0] prev2;
+
+        if (step == LEAD + 1) begin : g_first
+            assign prev = join_chosen_level;
+            assign prev2 = join_chosen_history;
+        end else begin : g_rest
+            assign prev = chain_level[step-1];
+            assign prev2 = chain_history[step];
+        end
+
+        mlse_slicer #(
+            .CHAINS (1)
+        ) u_slicer (
+            .clk         (stage_clk[step+1]),
+            .sample_in   (skewed[step]),
+            .level_prev  (prev),
+            .level_prev2 (prev2),
+            .h0          (h0),
+            .h1          (h1),
+            .h2          (h2),
+            .sample_out  (chain_sample[step]),
+            .level_out   (chain_level[step]),
+            .pair_out    (chain_pair[step])
+        );
+
+        mlse_delay_line #(
+            .WIDTH (10),
+            .DEPTH (1)
+        ) u_pair (
+            .clk (stage_clk[step+2]),
+            .d   ({chain_pair[step], chain_sample[step]}),
+            .q   ({pair_now[step], pair_sample[step]})
+        );
+    end
+
+    for (genvar step = LEAD + 2; step < WINDOW; step++) begin : g_chain_history
+        logic [1:0] level;
+
+        if (step == LEAD + 2) begin : g_first
+            assign level = join_chosen_level;
+        end else begin : g_rest
+            assign level = chain_level[step-2];
+        end
+
+        mlse_delay_line #(
+            .WIDTH (2),
+            .DEPTH (1)
+        ) u_history (
+            .clk (stage_clk[step]),
+            .d   (level),
+            .q   (chain_history[step])
+        );
+    end
+
+    // carry the pairs of the two previous steps along with each step
+    for (genvar step = 1; step < WINDOW; step++) begin : g_pair_carry
+        mlse_delay_line #(
+            .WIDTH (4),
+            .DEPTH (1)
+        ) u_carry (
+            .clk (stage_clk[step+2]),
+            .d   ({pair_last[step-1], pair_now[step-1]}),
+            .q   ({pair_tap[step], pair_last[step]})
+        );
+    end
+
+    // branch metrics; step 0 has one predecessor and no third tap
+    mlse_branch_metric #(
+        .KIND (0)
+    ) u_branch_first (
+        .clk           (stage_clk[3]),
+        .sample_in     (pair_sample[0]),
+        .pair          (pair_now[0]),
+        .pair_prev     (pair_last[0]),
+        .pair_prev2    (2'd0),
+        .h2            (8'd0),
+        .table_t       (table_t),
+        .branch_metric (branch_first)
+    );
+
+    mlse_branch_metric #(
+        .KIND (1)
+    ) u_branch_second (
+        .clk           (stage_clk[4]),
+        .sample_in     (pair_sample[1]),
+        .pair          (pair_now[1]),
+        .pair_prev     (pair_last[1]),
+        .pair_prev2    (pair_tap[1]),
+        .h2            (h2),
+        .table_t       (table_t),
+        .branch_metric (branch_second)
+    );
+
+    for (genvar step = 2; step < WINDOW; step++) begin : g_branch
+        mlse_branch_metric #(
+            .KIND (2)
+        ) u_branch (
+            .clk           (stage_clk[step+3]),
+            .sample_in     (pair_sample[step]),
+            .pair          (pair_now[step]),
+            .pair_prev     (pair_last[step]),
+            .pair_prev2    (pair_tap[step]),
+            .h2            (h2),
+            .table_t       (table_t),
+            .branch_metric (branch[step])
+        );
+    end
+
+    // trellis start: step 0 takes its branch metrics as path metrics
+    always_ff @(posedge stage_clk[4]) begin
+        metric_first <= branch_first;
+    end
+
+    // Both survivors of step 0 hold the same level, so step 1 gets each
+    // branch metric twice and a zero last decision.
+    mlse_acs_step #(
+        .PATH_WIDTH (1),
+        .KEEP_LAST  (0),
+        .APPEND     (1)
+    ) u_acs_second (
+        .clk           (stage_clk[5]),
+        .metric_in     ({5'd0, metric_first[15:8], 5'd0, metric_first[7:0]}),
+        .path_in       (2'b00),
+        .branch_metric ({{2{branch_second[31:24]}}, {2{branch_second[23:16]}},
+                         {2{branch_second[15:8]}}, {2{branch_second[7:0]}}}),
+        .metric_out    (metric[1]),
+        .path_out      (path[path_offset(1) +: 2*path_width(1)])
+    );
+
+    for (genvar step = 2; step < WINDOW; step++) begin : g_acs
+        localparam bit KEEP = step - 2 >= LEAD && step - 2 <= LEAD + 15;
+        localparam bit APPEND = step != WINDOW - 1;
+
+        mlse_acs_step #(
+            .PATH_WIDTH (path_width(step-1)),
+            .KEEP_LAST  (KEEP),
+            .APPEND     (APPEND)
+        ) u_acs (
+            .clk           (stage_clk[step+4]),
+            .metric_in     (metric[step-1]),
+            .path_in       (path[path_offset(step-1) +: 2*path_width(step-1)]),
+            .branch_metric (branch[step]),
+            .metric_out    (metric[step]),
+            .path_out      (path[path_offset(step) +: 2*path_width(step)])
+        );
+    end
+
+    // reliability of each decided step, delayed to the decision
+    for (genvar symbol = 0; symbol < 16; symbol++) begin : g_reliability
+        localparam int STEP = LEAD + symbol;
+
+        logic [1:0] pair;
+        logic [6:0] temporary;
+
+        mlse_delay_line #(
+            .WIDTH (2),
+            .DEPTH (2)
+        ) u_pair (
+            .clk (stage_clk[STEP+4:STEP+3]),
+            .d   (pair_now[STEP]),
+            .q   (pair)
+        );
+
+        mlse_reliability u_reliability (
+            .clk_first   (stage_clk[STEP+5]),
+            .clk_second  (stage_clk[STEP+6]),
+            .metric      (metric[STEP]),
+            .pair        (pair),
+            .noise_scale (noise_scale),
+            .reliability (temporary)
+        );
+
+        mlse_delay_line #(
+            .WIDTH (7),
+            .DEPTH (WINDOW - 3 - STEP)
+        ) u_delay (
+            .clk (stage_clk[WINDOW+3:STEP+7]),
+            .d   (temporary),
+            .q   (reliability_ready[7*symbol +: 7])
+        );
+    end
+
+    mlse_decision u_decision (
+        .clk         (stage_clk[WINDOW+4]),
+        .load        (load),
+        .metric      (metric[WINDOW-1]),
+        .path        (path[path_offset(WINDOW-1) +: 32]),
+        .reliability (reliability_ready),
+        .offset      (offset),
+        .dec_bit     (dec_bit),
+        .dec_rel     (dec_rel)
+    );
+
+endmodule
