@@ -1,0 +1,782 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import dataclasses
+import pathlib
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from channel import Channel  # noqa: E402
+from mlse_model import (HALF_TILES, TILES, WORD_SAMPLES, Clear, TileConfig, Word, lead_of,  # noqa: E402
+                        run_stream)
+
+FORMAT_VERSION = 1
+CORE_PERIOD_NS = 1.205
+RING_PERIOD_NS = 10.0
+CORE_PER_RING = RING_PERIOD_NS / CORE_PERIOD_NS
+
+ACCEPT, DROP, IDLE = 0x01, 0x02, 0x03
+WRITE, READ, POLL, RAW = 0x10, 0x11, 0x12, 0x13
+CORE_RESET, RING_RESET = 0x20, 0x21
+DRAIN, MEASURE, END = 0x30, 0x31, 0xFF
+
+NODE_ID, COMMIT, STATUS, LOADED, RATE = 0x00, 0x01, 0x02, 0x03, 0x04
+PENDING, CFG_LOADED, WRITE_ERROR, IN_RESET, HALF_RATE, READY = 0x01, 0x02, 0x04, 0x08, 0x10, 0x20
+TILE_MASKS = {0x04: 0xFF, 0x05: 0xFF, 0x06: 0xFF, 0x07: 0xFF, 0x08: 0x0F, **{0x10 + i: 0xFF for i in range(16)}}
+TILE_RESET = TileConfig().registers()
+
+TOP_HOPS = 0
+LAST_TILE_HOPS = TILES
+
+
+def tile_hops(tile):
+    return tile + 1
+
+
+def op_line(opcode, flags=0, hops=0, addr=0, data=0, value=0, mask=0, count=0):
+    return ((opcode << 88) | (flags << 80) | ((hops & 0xFF) << 72) | ((addr & 0xFF) << 64) | ((data & 0xFFFF) << 48)
+            | ((value & 0xFFFF) << 32) | ((mask & 0xFFFF) << 16) | (count & 0xFFFF))
+
+
+class Node:
+    """Ring node registers as the host sees them once every transfer has settled."""
+
+    def __init__(self, is_top):
+        self.is_top = is_top
+        self.shadow = {RATE: 0} if is_top else dict(TILE_RESET)
+        self.active = 0 if is_top else TileConfig()
+        self.pending = False
+        self.write_error = False
+        self.loaded = False
+
+    def ring_reset(self):
+        self.shadow = {RATE: 0} if self.is_top else dict(TILE_RESET)
+        self.pending = False
+        self.write_error = False
+
+    def core_reset(self):
+        self.active = 0 if self.is_top else TileConfig()
+        self.loaded = False
+        self.pending = False
+
+    def write(self, addr, data, in_reset):
+        if addr == COMMIT:
+            if data & 1:
+                if self.pending or in_reset:
+                    self.write_error = True
+                else:
+                    self.pending = True
+        elif addr == STATUS:
+            if data & WRITE_ERROR:
+                self.write_error = False
+        elif addr in self.shadow:
+            if self.pending:
+                self.write_error = True
+            else:
+                self.shadow[addr] = data & (0x01 if self.is_top else TILE_MASKS[addr])
+
+    def copy(self):
+        self.active = self.shadow[RATE] if self.is_top else TileConfig.from_registers(self.shadow)
+        self.loaded = True
+        self.pending = False
+
+
+class Run:
+    """Builds one run: the operation list, the sample words and the model timeline side by side."""
+
+    def __init__(self, name, seed, window, channel=None, sigma=0.0):
+        self.name = name
+        self.seed = seed
+        self.window = window
+        self.rng = np.random.default_rng(seed)
+        taps = channel or dict(h0=24, h1=10, h2=4, nl=[3, -2, 1, 0, -3, 2, 4, -1, 0, 1, -4, 2, 3, -1, 0, 2])
+        self.channel = Channel(taps["h0"], taps["h1"], taps["h2"], taps["nl"], sigma=sigma,
+                               seed=int(self.rng.integers(1 << 31)))
+        self.taps = taps
+        self.ops = []
+        self.words = []
+        self.timeline = []
+        self.nodes = [Node(True)] + [Node(False) for _ in range(TILES)]
+        self.half_rate = False
+        self.in_reset = False
+        self.segment = 0
+        self.flags = 0
+
+        # core-cycle estimates, used only for the "don't care" interval of a commit in traffic
+        self.cycle = 0
+        self.ring_free = 0.0
+        self.dont_care_until = -1
+        self.switch_at = None
+
+        # upstream boundary phase: bit position of a symbol boundary, counted in accepted bits
+        self.origin = int(self.rng.integers(10))
+        self.stream_bits = 0
+
+    # configurations
+
+    def config(self, noise_scale=None, offset=None, **changes):
+        taps = dict(self.taps)
+        taps.update(changes)
+        return TileConfig(h0=taps["h0"], h1=taps["h1"], h2=taps["h2"], nl=tuple(taps["nl"]),
+                          noise_scale=noise_scale if noise_scale is not None else 0x10,
+                          offset=offset if offset is not None else 0)
+
+    def tile_configs(self, **changes):
+        """Equal taps in every tile, with noise_scale and offset varied by tile."""
+        base = self.config(**changes)
+        return [dataclasses.replace(base, noise_scale=2 + k, offset=(3 * k) % 7) for k in range(TILES)]
+
+    def running_tiles(self):
+        return range(HALF_TILES if self.half_rate else TILES)
+
+    def active_configs(self):
+        return [node.active for node in self.nodes[1:]]
+
+    def ready(self):
+        return (not self.in_reset and self.nodes[0].loaded
+                and all(self.nodes[1 + k].loaded for k in self.running_tiles()))
+
+    def status(self, hops):
+        node = self.nodes[hops]
+        value = (PENDING * node.pending) | (CFG_LOADED * node.loaded) | (WRITE_ERROR * node.write_error)
+        value |= IN_RESET * self.in_reset
+        if node.is_top:
+            value |= (HALF_RATE * self.half_rate) | (READY * self.ready())
+        return value
+
+    def register(self, hops, addr):
+        if hops > TILES:
+            return None
+        node = self.nodes[hops]
+        if addr == NODE_ID:
+            return 0xA500 if node.is_top else 0xA501
+        if addr == STATUS:
+            return self.status(hops)
+        if node.is_top and addr == LOADED:
+            return sum(self.nodes[1 + k].loaded << k for k in range(TILES))
+        return node.shadow.get(addr, 0)
+
+    # operations
+
+    def emit(self, opcode, **fields):
+        self.ops.append(op_line(opcode, **fields))
+
+    def ring_time(self, frames, wait):
+        start = max(self.ring_free, self.cycle)
+        self.ring_free = start + (2 * frames + 1) * CORE_PER_RING
+        if wait:
+            self.cycle = int(self.ring_free + 10 * CORE_PER_RING)
+            self.ring_free = self.cycle
+            self.idle_mark()
+
+    def idle_mark(self):
+        self.timeline.append(Word(False))
+
+    def write(self, hops, addr, data, bcast=False, wait=True):
+        self.emit(WRITE, flags=int(bcast) | (0 if wait else 2), hops=hops, addr=addr, data=data)
+        self.ring_time(1, wait)
+        targets = [1 + k for k in range(TILES)] if bcast else ([hops] if hops <= TILES else [])
+        for index in targets:
+            self.nodes[index].write(addr, data, self.in_reset)
+
+    def read(self, hops, addr, mask=0xFFFF, value=None, sent=0, bcast=False):
+        expected = value
+        if expected is None:
+            expected = sent if bcast else self.register(hops, addr)
+            expected = sent if expected is None else expected
+        self.emit(READ, flags=int(bcast), hops=hops, addr=addr, data=sent, value=expected & mask, mask=mask)
+        self.ring_time(1, True)
+
+    def poll(self, hops, addr, mask, value, reads=64):
+        self.emit(POLL, hops=hops, addr=addr, value=value, mask=mask, count=reads)
+        self.ring_time(1, True)
+
+    def raw(self, data=0, sof=False, idle=False):
+        self.emit(RAW, flags=(4 if sof else 0) | (8 if idle else 0), data=data)
+        self.ring_free = max(self.ring_free, self.cycle) + CORE_PER_RING
+
+    def header(self, op, hops, addr, bcast=False):
+        return (op << 14) | (int(bcast) << 13) | ((hops & 0xF) << 9) | (addr & 0xFF)
+
+    def write_config(self, configs, wait=False):
+        """Shadow writes for per-tile configurations, broadcast where every tile agrees."""
+        registers = [config.registers() for config in configs]
+        for addr in sorted(registers[0]):
+            values = [registers[k][addr] for k in range(TILES)]
+            if len(set(values)) == 1:
+                if values[0] != self.nodes[1].shadow[addr] or any(self.nodes[1 + k].shadow[addr] != values[0]
+                                                                   for k in range(TILES)):
+                    self.write(0, addr, values[0], bcast=True, wait=wait)
+            else:
+                for k in range(TILES):
+                    if self.nodes[1 + k].shadow[addr] != values[k]:
+                        self.write(tile_hops(k), addr, values[k], wait=wait)
+
+    def settle_commits(self, hops_list):
+        """Poll each committed node until its commit is done, then copy in the model."""
+        for hops in hops_list:
+            self.poll(hops, STATUS, PENDING, 0)
+        for hops in hops_list:
+            if self.nodes[hops].pending:
+                self.nodes[hops].copy()
+        self.check_rate()
+
+    def commit_tiles(self):
+        self.write(0, COMMIT, 1, bcast=True)
+        last = 1 + max(self.running_tiles())
+        self.poll(last, STATUS, PENDING, 0)
+        for k in self.running_tiles():
+            if self.nodes[1 + k].pending:
+                self.nodes[1 + k].copy()
+
+    def commit_top(self):
+        self.write(TOP_HOPS, COMMIT, 1)
+        self.poll(TOP_HOPS, STATUS, PENDING, 0)
+        if self.nodes[0].pending:
+            self.nodes[0].copy()
+        self.check_rate()
+
+    def check_rate(self):
+        half = bool(self.nodes[0].active)
+        if half != self.half_rate:
+            self.half_rate = half
+            self.clear(cause=2)
+            if not half:
+                for k in range(HALF_TILES, TILES):
+                    node = self.nodes[1 + k]
+                    if node.pending:
+                        node.copy()
+
+    def wait_ready(self):
+        self.poll(TOP_HOPS, STATUS, READY | HALF_RATE, READY | (HALF_RATE * self.half_rate))
+        assert self.ready(), f"{self.name}: the model is not ready where the run waits for ready"
+
+    def load(self, configs, rate=0):
+        self.write_config(configs)
+        self.write(TOP_HOPS, RATE, rate)
+        self.commit_tiles()
+        self.commit_top()
+        self.wait_ready()
+
+    def clear(self, cause, prefix=False):
+        self.timeline.append(Clear(cause=cause, prefix=prefix))
+        self.segment += 1
+
+    # eq traffic
+
+    def word_samples(self):
+        count = WORD_SAMPLES // 2 if self.half_rate else WORD_SAMPLES
+        symbols, samples = self.channel.transmit(count)
+        samples = list(samples)
+        if self.half_rate:
+            samples += list(self.rng.integers(-128, 128, size=WORD_SAMPLES // 2))
+        return symbols, samples
+
+    def phase(self):
+        return (self.origin - self.stream_bits) % 10
+
+    def accept(self, lock=True, phase=None):
+        if self.switch_at is not None and self.cycle >= self.switch_at[0]:
+            for index in self.switch_at[1]:
+                if self.nodes[index].pending:
+                    self.nodes[index].copy()
+            self.switch_at = None
+        assert self.ready(), f"{self.name}: a word is accepted while the model is not ready"
+        phase = self.phase() if phase is None else phase
+        symbols, samples = self.word_samples()
+        self.words.append(samples)
+        self.emit(ACCEPT, flags=int(bool(lock)), hops=phase)
+        self.timeline.append(Word(True, samples=samples, lock=int(bool(lock)), phase=phase, half_rate=self.half_rate,
+                                  configs=list(self.active_configs()), sent_levels=list(symbols),
+                                  dont_care=self.cycle < self.dont_care_until))
+        self.stream_bits += 128 if self.half_rate else 256
+        self.cycle += 1
+
+    def drop(self, lock=True):
+        symbols, samples = self.word_samples()
+        self.words.append(samples)
+        self.emit(DROP, flags=int(bool(lock)), hops=int(self.rng.integers(10)))
+        self.timeline.append(Word(False))
+        self.cycle += 1
+
+    def idle(self, cycles, fill=None, lock=0, phase=0):
+        fill = int(self.rng.integers(256)) if fill is None else fill
+        self.emit(IDLE, flags=lock, hops=phase, addr=fill, count=cycles)
+        self.timeline.append(Word(False))
+        self.cycle += cycles
+
+    def traffic(self, count, lock=True, gap=0):
+        for index in range(count):
+            self.accept(lock=lock)
+            if gap and index < count - 1:
+                self.idle(gap)
+
+    def slip(self, shift):
+        self.origin = (self.origin + shift) % 10
+
+    def core_reset(self, assert_reset):
+        self.emit(CORE_RESET, flags=int(assert_reset))
+        if assert_reset:
+            self.in_reset = True
+            for node in self.nodes:
+                node.core_reset()
+            self.half_rate = False
+            self.clear(cause=1, prefix=True)
+        else:
+            self.in_reset = False
+
+    def ring_reset(self, assert_reset):
+        self.emit(RING_RESET, flags=int(assert_reset))
+        if assert_reset:
+            for node in self.nodes:
+                node.ring_reset()
+
+    def commit_in_traffic(self, hops_list, bcast=False):
+        """A commit that lands while words are accepted: words from here to a safe bound are "don't care"."""
+        start = self.cycle
+        queued = max(self.ring_free - self.cycle, 0)
+        latest = queued + (2 + 1 + 9 + 8 + 3) * CORE_PER_RING + self.window + 16
+        self.write(0 if bcast else hops_list[0], COMMIT, 1, bcast=bcast, wait=False)
+        self.dont_care_until = int(start + 2 * latest) + 1
+        self.switch_at = (self.dont_care_until, hops_list)
+
+    def drain(self, timeout=2000):
+        self.emit(DRAIN, data=self.segment, count=timeout)
+        self.idle_mark()
+
+    def measure(self, begin):
+        self.emit(MEASURE, flags=int(begin))
+
+    # output
+
+    def finish(self, path):
+        self.emit(END, count=400)
+        segments = run_stream(self.timeline, self.window)
+        expect = []
+        symbol_count = 0
+        for segment in segments:
+            symbols = segment["symbols"]
+            expect.append((2 << 76) | (int(segment["prefix"]) << 72) | (segment["cause"] << 56)
+                          | (int(segment["half_rate"]) << 40) | (segment["words"] << 16) | len(symbols))
+            for symbol, dont_care in zip(symbols, segment["dont_care"]):
+                expect.append((1 << 76) | (int(dont_care) << 72) | (symbol.first_word << 56)
+                              | (symbol.last_word << 40) | (symbol.sent << 28) | (symbol.data << 16)
+                              | (symbol.min_rel << 4) | symbol.weak_idx)
+                symbol_count += 1
+        expect.append(0xF << 76)
+        accepted = sum(1 for entry in self.timeline if isinstance(entry, Word) and entry.accepted)
+        decision_errors = sum(1 for segment in segments
+                              for symbol, dont_care in zip(segment["symbols"], segment["dont_care"])
+                              if not dont_care and symbol.data != symbol.sent)
+        if self.flags & 1 and decision_errors:
+            raise AssertionError(f"{self.name}: {decision_errors} symbols differ from the data sent")
+        assert len(self.ops) + 1 <= 4096 and len(self.words) <= 1024 and len(expect) <= 16384
+
+        info = [FORMAT_VERSION, self.window, len(self.ops), len(self.words), len(expect), self.flags, accepted,
+                symbol_count]
+        folder = path / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        banner = f"// generated by model/gen_cases.py, run {self.name}, seed {self.seed}, WINDOW {self.window}\n"
+
+        def write_lines(name, values, digits):
+            text = banner + "".join(f"{value:0{digits}x}\n" for value in values)
+            (folder / name).write_text(text)
+
+        write_lines("info.hex", info, 8)
+        write_lines("ops.hex", self.ops, 24)
+        word_values = [sum((int(sample) & 0xFF) << (8 * i) for i, sample in enumerate(samples))
+                       for samples in self.words]
+        write_lines("words.hex", word_values, 256)
+        write_lines("expect.hex", expect, 20)
+        return {"run": self.name, "ops": len(self.ops), "words": len(self.words), "accepted": accepted,
+                "symbols": symbol_count, "segments": len(segments),
+                "dont_care": sum(sum(segment["dont_care"]) for segment in segments),
+                "decision_errors": decision_errors}
+
+
+# runs
+
+def workload(window):
+    run = Run("workload", 101, window, sigma=3.0)
+    run.flags = 2
+    run.drop()
+    run.drop()
+    run.load(run.tile_configs())
+    run.measure(True)
+    run.traffic(320)
+    run.measure(False)
+    run.drain()
+    return run
+
+
+def half_rate(window):
+    run = Run("half_rate", 102, window, sigma=3.0)
+    run.load(run.tile_configs(), rate=1)
+    run.traffic(120)
+    run.idle(3)
+    run.traffic(40)
+    run.idle(1)
+    run.traffic(1)
+    run.idle(2)
+    run.slip(7)
+    run.traffic(40)
+    run.drain()
+    return run
+
+
+def idle_ring(window):
+    run = Run("idle_ring", 103, window)
+    run.load(run.tile_configs())
+    for step in range(48):
+        tile = int(run.rng.integers(TILES))
+        addr = int(run.rng.choice([0x04, 0x05, 0x06, 0x07, 0x08] + [0x10 + i for i in range(16)]))
+        run.write(tile_hops(tile), addr, int(run.rng.integers(1 << 16)), wait=False)
+        run.read(tile_hops(tile), addr)
+        if step % 8 == 7:
+            run.read(TOP_HOPS, STATUS)
+            run.read(TOP_HOPS, LOADED)
+    run.drain()
+    return run
+
+
+def ring_access(window):
+    run = Run("ring_access", 104, window)
+    last = LAST_TILE_HOPS
+
+    # identity and reset values
+    run.read(TOP_HOPS, NODE_ID)
+    run.read(tile_hops(0), NODE_ID)
+    run.read(last, NODE_ID)
+    run.read(TOP_HOPS, STATUS)
+    run.read(TOP_HOPS, LOADED)
+    run.read(TOP_HOPS, RATE)
+    run.read(TOP_HOPS, COMMIT)
+    for addr in (0x04, 0x05, 0x06, 0x07, 0x08, 0x10, 0x1F):
+        run.read(tile_hops(0), addr)
+    for addr in (0x01, 0x03, 0x09, 0x0F, 0x20, 0xFF):
+        run.read(last, addr)
+    run.read(TOP_HOPS, 0x05)
+
+    # unused bits and read-only registers
+    run.write(tile_hops(0), 0x04, 0xAB37)
+    run.read(tile_hops(0), 0x04)
+    run.write(last, 0x08, 0xFFF9)
+    run.read(last, 0x08)
+    run.write(last, 0x1F, 0x1280)
+    run.read(last, 0x1F)
+    run.write(tile_hops(0), NODE_ID, 0x1234)
+    run.read(tile_hops(0), NODE_ID)
+    run.write(TOP_HOPS, LOADED, 0x00FF)
+    run.read(TOP_HOPS, LOADED)
+    run.write(TOP_HOPS, RATE, 0xFFFE)
+    run.read(TOP_HOPS, RATE)
+    run.write(last, 0x0C, 0x5555)
+    run.read(last, 0x0C)
+
+    # broadcast write and read
+    run.write(0, 0x05, 0x0035, bcast=True)
+    for tile in (0, 3, 7):
+        run.read(tile_hops(tile), 0x05)
+    run.write(0, 0x04, 0x0021, bcast=True)
+    run.read(TOP_HOPS, RATE)
+    run.read(tile_hops(0), 0x04)
+    run.read(tile_hops(4), 0x04)
+    run.read(0, NODE_ID, sent=0x5A5A, bcast=True)
+
+    # hop counts past the last node
+    run.write(9, 0x06, 0x0011)
+    run.write(15, 0x06, 0x0022)
+    run.read(last, 0x06)
+    run.read(tile_hops(0), 0x06)
+    run.read(12, NODE_ID, sent=0x1234)
+    run.read(9, NODE_ID, sent=0x4321)
+
+    # commit of one tile
+    run.write(tile_hops(0), COMMIT, 1)
+    run.settle_commits([tile_hops(0)])
+    run.read(tile_hops(0), STATUS)
+    run.read(TOP_HOPS, LOADED)
+
+    # shadow write while a commit is pending, then write 1 to clear
+    run.write(last, COMMIT, 1, wait=False)
+    run.write(last, 0x04, 0x0030)
+    run.settle_commits([last])
+    run.read(last, STATUS)
+    run.read(last, 0x04)
+    run.write(last, STATUS, 0x0004)
+    run.read(last, STATUS)
+
+    # commit while a commit is pending
+    run.write(last, COMMIT, 1, wait=False)
+    run.write(last, COMMIT, 1)
+    run.settle_commits([last])
+    run.read(last, STATUS)
+    run.write(last, STATUS, 0xFFFF)
+    run.read(last, STATUS)
+    run.write(last, COMMIT, 0)
+    run.read(last, STATUS)
+
+    # top commit, then every tile
+    run.write(TOP_HOPS, RATE, 0)
+    run.commit_top()
+    run.read(TOP_HOPS, STATUS)
+    run.commit_tiles()
+    run.read(TOP_HOPS, STATUS)
+    run.read(TOP_HOPS, LOADED)
+
+    # header with idle words before its data word
+    run.raw(run.header(1, tile_hops(2), 0x06), sof=True)
+    run.raw(idle=True)
+    run.raw(idle=True)
+    run.raw(0x0013)
+    run.nodes[tile_hops(2)].write(0x06, 0x0013, False)
+    run.read(tile_hops(2), 0x06)
+
+    # header in place of a data word, then a data word without a header
+    run.raw(run.header(1, tile_hops(2), 0x06), sof=True)
+    run.write(tile_hops(2), 0x07, 0x0044)
+    run.read(tile_hops(2), 0x06)
+    run.read(tile_hops(2), 0x07)
+    run.raw(0x0077)
+    run.read(tile_hops(2), 0x06)
+    run.drain()
+    return run
+
+
+def core_reset(window):
+    run = Run("core_reset", 105, window, sigma=2.0)
+    run.load(run.tile_configs())
+    run.traffic(60)
+
+    # core reset in traffic, with a commit that must be refused
+    run.core_reset(True)
+    for _ in range(6):
+        run.drop()
+    run.write(tile_hops(2), COMMIT, 1)
+    run.read(tile_hops(2), STATUS)
+    run.read(TOP_HOPS, STATUS)
+    run.read(tile_hops(2), 0x04)
+    for _ in range(4):
+        run.drop()
+
+    # release, then a ring access in the first cycle
+    run.core_reset(False)
+    run.read(TOP_HOPS, STATUS, mask=0xFFFF & ~IN_RESET)
+    for _ in range(4):
+        run.drop()
+    run.read(TOP_HOPS, STATUS)
+    run.read(TOP_HOPS, LOADED)
+
+    # reload from the untouched shadows
+    run.write(tile_hops(2), STATUS, WRITE_ERROR)
+    run.commit_tiles()
+    run.commit_top()
+    run.wait_ready()
+    run.traffic(60)
+    run.drain()
+    return run
+
+
+def ring_reset(window):
+    run = Run("ring_reset", 106, window, sigma=2.0)
+    first = run.tile_configs()
+    second = run.tile_configs(h1=8, h2=2)
+    third = run.tile_configs(h0=26, h1=12, h2=3, nl=[2] * 16)
+
+    # three commits
+    run.load(first)
+    run.traffic(16)
+    for configs in (second, third):
+        run.write_config(configs)
+        run.commit_tiles()
+        run.commit_top()
+        run.traffic(16)
+    run.traffic(24)
+
+    # ring reset in traffic, cutting a frame after its header
+    run.raw(run.header(1, tile_hops(3), 0x04), sof=True)
+    run.idle(30)
+    run.ring_reset(True)
+    run.traffic(50)
+    run.ring_reset(False)
+    run.read(tile_hops(3), 0x04)
+    run.read(tile_hops(3), STATUS)
+    run.read(TOP_HOPS, STATUS)
+    run.read(TOP_HOPS, RATE)
+    run.traffic(40)
+
+    # the ring works again
+    run.write_config([dataclasses.replace(third[0], h1=11)] + [TileConfig()] * (TILES - 1))
+    run.write(tile_hops(0), COMMIT, 1)
+    run.settle_commits([tile_hops(0)])
+    run.traffic(24)
+    run.drain()
+    return run
+
+
+def rate_change(window):
+    run = Run("rate_change", 107, window, sigma=2.0)
+    run.load(run.tile_configs())
+    run.traffic(30)
+
+    # to half rate
+    run.idle(4)
+    run.write(TOP_HOPS, RATE, 1)
+    run.commit_top()
+    run.wait_ready()
+    run.traffic(30)
+
+    # ring reset at half rate, then a commit to a stopped tile
+    run.ring_reset(True)
+    run.traffic(50)
+    run.ring_reset(False)
+    run.read(TOP_HOPS, RATE)
+    run.read(TOP_HOPS, STATUS)
+    stopped = run.tile_configs(h1=7, h2=3)[5]
+    run.write_config([TileConfig.from_registers(run.nodes[1 + k].shadow) for k in range(5)] + [stopped]
+                     + [TileConfig.from_registers(run.nodes[1 + k].shadow) for k in range(6, TILES)])
+    run.write(tile_hops(5), COMMIT, 1)
+    run.read(tile_hops(5), STATUS)
+    run.traffic(20)
+
+    # back to full rate
+    run.idle(4)
+    run.write(TOP_HOPS, RATE, 0)
+    run.commit_top()
+    run.wait_ready()
+    run.poll(tile_hops(5), STATUS, PENDING, 0)
+    run.read(tile_hops(5), STATUS)
+    run.traffic(40)
+    run.drain()
+    return run
+
+
+def align(window):
+    run = Run("align", 108, window, sigma=2.0)
+    run.load(run.tile_configs())
+
+    # lock rising late
+    run.traffic(4, lock=False)
+    run.accept(lock=True, phase=12)
+    run.accept(lock=True, phase=15)
+    run.traffic(10)
+
+    # phase slip while locked
+    run.slip(3)
+    run.traffic(8)
+
+    # lock low while aligned, with gaps
+    run.traffic(3, lock=False)
+    run.idle(2)
+    run.traffic(2, lock=False)
+    run.traffic(5)
+
+    # phases 10 to 15 count as no lock
+    for phase in range(10, 16):
+        run.accept(lock=True, phase=phase)
+    run.traffic(4)
+
+    # gaps move nothing
+    run.idle(3)
+    run.traffic(4)
+    run.idle(1)
+    run.traffic(2)
+
+    # a new phase in every word
+    for _ in range(6):
+        run.slip(int(run.rng.integers(1, 10)))
+        run.accept()
+    run.traffic(4)
+    run.drain()
+    return run
+
+
+def noiseless(window, taps):
+    run = Run("noiseless", 109, window, channel=taps, sigma=0.0)
+    run.flags = 1
+    run.load(run.tile_configs())
+    run.accept(lock=False)
+    run.traffic(150)
+    run.drain()
+    return run
+
+
+def commit_traffic(window):
+    run = Run("commit_traffic", 110, window, sigma=2.0)
+    run.load(run.tile_configs())
+    run.traffic(40)
+
+    # new taps in the shadows, then a commit while words flow
+    run.write_config(run.tile_configs(h0=26, h1=6, h2=1, nl=[-2, 1] * 8))
+    run.read(LAST_TILE_HOPS, 0x04)
+    run.traffic(10)
+    run.commit_in_traffic([tile_hops(k) for k in range(TILES)], bcast=True)
+    while run.cycle < run.dont_care_until:
+        run.traffic(2)
+        run.idle(int(run.rng.integers(4, 9)))
+    run.traffic(60)
+    run.poll(LAST_TILE_HOPS, STATUS, PENDING, 0)
+    run.traffic(20)
+    run.drain()
+    return run
+
+
+def burst_edges(window):
+    run = Run("burst_edges", 111, window, sigma=2.0)
+    run.drop()
+    run.drop()
+    run.load(run.tile_configs())
+
+    # the first word after reset alone, then bursts of growing length
+    run.accept()
+    for length, gap in ((1, 1), (2, 2), (3, 1), (1, 5), (5, 1), (1, 1), (4, 3), (2, 1), (6, 2), (1, 1)):
+        run.idle(gap)
+        run.traffic(length)
+    for _ in range(12):
+        run.idle(int(run.rng.integers(1, 5)))
+        run.traffic(int(run.rng.integers(1, 7)))
+    run.drain()
+    return run
+
+
+NOISELESS_TAPS = dict(h0=21, h1=12, h2=6, nl=[5, -5, 5, -5, -5, 5, -5, 5, 5, 5, -5, -5, -5, -5, 5, 5])
+
+RUNS = {
+    "workload": workload,
+    "half_rate": half_rate,
+    "idle_ring": idle_ring,
+    "ring_access": ring_access,
+    "core_reset": core_reset,
+    "ring_reset": ring_reset,
+    "rate_change": rate_change,
+    "align": align,
+    "noiseless": lambda window: noiseless(window, NOISELESS_TAPS),
+    "commit_traffic": commit_traffic,
+    "burst_edges": burst_edges,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench runs into tests/cases/")
+    parser.add_argument("--window", type=int, default=24)
+    parser.add_argument("--out", type=pathlib.Path,
+                        default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+    lead_of(arguments.window)
+
+    print(f"{'run':16} {'ops':>5} {'words':>6} {'accepted':>9} {'symbols':>8} {'segments':>9} {'dont care':>10} "
+          f"{'errors':>7}")
+    for name in arguments.runs:
+        run = RUNS[name](arguments.window)
+        summary = run.finish(arguments.out)
+        print(f"{name:16} {summary['ops']:5} {summary['words']:6} {summary['accepted']:9} {summary['symbols']:8} "
+              f"{summary['segments']:9} {summary['dont_care']:10} {summary['decision_errors']:7}", flush=True)
+
+
+if __name__ == "__main__":
+    main()
