@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete cases through it. Each row gives the
+failing case, its severity, the fix that the specification now holds, and the bench run (``tb/``, by its
+``+test`` name) or flow run (``runs/``) that covers it. A second reading of the plan added the rows S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Word N is cut when N+1 arrives, but by then N-1, which holds tile 0's lead-in, has left the delay register,
+       so tile 0 decides from wrong lead-in samples at both rates.
+     - serious
+     - A LEAD-sample register keeps the last LEAD samples of N-1 for one more cycle, with two register hops across
+       the die.
+     - ``workload`` and ``half_rate`` against the model, tile 0's first decisions included
+   * - R2
+     - The first word after reset takes tile 0's lead-in from unwritten flops, and the last word of a burst takes
+       tile 7's tail from a stale word.
+     - serious
+     - Each word carries its neighbours' valid bits, and a neighbour that was not valid gives zero samples, in the
+       model too.
+     - ``burst_edges`` and ``core_reset``
+   * - R3
+     - With thresholds at plus and minus h0 on the raw sample, h = (1, 0.5, 0.2), a = +1 after two -3 gives
+       y = -1.1 h0, so the pair is {-3, -1} and the true level is not a state.
+     - serious
+     - The pair is chosen from ``z = y - h1*t(j-1) - h2*t(j-2)`` with tentative levels from a slicer chain that
+       runs ahead of the trellis.
+     - ``noiseless`` at the largest supported taps, with zero decision errors
+   * - R4
+     - The stated 475 by 238 um box cannot hold its own floorplan: the right leg needs 123 um against 119 um.
+     - serious
+     - The box is derived from the tile size, the channels and each band's width, and fixed at RTL freeze.
+     - floorplan check in CI and the top's first global route (``runs/``)
+   * - R5
+     - The top strip at the notch end carries about 450 sample nets against 400 for 10 um, and the bottom strip
+       left of L3 644 against 600 for 15 um.
+     - serious
+     - Each band is sized from its worst cut with its repeaters, at least 14 um and 18 um for those two.
+     - the top's global route congestion, with no overflow (``runs/``)
+   * - R6
+     - One step holds about 1,000 logic cells and the tile about 7,000 flops, 30,600 to 38,700 cells against the
+       estimate of 25,000.
+     - serious
+     - WINDOW is set from the first synthesis, and the planned size is corrected if the tile is still off.
+     - the trial synthesis record in ``runs/``
+   * - R7
+     - After an odd number of commits a ring reset clears the toggle, the core side sees 1 to 0 as a commit, and
+       traffic runs on zero taps.
+     - serious
+     - Each core side synchronizes the ring reset, ignores the toggle while it is asserted, and takes its new
+       level on release without a copy.
+     - ``ring_reset`` (three commits, then a ring reset in traffic)
+   * - R8
+     - An automatic reload after a core reset takes 3 to 30 words, which leave with zero taps.
+     - serious
+     - The core reset sets the active registers to their reset values and clears ``cfg_loaded``, and no word is
+       accepted until every running node is loaded by a commit.
+     - ``core_reset``
+   * - R9
+     - The top node leaves ring reset two edges before tile 0, which then parses a data word as a header.
+     - serious
+     - Frames carry ``sof``, every ring node leaves reset on the same ring edge, and the core reset releases the
+       top's input stage last.
+     - ``ring_reset`` (reset in mid-frame, access in the first cycle after it)
+   * - R10
+     - Stopping tiles 4 to 7 at a change to half rate freezes WINDOW+5 windows, which later leave paired with
+       wrong halves, and a commit to a stopped tile never completes.
+     - serious
+     - The top stops accepting words, drains the tiles, then stops their clocks; on return it restarts them and
+       waits for ``cfg_loaded``. The rate travels with each word.
+     - ``rate_change``
+   * - R11
+     - One M9 strap per bump column touches a VDD bump and a VSS bump, shorting the rails.
+     - serious
+     - Two straps per bump column and row, one per rail, each tapping only its own rail's bumps.
+     - the top's grid and drop checks with the bumps as sources (``runs/``)
+   * - R12
+     - A per-word phase moves every word, so a rule that realigns on any change realigns on every word.
+     - minor
+     - The gearbox predicts each word's phase and realigns only on a mismatch while locked.
+     - ``align``
+   * - R13
+     - Steps after the lead-in and in the tail need levels two steps back, which the survivors did not keep.
+     - minor
+     - Each state keeps its last two levels at every step.
+     - ``noiseless``
+   * - R14
+     - A target that passes a taken frame on with count zero lets every later tile take it.
+     - minor
+     - Every node decrements the count, wrapping, so only one node sees zero.
+     - ``ring_access`` (tile 0, tile 7 and a broadcast)
+   * - R15
+     - The bits of the last word before a gap wait in the residue without bound.
+     - minor
+     - Latency is defined in continuous traffic, and the specification states the hold-over.
+     - ``workload`` latency figure
+   * - R16
+     - About 2,000 long top nets need 2,000 to 4,000 repeaters that the top's cell budget left out.
+     - minor
+     - Counted in the placed cell total and in each band's area.
+     - the top's placement record in ``runs/``
+   * - S1
+     - The plan predicted the next phase as plus 6 at full rate and plus 8 at half rate, but a correct lock moves
+       the boundary by 256 mod 10, so the phase goes 0, 4, 8, 2, 6 and four words in five would realign.
+     - serious
+     - The prediction follows the residue, ``P = (10 - R) mod 10``, which is plus 4 per full-rate word and plus 2 per
+       half-rate word. The cases take phases from absolute bit positions in a continuous RS stream.
+     - ``align`` and ``workload``
+   * - S2
+     - A slicer chain started from zero with h1 = 0.6 h0 can slice +3, -1, +3, -1 without end on a run of +1, so
+       noise at a decided step removes the true level from the pair.
+     - serious
+     - Four slicer chains run through the lead-in, one from each previous level, and the one with the least
+       accumulated error continues into the decided steps.
+     - ``noiseless`` and the model's comparison with a full-state detector (``model/README.rst``)
+   * - S3
+     - A ring reset at half rate is missed by the stopped tiles' core sides, which later take the cleared toggle as
+       a commit and load default taps.
+     - serious
+     - The clocks of stopped tiles run during either reset and 16 core cycles after its release.
+     - ``rate_change`` (ring reset at half rate, then back to full rate)
+   * - S4
+     - A commit written during a core reset has no defined outcome, and one reading leaves ``cfg_loaded`` low
+       with the commit acknowledged.
+     - serious
+     - Each node synchronizes the core reset into the ring side and refuses commits while it is asserted, with
+       ``write_error``; a pending commit is cancelled and the toggle realigned without a copy.
+     - ``core_reset``
+   * - S5
+     - No port tells the equalizer which word is the first at a new rate, so words sent early are cut in half.
+     - serious
+     - The host holds ``eq_valid`` low from before the rate commit until ``STATUS`` shows the new rate and
+       ``ready``. Words in between are dropped.
+     - ``rate_change``
