@@ -48,9 +48,10 @@ $(TILE_EQUIVALENCE)/pass: $(TILE_BUILD)/5_place.odb $(TILE_RTL) tools/mlse_tile.
 	mkdir -p $(TILE_EQUIVALENCE)/in $(TILE_EQUIVALENCE)/lib
 	for lib in $(TILE_LIBERTY); do case $$lib in *.gz) gunzip -c $$lib ;; *) cat $$lib ;; esac \
 	    > $(TILE_EQUIVALENCE)/lib/$$(basename $$lib .gz); done
-	$(SYNTHESIS) ref --top mlse_tile $(addprefix --lib ,$(wildcard $(TILE_EQUIVALENCE)/lib/*.lib)) \
+	$(SYNTHESIS) ref --top mlse_tile $$(for lib in $(TILE_EQUIVALENCE)/lib/*.lib; do echo --lib $$lib; done) \
 	    --remove-port scan_out -o $(TILE_EQUIVALENCE)/in/reference.v $(TILE_RTL)
 	python3 scripts/drop_ports.py scan_out < $(TILE_BUILD)/5_place.v > $(TILE_EQUIVALENCE)/in/placed.v
+	cp -r $(TILE_BUILD)/stages $(TILE_EQUIVALENCE)/in/stages
 	cp tools/mlse_tile.eqcheck.yaml $(TILE_EQUIVALENCE)/job.yaml
 	cd $$(realpath $(TILE_EQUIVALENCE)) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee run.log
 	touch $@
