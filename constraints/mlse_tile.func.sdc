@@ -46,7 +46,8 @@ set_output_delay {*}$ring -max 6000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # crossings
-set first_stages [get_cells {*.stage1*}]
+set first_stages [get_pins {*.stage1*/D}]
+set shadows [get_cells {*.shadow_* *.g_shadow_nl*}]
 
 # Bound the commit toggle and the ring reset on their way into the core-side synchronizers to one core period,
 # without hold, because the ring and core clocks are asynchronous and the synchronizer takes their metastability.
@@ -57,3 +58,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to $first_stages
 # period, without hold, for the same reason.
 set_max_delay 1205 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $first_stages
+
+# Bound the shadow-to-active copy to one core period, without hold. The copy waits for the commit toggle to pass
+# the core-side synchronizer, and the ring side writes no shadow while a commit is pending, so the shadows are
+# steady for at least two core cycles before the active registers take them.
+set_max_delay 1205 -ignore_clock_latency -from $shadows -to [get_clocks core_clk]
+set_false_path -hold -from $shadows -to [get_clocks core_clk]

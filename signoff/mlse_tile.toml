@@ -1,0 +1,73 @@
+# Anapaest-MLSE tile: sign-off configuration
+include = "signoff/mlse_tile.limits.toml"
+design = "designs/mlse_tile.json"
+
+[files]
+synth = "build/mlse_tile/1_synth.v"
+def = "build/mlse_tile/6_final.def"
+gds = "build/mlse_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_tile.shift.sdc"]
+
+# core ports: the top owns 60% of the period on both sides of every tile pin
+[[timing.port]]
+name = ["win_*", "core_rst_n", "scan_in[0]"]
+modes = ["func"]
+input_ns = [0.0, 0.723]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["dec_*", "cfg_loaded", "scan_out[0]"]
+modes = ["func"]
+output_ns = [0.0, 0.723]
+load_ff = 4.0
+
+# ring ports: the tile keeps 40% of the ring period
+[[timing.port]]
+name = ["ring_in_*", "ring_rst_n", "scan_in[1]"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["ring_out_*", "scan_out[1]"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+load_ff = 4.0
+
+# shift: the tile keeps 40% of the scan period on every port
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# clocks and scan_en
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan stage swaps every flop for its scan twin and stitches the chains after the first placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.commit_toggle", "u_config.commit_ack", "u_config.cfg_loaded", "ring_rst_n_pin", "core_rst_n_pin"]
+reason = "commit and acknowledge toggles, status bits and each domain's registered reset into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.shadow_*", "u_config.g_shadow_nl*"]
+reason = "the active registers copy the shadows only after the commit toggle has passed the core-side synchronizer"
