@@ -1,0 +1,15 @@
+rtl/common/mlse_clock_gate.sv
+rtl/common/mlse_sync.sv
+rtl/common/mlse_ring_node.sv
+rtl/tile/mlse_tile_config.sv
+rtl/tile/mlse_delay_line.sv
+rtl/tile/mlse_leadin_slicer.sv
+rtl/tile/mlse_slicer.sv
+rtl/tile/mlse_branch_metric.sv
+rtl/tile/mlse_acs_step.sv
+rtl/tile/mlse_reliability.sv
+rtl/tile/mlse_decision.sv
+rtl/tile/mlse_trellis.sv
+rtl/tile/mlse_tile.sv
+tb/models/ICGx1_ASAP7_75t_L.v
+tests/unit/tile/tb_mlse_tile.sv
