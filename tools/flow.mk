@@ -26,9 +26,11 @@ $(TILE_BUILD)/5_place.odb: $(TILE_BUILD)/4_scan.odb flow/tile/place.tcl flow/com
 	$(ROUTER) -exit flow/tile/place.tcl 2>&1 | tee $(TILE_BUILD)/5_place.log
 
 # tile views, one corner a session
-$(TILE_BUILD)/views/mlse_tile_%.lib: $(TILE_BUILD)/5_place.odb flow/tile/views.tcl $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC)
+# Each session leaves mlse_tile_CORNER.lib, and the slow one the abstract too, beside its mark.
+$(TILE_BUILD)/views/%.ok: $(TILE_BUILD)/5_place.odb flow/tile/views.tcl $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC)
 	mkdir -p $(TILE_BUILD)/views
 	FLOW_CORNER=$* $(ROUTER) -exit flow/tile/views.tcl 2>&1 | tee $(TILE_BUILD)/views/$*.log
+	touch $@
 
 # tile constraint and grid checks, one mode a session
 $(TILE_BUILD)/checks/%.ok: $(TILE_BUILD)/5_place.odb flow/tile/check.tcl $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC)
