@@ -27,7 +27,7 @@ floorplan-tile: $(TILE_BUILD)/2_floorplan.odb
 pdn-tile: $(TILE_BUILD)/3_pdn.odb
 scan-tile: $(TILE_BUILD)/4_scan.odb
 place-tile: $(TILE_BUILD)/5_place.odb
-views-tile: $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/mlse_tile_$(corner).lib)
+views-tile: $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/$(corner).ok)
 
 check-floorplan-tile: $(TILE_BUILD)/5_place.odb
 	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/5_place.def --settings flow/tile/settings.tcl
