@@ -7,10 +7,12 @@ EQUIVALENCE := eqcheck
 TILE_STAGE_SCRIPTS := flow/common/platform.tcl flow/tile/settings.tcl
 
 # tile synthesis
+# A constraint that synthesis cannot apply, an unmatched name among them, stops the flow.
 $(TILE_BUILD)/1_synth.v: tools/synth.tcl $(TILE_RTL) $(TILE_FUNC_SDC)
 	mkdir -p $(TILE_BUILD)
 	$(SYNTHESIS) tools/synth.tcl out $(TILE_BUILD) top mlse_tile sdc $(TILE_FUNC_SDC) threads $(THREADS) \
 	    sources "$(TILE_RTL)" 2>&1 | tee $(TILE_BUILD)/1_synth.log
+	! grep -F "[SDC-002]" $(TILE_BUILD)/1_synth.log
 
 # tile physical stages
 $(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/1_synth.v flow/tile/floorplan.tcl $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC)
