@@ -61,6 +61,16 @@
       "tests/cases"
     ],
     "plusargs": [
+      "+test=align",
+      "+test=burst_edges",
+      "+test=commit_traffic",
+      "+test=core_reset",
+      "+test=half_rate",
+      "+test=idle_ring",
+      "+test=noiseless",
+      "+test=rate_change",
+      "+test=ring_access",
+      "+test=ring_reset",
       "+test=workload"
     ]
   },

@@ -119,12 +119,12 @@ routing layers at M6 or below, supply pins on M6, taps present within 30 um of e
 flop left, and both chains traced from ``scan_in`` to ``scan_out`` through every scan flop. It exits with 1 on a
 miss.
 
-A patched copy of the placed DEF shows the check failing. ``tests/cases/floorplan_bad_def.py`` moves
+A patched copy of the placed DEF shows the check failing. ``tests/floorplan/bad_def.py`` moves
 ``win_sample[0]`` to the left edge, turns one scan flop back into a plain flop and removes every tap cell:
 
 .. code-block:: text
 
-   python3 tests/cases/floorplan_bad_def.py < build/mlse_tile/5_place.def > build/mlse_tile/checks/5_place_bad.def
+   python3 tests/floorplan/bad_def.py < build/mlse_tile/5_place.def > build/mlse_tile/checks/5_place_bad.def
    python3 scripts/check_floorplan.py --def build/mlse_tile/checks/5_place_bad.def --settings flow/tile/settings.tcl
    MISS  193 pins win_* on the top edge: off it win_sample[0]
    MISS  0 tap cells placed

@@ -25,7 +25,8 @@ set scan_growth [expr {$flops * ([$scan getWidth] - [$plain getWidth]) * [$scan 
 # outline
 # The core holds the final cell area at the target utilization. The tile's aspect then makes the box twice as
 # wide as high: three tile columns with two channels and two vertical strips span half the width, and one tile row
-# with the bottom and notch strips spans half the height, so 3 * width = 2 * height + offset.
+# with the bottom and notch strips spans half the height, so 3 * width = 2 * height + offset. Putting that width
+# into (width - 2 * margin) * (height - 2 * margin) = core area leaves a quadratic in the height.
 set final_area [expr {($cell_area + $scan_growth) * (1.0 + $growth_allowance)}]
 set core_target [expr {$final_area / $target_utilization}]
 set offset [expr {2 * ($bottom_strip + $notch_strip) - 2 * $channel - $vertical_strip - $left_strip}]

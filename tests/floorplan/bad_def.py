@@ -13,7 +13,7 @@ def spoil(text):
     text, plain = re.subn(r"( SDFHx1_ASAP7_75t_L )", " DFFHQNx1_ASAP7_75t_L ", text, count=1)
     # drop every tap cell
     text, taps = re.subn(r"^\s*- \S+ TAPCELL_ASAP7_75t_L .*?;\n", "", text, flags=re.M)
-    print("floorplan_bad_def: moved %d pin, unscanned %d flop, removed %d taps" % (moved, plain, taps), file=sys.stderr)
+    print("bad_def: moved %d pin, unscanned %d flop, removed %d taps" % (moved, plain, taps), file=sys.stderr)
     return text
 
 
