@@ -64,7 +64,7 @@ reason = "the scan stage swaps every flop for its scan twin and stitches the cha
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.commit_toggle", "u_config.commit_ack", "u_config.cfg_loaded", "ring_rst_n_pin", "core_rst_n_pin"]
+from = ["u_config.commit_toggle*", "u_config.commit_ack*", "u_config.cfg_loaded*", "ring_rst_n_pin*", "core_rst_n_pin*"]
 reason = "commit and acknowledge toggles, status bits and each domain's registered reset into the other domain"
 
 [[crossing]]
