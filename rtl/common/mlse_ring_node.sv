@@ -51,8 +51,8 @@ module mlse_ring_node #(
     // register access on the taken frame's data word
     assign reg_write = data_word & frame_write;
     assign reg_read = data_word & frame_read;
-    assign reg_addr = frame_addr;
-    assign reg_wdata = in_data;
+    assign reg_addr = (reg_write | reg_read) ? frame_addr : 8'h00;
+    assign reg_wdata = reg_write ? in_data : 16'h0000;
 
     // frame state, ended by every header and every data word
     always_ff @(posedge clk) begin

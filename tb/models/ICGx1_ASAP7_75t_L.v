@@ -10,9 +10,9 @@ module ICGx1_ASAP7_75t_L (
     reg latched;
 
     // transparent while the clock is low
-    always @(CLK or ENA or SE) begin
+    always_latch begin
         if (!CLK) begin
-            latched <= ENA | SE;
+            latched = ENA | SE;
         end
     end
 
