@@ -333,8 +333,8 @@ Commit
 Writing ``COMMIT`` toggles the node's commit toggle, and ``commit_pending`` is set until the core side has copied the
 shadows and acknowledged. The core side sees the toggle through a two-flop synchronizer, copies the shadows into the
 active registers in one core cycle, and returns an acknowledge toggle through a synchronizer. In a tile the table
-``T`` follows one cycle after the copy, and ``cfg_loaded`` rises with it. A commit takes 5 to 8 ring cycles from the
-data word of its frame to ``commit_pending`` falling.
+``T`` follows one cycle after the copy, and ``cfg_loaded`` rises with it. At the specified clock periods a commit takes
+3 or 4 ring cycles from the data word of its frame to ``commit_pending`` falling.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

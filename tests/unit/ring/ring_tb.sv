@@ -602,9 +602,9 @@ module ring_tb;
         check("a commit to tile 3 completes without an error", ok);
         check("tile 3 active registers and table match its shadows", active_matches(3, shadow[3]));
         check("cfg_loaded of tile 3 alone is high", cfg_loaded == 8'b0000_1000);
-        check($sformatf("commit_pending fell %0d ring cycles after the data word (5 to 8 specified)",
+        check($sformatf("commit_pending fell %0d ring cycles after the data word (3 or 4 specified)",
                         commit_cycles.size() > 0 ? commit_cycles[0] : -1),
-              commit_cycles.size() == 1 && commit_cycles[0] >= 5 && commit_cycles[0] <= 8);
+              commit_cycles.size() == 1 && commit_cycles[0] >= 3 && commit_cycles[0] <= 4);
         cycle(4);
         check_status(tile_node(3), 16'h0002, "tile 3 STATUS shows cfg_loaded");
         read_node(TOP, ADDR_LOADED, value);
