@@ -96,8 +96,9 @@ asynchronous pass a synchronizer before use.
 Tile ports
 ----------
 
-``mlse_tile`` has one parameter, ``WINDOW``, which is never overridden at the top. Every input except the clocks is
-registered at the pin, and every output comes from a register.
+``mlse_tile`` has one parameter, ``WINDOW``, which is never overridden at the top. Every core-domain input is
+registered at the pin and every output comes from a register. The ring ports are the exception on the input side:
+the ring node registers the ring word once, at its output, so ``ring_in_*`` passes the node's frame logic first.
 
 .. list-table::
    :header-rows: 1
