@@ -58,6 +58,11 @@ set_max_delay 1205 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Scan ports
-# The scan flops' SI pins are selected only in shift mode, and the chains' last flops are not observed here.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains shift only in shift mode. Here the scan pins get the ring host's budget, so that each path through
+# them stays bounded, by the crossing limits where a chain sits on the core tree. scan_clk reaches only the
+# deselected leg of the clock muxes.
+set scan_inputs [get_ports {scan_in[*] scan_clk}]
+set_input_delay {*}$ring_outside -max 4500 $scan_inputs
+set_input_delay {*}$ring_outside -min 0 $scan_inputs
+set_output_delay {*}$ring_outside -max 4500 [get_ports {scan_out[*]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[*]}]

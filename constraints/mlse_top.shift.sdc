@@ -30,11 +30,17 @@ set_output_delay {*}$scan_outside -max 4500 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports
-# The tester holds the functional inputs and ignores the functional outputs while the chains shift.
-set_false_path -from [get_ports {eq_valid eq_sample[*] eq_align_lock eq_align_phase[*]}]
-set_false_path -from [get_ports {ring_in_valid ring_in_sof ring_in_data[*]}]
-set_false_path -to [get_ports {fec_valid[*] fec_data[*] fec_min_rel[*] fec_weak_idx[*]}]
-set_false_path -to [get_ports {ring_out_valid ring_out_sof ring_out_data[*]}]
+# The tester holds the functional inputs and ignores the functional outputs while the chains shift. They get the
+# scan pins' budget so that every path stays bounded. core_clk and ring_clk reach only the deselected leg of the
+# clock muxes.
+set held_inputs [get_ports {eq_valid eq_sample[*] eq_align_lock eq_align_phase[*] ring_in_valid ring_in_sof
+    ring_in_data[*] core_clk ring_clk}]
+set_input_delay {*}$scan_outside -max 4500 $held_inputs
+set_input_delay {*}$scan_outside -min 0 $held_inputs
+set ignored_outputs [get_ports {fec_valid[*] fec_data[*] fec_min_rel[*] fec_weak_idx[*] ring_out_valid ring_out_sof
+    ring_out_data[*]}]
+set_output_delay {*}$scan_outside -max 4500 $ignored_outputs
+set_output_delay {*}$scan_outside -min 0 $ignored_outputs
 
 # Resets
 # Both resets are asynchronous and enter two-flop synchronizers, so only the wire to the first stage is bounded.
