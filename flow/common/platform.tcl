@@ -5,10 +5,12 @@ set corner SS
 if {[info exists ::env(FLOW_CORNER)]} { set corner $::env(FLOW_CORNER) }
 set_thread_count $::env(THREADS)
 
-# technology and cell views
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+# technology and cell views, unless a checkpoint has brought them
+if {[[ord::get_db] getTech] eq "NULL"} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 
 # timing views
 # Flops and clock gates exist in LVT only. The RVT buffers are read for the port drivers that the

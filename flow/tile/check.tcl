@@ -1,9 +1,8 @@
 # Tile constraint and grid checks
 
-source flow/common/platform.tcl
 source flow/tile/settings.tcl
-
 read_db $build/5_place.odb
+source flow/common/platform.tcl
 
 # constraints of one mode
 # A name that matches nothing and any gap that check_setup finds stop the flow.

@@ -1,7 +1,7 @@
 # Tile floorplan
 
-source flow/common/platform.tcl
 source flow/tile/settings.tcl
+source flow/common/platform.tcl
 
 read_verilog $build/1_synth.v
 link_design $design

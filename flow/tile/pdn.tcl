@@ -1,9 +1,8 @@
 # Tile power grid
 
-source flow/common/platform.tcl
 source flow/tile/settings.tcl
-
 read_db $build/2_floorplan.odb
+source flow/common/platform.tcl
 
 # supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -1,10 +1,10 @@
 # Tile placement
 
+source flow/tile/settings.tcl
+read_db $build/4_scan.odb
 source flow/common/platform.tcl
 source flow/common/scan.tcl
-source flow/tile/settings.tcl
 
-read_db $build/4_scan.odb
 read_sdc $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -36,9 +36,11 @@ buffer_ports
 global_placement -timing_driven -incremental -density $place_density
 
 # electrical repair
-# The scan enable stands under case analysis, so it gets its buffer tree only by name.
+# Repair leaves a net under case analysis alone, so the scan enable is set free while it gets its buffer tree.
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # legal places
 detailed_placement

@@ -1,10 +1,9 @@
 # Tile scan flops
 
+source flow/tile/settings.tcl
+read_db $build/3_pdn.odb
 source flow/common/platform.tcl
 source flow/common/scan.tcl
-source flow/tile/settings.tcl
-
-read_db $build/3_pdn.odb
 
 set swapped [swap_scan_flops scan_en]
 puts "scan: $swapped flops swapped for scan flops"

@@ -1,9 +1,8 @@
 # Tile abstract and timing views
 
-source flow/common/platform.tcl
 source flow/tile/settings.tcl
-
 read_db $build/5_place.odb
+source flow/common/platform.tcl
 
 # Writes a copy of the constraints without driving cells. The model would otherwise count the driver of the
 # clock port into every arc, and the top times its own drivers.
