@@ -2,53 +2,43 @@
 
 module mlse_leadin_slicer (
     input  logic        clk,
-    input  logic [7:0]  sample_in,
+    input  logic [39:0] partial_in,
     input  logic [7:0]  level_prev,
-    input  logic [7:0]  level_prev2,
-    input  logic [7:0]  h0,
-    input  logic [7:0]  h1,
-    input  logic [7:0]  h2,
-    output logic [7:0]  sample_out,
+    input  logic [39:0] cursor_products,
+    input  logic [39:0] first_products,
     output logic [7:0]  level_out,
     output logic [7:0]  pair_out,
     output logic [23:0] error_out
 );
 
-    logic signed [7:0]  sample;
-    logic signed [7:0]  tap0;
-    logic signed [7:0]  tap1;
-    logic signed [7:0]  tap2;
     logic signed [10:0] cursor;
+    logic signed [10:0] cursor_negative;
     logic signed [10:0] double_cursor;
+    logic signed [10:0] double_cursor_negative;
 
-    assign sample = sample_in;
-    assign tap0 = h0;
-    assign tap1 = h1;
-    assign tap2 = h2;
-    assign cursor = 11'(tap0);
-    assign double_cursor = 11'(tap0) <<< 1;
+    // products of level indices 1 and 2 are minus and plus the tap
+    assign cursor_negative = 11'(signed'(cursor_products[19:10]));
+    assign cursor = 11'(signed'(cursor_products[29:20]));
+    assign double_cursor_negative = cursor_negative <<< 1;
+    assign double_cursor = cursor <<< 1;
 
     for (genvar chain = 0; chain < 4; chain++) begin : g_chain
-        logic [1:0]         index_prev;
-        logic [1:0]         index_prev2;
-        logic signed [2:0]  value_prev;
-        logic signed [2:0]  value_prev2;
+        logic [1:0]         prev;
+        logic [1:0]         negated;
         logic signed [10:0] equalized;
-        logic signed [11:0] residual [4];
         logic [5:0]         error [4];
         logic [1:0]         level;
         logic [1:0]         pair;
 
-        // remove the post-cursor taps of the chain's own history
-        assign index_prev = level_prev[2*chain +: 2];
-        assign index_prev2 = level_prev2[2*chain +: 2];
-        assign value_prev = {~index_prev[1], index_prev[0], 1'b1};
-        assign value_prev2 = {~index_prev2[1], index_prev2[0], 1'b1};
-        assign equalized = 11'(sample) - tap1 * value_prev - tap2 * value_prev2;
+        // remove the first post-cursor tap: minus L(q) is L(3-q)
+        assign prev = level_prev[2*chain +: 2];
+        assign negated = ~prev;
+        assign equalized = 11'(signed'(partial_in[10*chain +: 10]))
+            + 11'(signed'(first_products[10*negated +: 10]));
 
         // slice at 0 and plus and minus twice the cursor
         always_comb begin
-            if (equalized < -double_cursor) begin
+            if (equalized < double_cursor_negative) begin
                 level = 2'd0;
             end else if (equalized < 11'sd0) begin
                 level = 2'd1;
@@ -61,7 +51,7 @@ module mlse_leadin_slicer (
 
         // pick the pair of adjacent levels
         always_comb begin
-            if (equalized < -cursor) begin
+            if (equalized < cursor_negative) begin
                 pair = 2'd0;
             end else if (equalized < cursor) begin
                 pair = 2'd1;
@@ -73,12 +63,21 @@ module mlse_leadin_slicer (
         // Form the error against every level while the slicer decides, then
         // pick one, because the chain sum and its compare follow in one cycle.
         for (genvar candidate = 0; candidate < 4; candidate++) begin : g_candidate
-            localparam logic signed [2:0] VALUE = 3'(2 * candidate - 3);
-            logic [11:0] magnitude;
+            logic signed [11:0] residual;
+            logic               in_range;
 
-            assign residual[candidate] = 12'(equalized) - tap0 * VALUE;
-            assign magnitude = residual[candidate][11] ? -residual[candidate] : residual[candidate];
-            assign error[candidate] = magnitude > 12'd63 ? 6'd63 : magnitude[5:0];
+            assign residual = 12'(equalized) + 12'(signed'(cursor_products[10*(3-candidate) +: 10]));
+            assign in_range = residual[11:6] == 6'b000000
+                || (residual[11:6] == 6'b111111 && residual[5:0] != 6'd0);
+            always_comb begin
+                if (!in_range) begin
+                    error[candidate] = 6'd63;
+                end else if (residual[11]) begin
+                    error[candidate] = 6'(-residual);
+                end else begin
+                    error[candidate] = residual[5:0];
+                end
+            end
         end
 
         always_ff @(posedge clk) begin
@@ -86,10 +85,6 @@ module mlse_leadin_slicer (
             pair_out[2*chain +: 2] <= pair;
             error_out[6*chain +: 6] <= error[level];
         end
-    end
-
-    always_ff @(posedge clk) begin
-        sample_out <= sample_in;
     end
 
 endmodule

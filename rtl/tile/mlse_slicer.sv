@@ -3,51 +3,41 @@
 module mlse_slicer #(
     parameter int CHAINS = 1
 ) (
-    input  logic                  clk,
-    input  logic [7:0]            sample_in,
-    input  logic [2*CHAINS-1:0]   level_prev,
-    input  logic [2*CHAINS-1:0]   level_prev2,
-    input  logic [7:0]            h0,
-    input  logic [7:0]            h1,
-    input  logic [7:0]            h2,
-    output logic [7:0]            sample_out,
-    output logic [2*CHAINS-1:0]   level_out,
-    output logic [2*CHAINS-1:0]   pair_out
+    input  logic                 clk,
+    input  logic [10*CHAINS-1:0] partial_in,
+    input  logic [2*CHAINS-1:0]  level_prev,
+    input  logic [19:0]          cursor_sign,
+    input  logic [39:0]          first_products,
+    output logic [2*CHAINS-1:0]  level_out,
+    output logic [2*CHAINS-1:0]  pair_out
 );
 
-    logic signed [7:0]  sample;
-    logic signed [7:0]  tap0;
-    logic signed [7:0]  tap1;
-    logic signed [7:0]  tap2;
     logic signed [10:0] cursor;
+    logic signed [10:0] cursor_negative;
     logic signed [10:0] double_cursor;
+    logic signed [10:0] double_cursor_negative;
 
-    assign sample = sample_in;
-    assign tap0 = h0;
-    assign tap1 = h1;
-    assign tap2 = h2;
-    assign cursor = 11'(tap0);
-    assign double_cursor = 11'(tap0) <<< 1;
+    assign cursor_negative = 11'(signed'(cursor_sign[9:0]));
+    assign cursor = 11'(signed'(cursor_sign[19:10]));
+    assign double_cursor_negative = cursor_negative <<< 1;
+    assign double_cursor = cursor <<< 1;
 
     for (genvar chain = 0; chain < CHAINS; chain++) begin : g_chain
-        logic [1:0]         index_prev;
-        logic [1:0]         index_prev2;
-        logic signed [2:0]  value_prev;
-        logic signed [2:0]  value_prev2;
+        logic [1:0]         prev;
+        logic [1:0]         negated;
         logic signed [10:0] equalized;
         logic [1:0]         level;
         logic [1:0]         pair;
 
-        // remove the post-cursor taps of the chain's own history
-        assign index_prev = level_prev[2*chain +: 2];
-        assign index_prev2 = level_prev2[2*chain +: 2];
-        assign value_prev = {~index_prev[1], index_prev[0], 1'b1};
-        assign value_prev2 = {~index_prev2[1], index_prev2[0], 1'b1};
-        assign equalized = 11'(sample) - tap1 * value_prev - tap2 * value_prev2;
+        // remove the first post-cursor tap: minus L(q) is L(3-q)
+        assign prev = level_prev[2*chain +: 2];
+        assign negated = ~prev;
+        assign equalized = 11'(signed'(partial_in[10*chain +: 10]))
+            + 11'(signed'(first_products[10*negated +: 10]));
 
         // slice at 0 and plus and minus twice the cursor
         always_comb begin
-            if (equalized < -double_cursor) begin
+            if (equalized < double_cursor_negative) begin
                 level = 2'd0;
             end else if (equalized < 11'sd0) begin
                 level = 2'd1;
@@ -60,7 +50,7 @@ module mlse_slicer #(
 
         // pick the pair of adjacent levels
         always_comb begin
-            if (equalized < -cursor) begin
+            if (equalized < cursor_negative) begin
                 pair = 2'd0;
             end else if (equalized < cursor) begin
                 pair = 2'd1;
@@ -73,10 +63,6 @@ module mlse_slicer #(
             level_out[2*chain +: 2] <= level;
             pair_out[2*chain +: 2] <= pair;
         end
-    end
-
-    always_ff @(posedge clk) begin
-        sample_out <= sample_in;
     end
 
 endmodule

@@ -48,6 +48,7 @@ module mlse_tile #(
     logic [7:0]          noise_scale;
     logic [3:0]          offset;
     logic [175:0]        table_t;
+    logic [119:0]        tap_products;
 
     // Scan chains are stitched after synthesis, so the ports stay open here.
     logic unused_scan;
@@ -98,14 +99,20 @@ module mlse_tile #(
         sample <= win_sample;
     end
 
+    mlse_tap_products u_tap_products (
+        .clk      (stage_clk[0]),
+        .h0       (h0),
+        .h1       (h1),
+        .h2       (h2),
+        .products (tap_products)
+    );
+
     mlse_trellis #(
         .WINDOW (WINDOW)
     ) u_trellis (
         .stage_clk   (stage_clk[LAST:1]),
         .sample      (sample),
-        .h0          (h0),
-        .h1          (h1),
-        .h2          (h2),
+        .tap_products (tap_products),
         .noise_scale (noise_scale),
         .offset      (offset),
         .table_t     (table_t),

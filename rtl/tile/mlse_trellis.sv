@@ -5,9 +5,7 @@ module mlse_trellis #(
 ) (
     input  logic [WINDOW+4:1]   stage_clk,
     input  logic [WINDOW*8-1:0] sample,
-    input  logic [7:0]          h0,
-    input  logic [7:0]          h1,
-    input  logic [7:0]          h2,
+    input  logic [119:0]        tap_products,
     input  logic [7:0]          noise_scale,
     input  logic [3:0]          offset,
     input  logic [175:0]        table_t,
@@ -18,6 +16,10 @@ module mlse_trellis #(
 
     localparam int LEAD = (WINDOW - 16) / 2;
     localparam logic [7:0] CHAIN_START = 8'b11_10_01_00;
+
+    logic [39:0]  cursor_products;
+    logic [39:0]  first_products;
+    logic [39:0]  second_products;
 
     // survivor entries held after each step, and their place in the flat vector
     function automatic int path_width(int step);
@@ -46,114 +48,125 @@ module mlse_trellis #(
 
     localparam int PATH_BITS = path_offset(WINDOW);
 
-    // skewed samples, y(j) registered at edge j
-    logic [7:0]  skewed [WINDOW];
+    // samples: y(k) for the slicer of step k-1, and for the pair stage of step k
+    logic [7:0]   skewed [1:WINDOW-1];
+    logic [7:0]   pair_sample [WINDOW];
 
     // lead-in chains
-    logic [7:0]  leadin_sample [LEAD];
-    logic [7:0]  leadin_level [LEAD];
-    logic [7:0]  leadin_pair [LEAD];
-    logic [23:0] leadin_error [LEAD];
-    logic [7:0]  leadin_history [2:LEAD];
-    logic [31:0] leadin_total [LEAD-1];
-    logic [1:0]  select_last;
+    logic [39:0]  leadin_partial [1:LEAD];
+    logic [7:0]   leadin_level [LEAD];
+    logic [7:0]   leadin_pair [LEAD];
+    logic [23:0]  leadin_error [LEAD];
+    logic [31:0]  leadin_total [LEAD-1];
+    logic [1:0]   select_first;
+    logic [1:0]   select_last;
 
     // step LEAD, still four chains
-    logic [7:0]  join_sample;
-    logic [7:0]  join_level;
-    logic [7:0]  join_pair;
-    logic [7:0]  join_history;
-    logic [1:0]  join_chosen_level;
-    logic [1:0]  join_chosen_history;
+    logic [7:0]   join_level;
+    logic [7:0]   join_pair;
+    logic [39:0]  join_partial;
+    logic [1:0]   join_chosen_level;
 
     // single chain from step LEAD+1 on
-    logic [7:0]  chain_sample [LEAD+1:WINDOW-1];
-    logic [1:0]  chain_level [LEAD+1:WINDOW-1];
-    logic [1:0]  chain_pair [LEAD+1:WINDOW-1];
-    logic [1:0]  chain_history [LEAD+2:WINDOW-1];
+    logic [9:0]   chain_partial [LEAD+1:WINDOW-1];
+    logic [1:0]   chain_level [LEAD+1:WINDOW-1];
+    logic [1:0]   chain_pair [LEAD+1:WINDOW-1];
 
-    // pair stage: c(j), c(j-1), c(j-2) and the sample
-    logic [7:0]  pair_sample [WINDOW];
-    logic [1:0]  pair_now [WINDOW];
-    logic [1:0]  pair_last [WINDOW];
-    logic [1:0]  pair_tap [1:WINDOW-1];
+    // pair stage
+    logic [1:0]   pair_in [WINDOW];
+    logic [1:0]   pair_now [WINDOW];
+    logic [1:0]   pair_last [WINDOW];
+    logic [9:0]   partial_first;
+    logic [9:0]   partial_second;
+    logic [19:0]  partial [2:WINDOW-1];
 
     // branch metrics and add-compare-select
-    logic [15:0] branch_first;
-    logic [31:0] branch_second;
-    logic [63:0] branch [2:WINDOW-1];
-    logic [15:0] metric_first;
-    logic [25:0] metric [1:WINDOW-1];
+    logic [15:0]  branch_first;
+    logic [31:0]  branch_second;
+    logic [63:0]  branch [2:WINDOW-1];
+    logic [15:0]  metric_first;
+    logic [25:0]  metric [1:WINDOW-1];
     logic [PATH_BITS-1:0] path;
 
     // reliabilities of the decided steps, in time for the decision
     logic [111:0] reliability_ready;
 
-    // skew the window so that each sample meets its step
-    assign skewed[0] = sample[7:0];
+    assign cursor_products = tap_products[39:0];
+    assign first_products = tap_products[79:40];
+    assign second_products = tap_products[119:80];
 
-    for (genvar step = 1; step < WINDOW; step++) begin : g_skew
+    // skew the window so that each sample meets its steps
+    assign skewed[1] = sample[15:8];
+
+    for (genvar step = 2; step < WINDOW; step++) begin : g_skew
         mlse_delay_line #(
             .WIDTH (8),
-            .DEPTH (step)
+            .DEPTH (step - 1)
         ) u_skew (
-            .clk (stage_clk[step:1]),
+            .clk (stage_clk[step-1:1]),
             .d   (sample[8*step +: 8]),
             .q   (skewed[step])
         );
     end
 
-    // slicers of the lead-in, four chains with their errors
-    for (genvar step = 0; step < LEAD; step++) begin : g_leadin
-        logic [7:0] prev;
-        logic [7:0] prev2;
-        logic [7:0] tap2;
+    mlse_delay_line #(
+        .WIDTH (8),
+        .DEPTH (1)
+    ) u_pair_sample_first (
+        .clk (stage_clk[1]),
+        .d   (sample[7:0]),
+        .q   (pair_sample[0])
+    );
 
-        // Chain p starts from L(p) with nothing before it, so the first step
-        // sees a zero second tap and the second step sees L(p) two steps back.
-        if (step == 0) begin : g_first
-            assign prev = CHAIN_START;
-            assign prev2 = CHAIN_START;
-            assign tap2 = 8'd0;
-        end else if (step == 1) begin : g_second
-            assign prev = leadin_level[0];
-            assign prev2 = CHAIN_START;
-            assign tap2 = h2;
-        end else begin : g_rest
-            assign prev = leadin_level[step-1];
-            assign prev2 = leadin_history[step];
-            assign tap2 = h2;
-        end
-
-        mlse_leadin_slicer u_slicer (
-            .clk         (stage_clk[step+1]),
-            .sample_in   (skewed[step]),
-            .level_prev  (prev),
-            .level_prev2 (prev2),
-            .h0          (h0),
-            .h1          (h1),
-            .h2          (tap2),
-            .sample_out  (leadin_sample[step]),
-            .level_out   (leadin_level[step]),
-            .pair_out    (leadin_pair[step]),
-            .error_out   (leadin_error[step])
+    for (genvar step = 1; step < WINDOW; step++) begin : g_pair_sample
+        mlse_delay_line #(
+            .WIDTH (8),
+            .DEPTH (2)
+        ) u_pair_sample (
+            .clk (stage_clk[step+1:step]),
+            .d   (skewed[step]),
+            .q   (pair_sample[step])
         );
     end
 
-    // carry each chain's level two steps back
-    for (genvar step = 2; step <= LEAD; step++) begin : g_leadin_history
-        mlse_delay_line #(
-            .WIDTH (8),
-            .DEPTH (1)
-        ) u_history (
-            .clk (stage_clk[step]),
-            .d   (leadin_level[step-2]),
-            .q   (leadin_history[step])
+    // slicers of the lead-in, four chains with their errors
+    for (genvar step = 0; step < LEAD; step++) begin : g_leadin
+        logic [39:0] partial_in;
+        logic [7:0]  prev;
+
+        // Chain p starts from L(p) with nothing before it.
+        if (step == 0) begin : g_first
+            assign partial_in = {4{10'(signed'(sample[7:0]))}};
+            assign prev = CHAIN_START;
+        end else begin : g_rest
+            assign partial_in = leadin_partial[step];
+            assign prev = leadin_level[step-1];
+        end
+
+        mlse_leadin_slicer u_slicer (
+            .clk        (stage_clk[step+1]),
+            .partial_in (partial_in),
+            .level_prev (prev),
+            .cursor_products (cursor_products),
+            .first_products  (first_products),
+            .level_out  (leadin_level[step]),
+            .pair_out   (leadin_pair[step]),
+            .error_out  (leadin_error[step])
+        );
+
+        mlse_second_tap #(
+            .CHAINS (4)
+        ) u_second_tap (
+            .clk         (stage_clk[step+1]),
+            .sample_next (skewed[step+1]),
+            .level_prev  (prev),
+            .second_products (second_products),
+            .partial_out (leadin_partial[step+1])
         );
     end
 
     // pick the chain with the least error sum at each lead-in step
-    for (genvar step = 0; step < LEAD; step++) begin : g_leadin_pair
+    for (genvar step = 0; step < LEAD; step++) begin : g_leadin_select
         logic [31:0] total_prev;
         logic [7:0]  total [4];
         logic [1:0]  select;
@@ -185,25 +198,10 @@ module mlse_trellis #(
             end
         end
 
-        mlse_delay_line #(
-            .WIDTH (10),
-            .DEPTH (1)
-        ) u_pair (
-            .clk (stage_clk[step+2]),
-            .d   ({leadin_pair[step][2*select +: 2], leadin_sample[step]}),
-            .q   ({pair_now[step], pair_sample[step]})
-        );
+        assign pair_in[step] = leadin_pair[step][2*select +: 2];
 
-        // Step 0 takes the chosen chain's start level as its predecessor.
         if (step == 0) begin : g_start
-            mlse_delay_line #(
-                .WIDTH (2),
-                .DEPTH (1)
-            ) u_start (
-                .clk (stage_clk[2]),
-                .d   (select),
-                .q   (pair_last[0])
-            );
+            assign select_first = select;
         end
 
         if (step < LEAD - 1) begin : g_total
@@ -231,118 +229,121 @@ module mlse_trellis #(
     mlse_slicer #(
         .CHAINS (4)
     ) u_join_slicer (
-        .clk         (stage_clk[LEAD+1]),
-        .sample_in   (skewed[LEAD]),
-        .level_prev  (leadin_level[LEAD-1]),
-        .level_prev2 (leadin_history[LEAD]),
-        .h0          (h0),
-        .h1          (h1),
-        .h2          (h2),
-        .sample_out  (join_sample),
-        .level_out   (join_level),
-        .pair_out    (join_pair)
+        .clk        (stage_clk[LEAD+1]),
+        .partial_in     (leadin_partial[LEAD]),
+        .level_prev     (leadin_level[LEAD-1]),
+        .cursor_sign    (cursor_products[29:10]),
+        .first_products (first_products),
+        .level_out  (join_level),
+        .pair_out   (join_pair)
     );
 
-    mlse_delay_line #(
-        .WIDTH (8),
-        .DEPTH (1)
-    ) u_join_history (
-        .clk (stage_clk[LEAD+1]),
-        .d   (leadin_level[LEAD-1]),
-        .q   (join_history)
+    mlse_second_tap #(
+        .CHAINS (4)
+    ) u_join_second_tap (
+        .clk         (stage_clk[LEAD+1]),
+        .sample_next (skewed[LEAD+1]),
+        .level_prev  (leadin_level[LEAD-1]),
+        .second_products (second_products),
+        .partial_out (join_partial)
     );
 
     assign join_chosen_level = join_level[2*select_last +: 2];
-    assign join_chosen_history = join_history[2*select_last +: 2];
-
-    mlse_delay_line #(
-        .WIDTH (10),
-        .DEPTH (1)
-    ) u_join_pair (
-        .clk (stage_clk[LEAD+2]),
-        .d   ({join_pair[2*select_last +: 2], join_sample}),
-        .q   ({pair_now[LEAD], pair_sample[LEAD]})
-    );
+    assign pair_in[LEAD] = join_pair[2*select_last +: 2];
 
     // single slicer chain
     for (genvar step = LEAD + 1; step < WINDOW; step++) begin : g_chain
+        logic [9:0] partial_in;
         logic [1:0] prev;
-        logic [1:0] prev2;
 
         if (step == LEAD + 1) begin : g_first
+            assign partial_in = join_partial[10*select_last +: 10];
             assign prev = join_chosen_level;
-            assign prev2 = join_chosen_history;
         end else begin : g_rest
+            assign partial_in = chain_partial[step];
             assign prev = chain_level[step-1];
-            assign prev2 = chain_history[step];
         end
 
         mlse_slicer #(
             .CHAINS (1)
         ) u_slicer (
-            .clk         (stage_clk[step+1]),
-            .sample_in   (skewed[step]),
-            .level_prev  (prev),
-            .level_prev2 (prev2),
-            .h0          (h0),
-            .h1          (h1),
-            .h2          (h2),
-            .sample_out  (chain_sample[step]),
-            .level_out   (chain_level[step]),
-            .pair_out    (chain_pair[step])
+            .clk        (stage_clk[step+1]),
+            .partial_in     (partial_in),
+            .level_prev     (prev),
+            .cursor_sign    (cursor_products[29:10]),
+            .first_products (first_products),
+            .level_out      (chain_level[step]),
+            .pair_out   (chain_pair[step])
         );
 
-        mlse_delay_line #(
-            .WIDTH (10),
-            .DEPTH (1)
-        ) u_pair (
-            .clk (stage_clk[step+2]),
-            .d   ({chain_pair[step], chain_sample[step]}),
-            .q   ({pair_now[step], pair_sample[step]})
-        );
-    end
-
-    for (genvar step = LEAD + 2; step < WINDOW; step++) begin : g_chain_history
-        logic [1:0] level;
-
-        if (step == LEAD + 2) begin : g_first
-            assign level = join_chosen_level;
-        end else begin : g_rest
-            assign level = chain_level[step-2];
+        if (step < WINDOW - 1) begin : g_second_tap
+            mlse_second_tap #(
+                .CHAINS (1)
+            ) u_second_tap (
+                .clk         (stage_clk[step+1]),
+                .sample_next (skewed[step+1]),
+                .level_prev  (prev),
+                .second_products (second_products),
+                .partial_out (chain_partial[step+1])
+            );
         end
 
-        mlse_delay_line #(
-            .WIDTH (2),
-            .DEPTH (1)
-        ) u_history (
-            .clk (stage_clk[step]),
-            .d   (level),
-            .q   (chain_history[step])
+        assign pair_in[step] = chain_pair[step];
+    end
+
+    // pair stages; step 0 takes the chosen chain's start level as predecessor
+    mlse_pair #(
+        .KIND (0)
+    ) u_pair_first (
+        .clk           (stage_clk[2]),
+        .sample_in     (pair_sample[0]),
+        .pair_in       (pair_in[0]),
+        .pair_last_in  (select_first),
+        .tap_in        (2'd0),
+        .second_products (40'd0),
+        .pair_out      (pair_now[0]),
+        .pair_last_out (pair_last[0]),
+        .partial_out   (partial_first)
+    );
+
+    mlse_pair #(
+        .KIND (1)
+    ) u_pair_second (
+        .clk           (stage_clk[3]),
+        .sample_in     (pair_sample[1]),
+        .pair_in       (pair_in[1]),
+        .pair_last_in  (pair_now[0]),
+        .tap_in        (pair_last[0]),
+        .second_products (second_products),
+        .pair_out      (pair_now[1]),
+        .pair_last_out (pair_last[1]),
+        .partial_out   (partial_second)
+    );
+
+    for (genvar step = 2; step < WINDOW; step++) begin : g_pair
+        mlse_pair #(
+            .KIND (2)
+        ) u_pair (
+            .clk           (stage_clk[step+2]),
+            .sample_in     (pair_sample[step]),
+            .pair_in       (pair_in[step]),
+            .pair_last_in  (pair_now[step-1]),
+            .tap_in        (pair_last[step-1]),
+            .second_products (second_products),
+            .pair_out      (pair_now[step]),
+            .pair_last_out (pair_last[step]),
+            .partial_out   (partial[step])
         );
     end
 
-    // carry the pairs of the two previous steps along with each step
-    for (genvar step = 1; step < WINDOW; step++) begin : g_pair_carry
-        mlse_delay_line #(
-            .WIDTH (4),
-            .DEPTH (1)
-        ) u_carry (
-            .clk (stage_clk[step+2]),
-            .d   ({pair_last[step-1], pair_now[step-1]}),
-            .q   ({pair_tap[step], pair_last[step]})
-        );
-    end
-
-    // branch metrics; step 0 has one predecessor and no third tap
+    // branch metrics
     mlse_branch_metric #(
         .KIND (0)
     ) u_branch_first (
         .clk           (stage_clk[3]),
-        .sample_in     (pair_sample[0]),
+        .partial       (partial_first),
         .pair          (pair_now[0]),
-        .pair_prev     (pair_last[0]),
-        .pair_prev2    (2'd0),
-        .h2            (8'd0),
+        .pair_last     (pair_last[0]),
         .table_t       (table_t),
         .branch_metric (branch_first)
     );
@@ -351,11 +352,9 @@ module mlse_trellis #(
         .KIND (1)
     ) u_branch_second (
         .clk           (stage_clk[4]),
-        .sample_in     (pair_sample[1]),
+        .partial       (partial_second),
         .pair          (pair_now[1]),
-        .pair_prev     (pair_last[1]),
-        .pair_prev2    (pair_tap[1]),
-        .h2            (h2),
+        .pair_last     (pair_last[1]),
         .table_t       (table_t),
         .branch_metric (branch_second)
     );
@@ -365,20 +364,23 @@ module mlse_trellis #(
             .KIND (2)
         ) u_branch (
             .clk           (stage_clk[step+3]),
-            .sample_in     (pair_sample[step]),
+            .partial       (partial[step]),
             .pair          (pair_now[step]),
-            .pair_prev     (pair_last[step]),
-            .pair_prev2    (pair_tap[step]),
-            .h2            (h2),
+            .pair_last     (pair_last[step]),
             .table_t       (table_t),
             .branch_metric (branch[step])
         );
     end
 
     // trellis start: step 0 takes its branch metrics as path metrics
-    always_ff @(posedge stage_clk[4]) begin
-        metric_first <= branch_first;
-    end
+    mlse_delay_line #(
+        .WIDTH (16),
+        .DEPTH (1)
+    ) u_metric_first (
+        .clk (stage_clk[4]),
+        .d   (branch_first),
+        .q   (metric_first)
+    );
 
     // Both survivors of step 0 hold the same level, so step 1 gets each
     // branch metric twice and a zero last decision.
@@ -421,12 +423,13 @@ module mlse_trellis #(
         logic [1:0] pair;
         logic [6:0] temporary;
 
+        // the next step's pair stage already holds this pair one cycle on
         mlse_delay_line #(
             .WIDTH (2),
-            .DEPTH (2)
+            .DEPTH (1)
         ) u_pair (
-            .clk (stage_clk[STEP+4:STEP+3]),
-            .d   (pair_now[STEP]),
+            .clk (stage_clk[STEP+4]),
+            .d   (pair_last[STEP+1]),
             .q   (pair)
         );
 
