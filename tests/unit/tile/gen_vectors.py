@@ -79,16 +79,19 @@ def main():
             sigma = rng.choice([0.0, 0.15, 0.3, 0.5]) * cfg.h0
             samples = channel_windows(cfg, args.windows, args.window, sigma, rng.randrange(1 << 30))
 
-        # gaps: every third segment streams with random idle cycles
+        # every third segment has idle cycles; some have a core or ring reset halfway
         gaps = 1 if segment % 3 == 2 else 0
+        core_reset = 1 if segment % 4 == 1 else 0
+        ring_reset = 1 if segment % 4 == 3 else 0
         configs.append(pack([cfg.h0, cfg.h1, cfg.h2, cfg.noise_scale, cfg.offset] + list(cfg.nl), 8))
-        plans.append((gaps << 16) | len(samples))
+        plans.append((ring_reset << 18) | (core_reset << 17) | (gaps << 16) | len(samples))
         for window_samples in samples:
             bits, rels = decide_window(window_samples, cfg, args.window)
             windows.append(pack(window_samples, 8))
             expected.append(pack(bits, 1) | (pack(rels, 4) << 32))
         print(f"segment {segment}: h0={cfg.h0} h1={cfg.h1} h2={cfg.h2} noise_scale={cfg.noise_scale} "
-              f"offset={cfg.offset} windows={len(samples)} gaps={gaps}")
+              f"offset={cfg.offset} windows={len(samples)} gaps={gaps} core_reset={core_reset} "
+              f"ring_reset={ring_reset}")
 
     def write(name, words, digits):
         with open(args.out / name, "w") as handle:

@@ -187,20 +187,55 @@ module tb_mlse_tile;
     // stream the windows of one segment
     task automatic stream(input int first, input int count, input logic gaps);
         for (int index = first; index < first + count; index++) begin
-            while (gaps && $urandom_range(0, 2) == 0) begin
-                @(negedge core_clk);
-                win_valid = 1'b0;
-                win_sample = '0;
-            end
-            @(negedge core_clk);
-            win_valid = 1'b1;
-            win_sample = window_mem[index];
-            issue_cycle[index] = core_cycle + 1;
-            issued = index + 1;
+            issue(index, gaps);
         end
         @(negedge core_clk);
         win_valid = 1'b0;
         win_sample = '0;
+    endtask
+
+    task automatic issue(input int index, input logic gaps);
+        while (gaps && $urandom_range(0, 2) == 0) begin
+            @(negedge core_clk);
+            win_valid = 1'b0;
+            win_sample = '0;
+        end
+        @(negedge core_clk);
+        win_valid = 1'b1;
+        win_sample = window_mem[index];
+        issue_cycle[index] = core_cycle + 1;
+        issued = index + 1;
+    endtask
+
+    // Core reset in traffic: the window leaving at the first edge is still
+    // decided, every later one is lost, and the settings must be loaded again.
+    task automatic core_reset(input logic [167:0] values);
+        @(negedge core_clk);
+        win_valid = 1'b0;
+        win_sample = '0;
+        core_rst_n = 1'b0;
+        @(negedge core_clk);
+        #1;
+        checked = issued;
+        repeat (8) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        repeat (3) @(negedge core_clk);
+        if (cfg_loaded === 1'b0 && dec_valid === 1'b0) begin
+            passed++;
+        end else begin
+            failed++;
+            $display("FAIL after core reset: cfg_loaded %b dec_valid %b", cfg_loaded, dec_valid);
+        end
+        load_config(values);
+    endtask
+
+    // Ring reset in traffic: decisions go on with the active settings.
+    task automatic ring_reset();
+        repeat (20) @(negedge core_clk);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        repeat (3) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
     endtask
 
     task automatic drain();
@@ -218,6 +253,8 @@ module tb_mlse_tile;
     initial begin
         int segments;
         int first;
+        int count;
+        string notes;
 
         if (!$value$plusargs("vectors=%s", vectors)) begin
             vectors = "build/rtl_tile/vectors_w24";
@@ -244,10 +281,31 @@ module tb_mlse_tile;
 
         first = 0;
         for (int segment = 0; segment < segments; segment++) begin
-            $display("segment %0d: %0d windows%s", segment, plan_mem[segment][15:0],
-                     plan_mem[segment][16] ? " with gaps" : "");
+            notes = "";
+            if (plan_mem[segment][16]) begin
+                notes = {notes, ", gaps"};
+            end
+            if (plan_mem[segment][17]) begin
+                notes = {notes, ", core reset halfway"};
+            end
+            if (plan_mem[segment][18]) begin
+                notes = {notes, ", ring reset in traffic"};
+            end
+            $display("segment %0d: %0d windows%s", segment, plan_mem[segment][15:0], notes);
             load_config(config_mem[segment]);
-            stream(first, int'(plan_mem[segment][15:0]), plan_mem[segment][16]);
+            if (plan_mem[segment][17]) begin
+                count = int'(plan_mem[segment][15:0]) / 2;
+                stream(first, count, plan_mem[segment][16]);
+                core_reset(config_mem[segment]);
+                stream(first + count, int'(plan_mem[segment][15:0]) - count, plan_mem[segment][16]);
+            end else if (plan_mem[segment][18]) begin
+                fork
+                    stream(first, int'(plan_mem[segment][15:0]), plan_mem[segment][16]);
+                    ring_reset();
+                join
+            end else begin
+                stream(first, int'(plan_mem[segment][15:0]), plan_mem[segment][16]);
+            end
             drain();
             first += int'(plan_mem[segment][15:0]);
         end
