@@ -3,7 +3,7 @@
 module mlse_decision (
     input  logic         clk,
     input  logic         load,
-    input  logic [25:0]  metric,
+    input  logic [19:0]  metric,
     input  logic [31:0]  path,
     input  logic [111:0] reliability,
     input  logic [3:0]   offset,
@@ -11,13 +11,16 @@ module mlse_decision (
     output logic [127:0] dec_rel
 );
 
+    logic signed [9:0] difference;
     logic        best;
     logic [15:0] survivor;
     logic [31:0] bits;
     logic [127:0] rels;
 
-    // trace back from the better final state, candidate 0 on a tie
-    assign best = metric[25:13] < metric[12:0];
+    // trace back from the better final state, candidate 0 on a tie; the
+    // metrics are modulo 1024 but lie within 240 of each other
+    assign difference = metric[19:10] - metric[9:0];
+    assign best = difference < 10'sd0;
     assign survivor = best ? path[31:16] : path[15:0];
 
     for (genvar symbol = 0; symbol < 16; symbol++) begin : g_symbol

@@ -8,7 +8,7 @@ module mlse_leadin_slicer (
     input  logic [39:0] first_products,
     output logic [7:0]  level_out,
     output logic [7:0]  pair_out,
-    output logic [23:0] error_out
+    output logic [31:0] residual_out
 );
 
     logic signed [10:0] cursor;
@@ -26,7 +26,7 @@ module mlse_leadin_slicer (
         logic [1:0]         prev;
         logic [1:0]         negated;
         logic signed [10:0] equalized;
-        logic [5:0]         error [4];
+        logic [7:0]         residual [4];
         logic [1:0]         level;
         logic [1:0]         pair;
 
@@ -60,30 +60,23 @@ module mlse_leadin_slicer (
             end
         end
 
-        // Form the error against every level while the slicer decides, then
-        // pick one, because the chain sum and its compare follow in one cycle.
+        // Form the residual against every level while the slicer decides, then
+        // pick one. Only its range, sign and low bits go on, because the
+        // error magnitude, the chain sum and its compare follow in one cycle.
         for (genvar candidate = 0; candidate < 4; candidate++) begin : g_candidate
-            logic signed [11:0] residual;
-            logic               in_range;
+            logic [11:0] full;
+            logic        in_range;
 
-            assign residual = 12'(equalized) + 12'(signed'(cursor_products[10*(3-candidate) +: 10]));
-            assign in_range = residual[11:6] == 6'b000000
-                || (residual[11:6] == 6'b111111 && residual[5:0] != 6'd0);
-            always_comb begin
-                if (!in_range) begin
-                    error[candidate] = 6'd63;
-                end else if (residual[11]) begin
-                    error[candidate] = 6'(-residual);
-                end else begin
-                    error[candidate] = residual[5:0];
-                end
-            end
+            assign full = 12'(equalized) + 12'(signed'(cursor_products[10*(3-candidate) +: 10]));
+            assign in_range = full[11:6] == 6'b000000
+                || (full[11:6] == 6'b111111 && full[5:0] != 6'd0);
+            assign residual[candidate] = {in_range, full[11], full[5:0]};
         end
 
         always_ff @(posedge clk) begin
             level_out[2*chain +: 2] <= level;
             pair_out[2*chain +: 2] <= pair;
-            error_out[6*chain +: 6] <= error[level];
+            residual_out[8*chain +: 8] <= residual[level];
         end
     end
 

@@ -56,7 +56,7 @@ module mlse_trellis #(
     logic [39:0]  leadin_partial [1:LEAD];
     logic [7:0]   leadin_level [LEAD];
     logic [7:0]   leadin_pair [LEAD];
-    logic [23:0]  leadin_error [LEAD];
+    logic [31:0]  leadin_residual [LEAD];
     logic [31:0]  leadin_total [LEAD-1];
     logic [1:0]   select_first;
     logic [1:0]   select_last;
@@ -85,7 +85,7 @@ module mlse_trellis #(
     logic [31:0]  branch_second;
     logic [63:0]  branch [2:WINDOW-1];
     logic [15:0]  metric_first;
-    logic [25:0]  metric [1:WINDOW-1];
+    logic [19:0]  metric [1:WINDOW-1];
     logic [PATH_BITS-1:0] path;
 
     // reliabilities of the decided steps, in time for the decision
@@ -151,7 +151,7 @@ module mlse_trellis #(
             .first_products  (first_products),
             .level_out  (leadin_level[step]),
             .pair_out   (leadin_pair[step]),
-            .error_out  (leadin_error[step])
+            .residual_out (leadin_residual[step])
         );
 
         mlse_second_tap #(
@@ -177,11 +177,25 @@ module mlse_trellis #(
             assign total_prev = leadin_total[step-1];
         end
 
-        // accumulate each chain's error, saturating at 255
+        // accumulate each chain's error min(|residual|, 63), saturating at 255
         for (genvar chain = 0; chain < 4; chain++) begin : g_chain
+            logic       in_range;
+            logic       negative;
+            logic [5:0] low;
+            logic [5:0] error;
             logic [8:0] sum;
 
-            assign sum = 9'(total_prev[8*chain +: 8]) + 9'(leadin_error[step][6*chain +: 6]);
+            assign {in_range, negative, low} = leadin_residual[step][8*chain +: 8];
+            always_comb begin
+                if (!in_range) begin
+                    error = 6'd63;
+                end else if (negative) begin
+                    error = -low;
+                end else begin
+                    error = low;
+                end
+            end
+            assign sum = 9'(total_prev[8*chain +: 8]) + 9'(error);
             assign total[chain] = sum[8] ? 8'd255 : sum[7:0];
         end
 
@@ -390,7 +404,7 @@ module mlse_trellis #(
         .APPEND     (1)
     ) u_acs_second (
         .clk           (stage_clk[5]),
-        .metric_in     ({5'd0, metric_first[15:8], 5'd0, metric_first[7:0]}),
+        .metric_in     ({2'd0, metric_first[15:8], 2'd0, metric_first[7:0]}),
         .path_in       (2'b00),
         .branch_metric ({{2{branch_second[31:24]}}, {2{branch_second[23:16]}},
                          {2{branch_second[15:8]}}, {2{branch_second[7:0]}}}),
