@@ -23,8 +23,9 @@ foreach vt {LVT SLVT} {
 read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${corner}_nldm_*]
 read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*]
 
-# barred cells
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* BUF*_SL INV*_SL}
-
-# wire values
-source $platform/setRC.tcl
+# barred cells and wire values
+# OpenROAD takes these only once a design is loaded. The floorplan stage neither times nor chooses cells.
+if {[ord::get_db_block] ne "NULL"} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* BUF*_SL INV*_SL}
+    source $platform/setRC.tcl
+}
