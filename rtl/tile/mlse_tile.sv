@@ -110,15 +110,15 @@ module mlse_tile #(
     mlse_trellis #(
         .WINDOW (WINDOW)
     ) u_trellis (
-        .stage_clk   (stage_clk[LAST:1]),
-        .sample      (sample),
+        .stage_clk    (stage_clk[LAST:1]),
+        .sample       (sample),
         .tap_products (tap_products),
-        .noise_scale (noise_scale),
-        .offset      (offset),
-        .table_t     (table_t),
-        .load        (valid[LAST-1] & ~core_rst),
-        .dec_bit     (dec_bit),
-        .dec_rel     (dec_rel)
+        .noise_scale  (noise_scale),
+        .offset       (offset),
+        .table_t      (table_t),
+        .load         (valid[LAST-1] & ~core_rst),
+        .dec_bit      (dec_bit),
+        .dec_rel      (dec_rel)
     );
 
     // register ring

@@ -144,24 +144,24 @@ module mlse_trellis #(
         end
 
         mlse_leadin_slicer u_slicer (
-            .clk        (stage_clk[step+1]),
-            .partial_in (partial_in),
-            .level_prev (prev),
+            .clk             (stage_clk[step+1]),
+            .partial_in      (partial_in),
+            .level_prev      (prev),
             .cursor_products (cursor_products),
             .first_products  (first_products),
-            .level_out  (leadin_level[step]),
-            .pair_out   (leadin_pair[step]),
-            .residual_out (leadin_residual[step])
+            .level_out       (leadin_level[step]),
+            .pair_out        (leadin_pair[step]),
+            .residual_out    (leadin_residual[step])
         );
 
         mlse_second_tap #(
             .CHAINS (4)
         ) u_second_tap (
-            .clk         (stage_clk[step+1]),
-            .sample_next (skewed[step+1]),
-            .level_prev  (prev),
+            .clk             (stage_clk[step+1]),
+            .sample_next     (skewed[step+1]),
+            .level_prev      (prev),
             .second_products (second_products),
-            .partial_out (leadin_partial[step+1])
+            .partial_out     (leadin_partial[step+1])
         );
     end
 
@@ -243,23 +243,23 @@ module mlse_trellis #(
     mlse_slicer #(
         .CHAINS (4)
     ) u_join_slicer (
-        .clk        (stage_clk[LEAD+1]),
+        .clk            (stage_clk[LEAD+1]),
         .partial_in     (leadin_partial[LEAD]),
         .level_prev     (leadin_level[LEAD-1]),
         .cursor_sign    (cursor_products[29:10]),
         .first_products (first_products),
-        .level_out  (join_level),
-        .pair_out   (join_pair)
+        .level_out      (join_level),
+        .pair_out       (join_pair)
     );
 
     mlse_second_tap #(
         .CHAINS (4)
     ) u_join_second_tap (
-        .clk         (stage_clk[LEAD+1]),
-        .sample_next (skewed[LEAD+1]),
-        .level_prev  (leadin_level[LEAD-1]),
+        .clk             (stage_clk[LEAD+1]),
+        .sample_next     (skewed[LEAD+1]),
+        .level_prev      (leadin_level[LEAD-1]),
         .second_products (second_products),
-        .partial_out (join_partial)
+        .partial_out     (join_partial)
     );
 
     assign join_chosen_level = join_level[2*select_last +: 2];
@@ -281,24 +281,24 @@ module mlse_trellis #(
         mlse_slicer #(
             .CHAINS (1)
         ) u_slicer (
-            .clk        (stage_clk[step+1]),
+            .clk            (stage_clk[step+1]),
             .partial_in     (partial_in),
             .level_prev     (prev),
             .cursor_sign    (cursor_products[29:10]),
             .first_products (first_products),
             .level_out      (chain_level[step]),
-            .pair_out   (chain_pair[step])
+            .pair_out       (chain_pair[step])
         );
 
         if (step < WINDOW - 1) begin : g_second_tap
             mlse_second_tap #(
                 .CHAINS (1)
             ) u_second_tap (
-                .clk         (stage_clk[step+1]),
-                .sample_next (skewed[step+1]),
-                .level_prev  (prev),
+                .clk             (stage_clk[step+1]),
+                .sample_next     (skewed[step+1]),
+                .level_prev      (prev),
                 .second_products (second_products),
-                .partial_out (chain_partial[step+1])
+                .partial_out     (chain_partial[step+1])
             );
         end
 
@@ -309,44 +309,44 @@ module mlse_trellis #(
     mlse_pair #(
         .KIND (0)
     ) u_pair_first (
-        .clk           (stage_clk[2]),
-        .sample_in     (pair_sample[0]),
-        .pair_in       (pair_in[0]),
-        .pair_last_in  (select_first),
-        .tap_in        (2'd0),
+        .clk             (stage_clk[2]),
+        .sample_in       (pair_sample[0]),
+        .pair_in         (pair_in[0]),
+        .pair_last_in    (select_first),
+        .tap_in          (2'd0),
         .second_products (40'd0),
-        .pair_out      (pair_now[0]),
-        .pair_last_out (pair_last[0]),
-        .partial_out   (partial_first)
+        .pair_out        (pair_now[0]),
+        .pair_last_out   (pair_last[0]),
+        .partial_out     (partial_first)
     );
 
     mlse_pair #(
         .KIND (1)
     ) u_pair_second (
-        .clk           (stage_clk[3]),
-        .sample_in     (pair_sample[1]),
-        .pair_in       (pair_in[1]),
-        .pair_last_in  (pair_now[0]),
-        .tap_in        (pair_last[0]),
+        .clk             (stage_clk[3]),
+        .sample_in       (pair_sample[1]),
+        .pair_in         (pair_in[1]),
+        .pair_last_in    (pair_now[0]),
+        .tap_in          (pair_last[0]),
         .second_products (second_products),
-        .pair_out      (pair_now[1]),
-        .pair_last_out (pair_last[1]),
-        .partial_out   (partial_second)
+        .pair_out        (pair_now[1]),
+        .pair_last_out   (pair_last[1]),
+        .partial_out     (partial_second)
     );
 
     for (genvar step = 2; step < WINDOW; step++) begin : g_pair
         mlse_pair #(
             .KIND (2)
         ) u_pair (
-            .clk           (stage_clk[step+2]),
-            .sample_in     (pair_sample[step]),
-            .pair_in       (pair_in[step]),
-            .pair_last_in  (pair_now[step-1]),
-            .tap_in        (pair_last[step-1]),
+            .clk             (stage_clk[step+2]),
+            .sample_in       (pair_sample[step]),
+            .pair_in         (pair_in[step]),
+            .pair_last_in    (pair_now[step-1]),
+            .tap_in          (pair_last[step-1]),
             .second_products (second_products),
-            .pair_out      (pair_now[step]),
-            .pair_last_out (pair_last[step]),
-            .partial_out   (partial[step])
+            .pair_out        (pair_now[step]),
+            .pair_last_out   (pair_last[step]),
+            .partial_out     (partial[step])
         );
     end
 
@@ -408,8 +408,8 @@ module mlse_trellis #(
         .path_in       (2'b00),
         .branch_metric ({{2{branch_second[31:24]}}, {2{branch_second[23:16]}},
                          {2{branch_second[15:8]}}, {2{branch_second[7:0]}}}),
-        .metric_out    (metric[1]),
-        .path_out      (path[path_offset(1) +: 2*path_width(1)])
+        .metric_out (metric[1]),
+        .path_out   (path[path_offset(1) +: 2*path_width(1)])
     );
 
     for (genvar step = 2; step < WINDOW; step++) begin : g_acs

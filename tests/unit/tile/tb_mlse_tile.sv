@@ -85,7 +85,7 @@ module tb_mlse_tile;
     always @(negedge core_clk) begin
         if (core_rst_n && dec_valid) begin
             check_window();
-        end else if (core_rst_n && (dec_bit != '0 || dec_rel != '0)) begin
+        end else if (core_rst_n && (dec_valid !== 1'b0 || dec_bit !== '0 || dec_rel !== '0)) begin
             dirty_cycles++;
             if (dirty_cycles <= 5) begin
                 $display("FAIL cycle %0d: outputs not zero while dec_valid is low", core_cycle);
@@ -278,6 +278,17 @@ module tb_mlse_tile;
         repeat (2) @(negedge core_clk);
         core_rst_n = 1'b1;
         repeat (2) @(negedge ring_clk);
+
+        // every output known and idle after reset
+        if (dec_valid === 1'b0 && dec_bit === '0 && dec_rel === '0 && cfg_loaded === 1'b0
+                && ring_out_valid === 1'b0 && ring_out_sof === 1'b0 && ring_out_data === '0
+                && scan_out === 2'b00) begin
+            passed++;
+        end else begin
+            failed++;
+            $display("FAIL outputs after reset: dec_valid %b cfg_loaded %b ring_out_valid %b dec_bit %h",
+                     dec_valid, cfg_loaded, ring_out_valid, dec_bit);
+        end
 
         first = 0;
         for (int segment = 0; segment < segments; segment++) begin
