@@ -54,6 +54,22 @@ record() {
     echo "run_bench: $run in $sim: $verdict (${seconds}s, $log)"
 }
 
+# Compare the bench's file list with the design's
+if [ -f design.json ]; then
+    python3 - "$filelist" <<'PY'
+import json, sys
+design = json.load(open("design.json"))
+listed = [line.strip() for line in open(sys.argv[1]) if line.strip()]
+wanted = design["files"] + design["bench"]["files"]
+missing = [f for f in wanted if f not in listed]
+extra = [f for f in listed if f not in wanted and not f.startswith("tb/models/")]
+for f in missing:
+    print(f"run_bench: {sys.argv[1]} lacks {f}, which design.json lists")
+for f in extra:
+    print(f"run_bench: {sys.argv[1]} has {f}, which design.json does not list")
+PY
+fi
+
 # Build once in Verilator
 echo "run_bench: building $top in Verilator"
 if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -f "$filelist" --top-module "$top" -Mdir "$out/verilator" -j 2 \

@@ -6,7 +6,7 @@ module mlse_top_tb;
   localparam int LANES = 26;
   localparam int RING_DEPTH = 9;
   localparam int RING_RESET_SETTLE = 6;
-  localparam int RING_QUEUE = 256;
+  localparam int RING_QUEUE = 4096;
   localparam int MAX_OPS = 4096;
   localparam int MAX_WORDS = 1024;
   localparam int MAX_EXPECT = 16384;
@@ -525,17 +525,17 @@ module mlse_top_tb;
                          run_name, index, current_segment, last_word, lane, symbol_data[index],
                          symbol_min_rel[index], symbol_weak_idx[index], data, min_rel, weak_idx));
       end
-      if (symbol_data[index] !== symbol_sent[index]) begin
+      if (data !== symbol_sent[index]) begin
         decision_errors++;
         if (exact_decisions) begin
-          report($sformatf("run %s symbol %0d: decided data %03h differs from the sent data %03h",
-                           run_name, index, symbol_data[index], symbol_sent[index]));
+          report($sformatf("run %s symbol %0d (word %0d, lane %0d): decided data %03h differs from the sent data %03h",
+                           run_name, index, last_word, lane, data, symbol_sent[index]));
         end
       end
     end
 
     // Every symbol that ends in one word leaves in one cycle
-    if (previous_symbol == index - 1) begin
+    if (previous_symbol >= 0 && previous_symbol == index - 1) begin
       if (previous_edge == edge_index && symbol_last_word[previous_symbol] != symbol_last_word[index]) begin
         report($sformatf("symbols %0d and %0d end in words %0d and %0d but left in the same cycle",
                          previous_symbol, index, symbol_last_word[previous_symbol], last_word));
@@ -580,23 +580,57 @@ module mlse_top_tb;
 
   fec_valid_thermometer: assert property (@(posedge core_clk) disable iff (!core_checks_on)
       (fec_valid & (fec_valid + 26'd1)) == 26'd0)
-    else $error("%s: fec_valid %07h is not a thermometer code", run_name, fec_valid);
+    else begin
+      error_count++;
+      $error("%s: fec_valid %07h is not a thermometer code", run_name, $sampled(fec_valid));
+    end
 
   fec_idle_lanes_zero: assert property (@(posedge core_clk) disable iff (!core_checks_on)
       (fec_data & ~lane_bits) == '0 && (fec_min_rel & ~lane_nibbles) == '0 && (fec_weak_idx & ~lane_nibbles) == '0)
-    else $error("%s: a lane that is not valid is not zero", run_name);
+    else begin
+      error_count++;
+      $error("%s: a lane that is not valid is not zero: fec_valid %07h fec_data %065h fec_min_rel %026h fec_weak_idx %026h",
+             run_name, $sampled(fec_valid), $sampled(fec_data), $sampled(fec_min_rel), $sampled(fec_weak_idx));
+    end
+
+  // Allow the synchronizer and the reset pipeline before the valid outputs must clear
+  int core_reset_cycles;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      core_reset_cycles <= core_reset_cycles + 1;
+    end else begin
+      core_reset_cycles <= 0;
+    end
+  end
+
+  fec_quiet_in_reset: assert property (@(posedge core_clk) disable iff (!core_checks_on)
+      core_reset_cycles >= 8 |-> fec_valid == '0)
+    else begin
+      error_count++;
+      $error("%s: fec_valid %07h while the core reset is asserted", run_name, $sampled(fec_valid));
+    end
 
   fec_known: assert property (@(posedge core_clk) disable iff (!core_checks_on)
       !$isunknown({fec_valid, fec_data, fec_min_rel, fec_weak_idx}))
-    else $error("%s: an fec output is unknown after reset", run_name);
+    else begin
+      error_count++;
+      $error("%s: an fec output is unknown after reset", run_name);
+    end
 
   ring_idle_zero: assert property (@(posedge ring_clk) disable iff (!ring_checks_on)
       !ring_out_valid |-> (!ring_out_sof && ring_out_data == 16'h0000))
-    else $error("%s: an idle ring_out word is not zero", run_name);
+    else begin
+      error_count++;
+      $error("%s: an idle ring_out word is not zero", run_name);
+    end
 
   ring_known: assert property (@(posedge ring_clk) disable iff (!ring_checks_on)
       !$isunknown({ring_out_valid, ring_out_sof, ring_out_data}))
-    else $error("%s: a ring output is unknown after reset", run_name);
+    else begin
+      error_count++;
+      $error("%s: a ring output is unknown after reset", run_name);
+    end
 
   // Case loading
   task automatic load_run();
@@ -747,6 +781,9 @@ module mlse_top_tb;
 
     case (op[95:88])
       OP_WRITE: begin
+        if (op_index == 0 || op_mem[op_index - 1][95:88] != OP_WRITE) begin
+          $display("%s: writing registers, first node %0d address %02h", run_name, hops, addr);
+        end
         item = ring_push(ring_header(2'd1, flags[0], hops, addr), ring_data(data), 1'b1);
         wait_back = !flags[1];
         if (wait_back) begin
@@ -765,6 +802,8 @@ module mlse_top_tb;
         if (!timed_out && (got.valid !== 1'b1 || got.sof !== 1'b0 || (got.data & mask) !== (value & mask))) begin
           report($sformatf("read of node %0d address %02h: expected %04h under mask %04h, got valid %b sof %b data %04h",
                            hops, addr, value, mask, got.valid, got.sof, got.data));
+        end else if (!timed_out) begin
+          $display("%s: node %0d address %02h reads %04h", run_name, hops, addr, got.data);
         end
       end
       OP_POLL: begin
@@ -926,6 +965,7 @@ module mlse_top_tb;
     op_code = 8'h00;
     core_cycle = 0;
     ring_cycle = 0;
+    core_reset_cycles = 0;
     word_next = 0;
     accepted_count = 0;
     last_valid_edge = 0;
@@ -962,15 +1002,14 @@ module mlse_top_tb;
     size_watchdog();
     run_loaded = 1'b1;
 
-    // Power-on reset of both domains
-    repeat (40) drive_idle();
-    ring_rst_n = 1'b1;
-    ring_checks_on = 1'b1;
-    @(negedge core_clk);
+    // Reset both domains together for twelve ring cycles, so that the reset reaches every node before release
+    repeat (100) drive_idle();
     core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
     core_checks_on = 1'b1;
-    repeat (8) @(posedge ring_clk);
-    drive_idle();
+    ring_checks_on = 1'b1;
+    $display("%s: both resets released at core cycle %0d", run_name, core_cycle);
+    repeat (24) @(posedge ring_clk);
 
     for (op_index = 0; op_index < op_count; op_index++) begin
       op = op_mem[op_index];
@@ -978,6 +1017,14 @@ module mlse_top_tb;
       flags = op[87:80];
       case (op_code)
         OP_ACCEPT, OP_DROP: begin
+          if (op_index == 0 || op_mem[op_index - 1][95:88] != op_code) begin
+            if (op_code == OP_ACCEPT) begin
+              $display("%s: driving words from word %0d, lock %b phase %0d", run_name, accepted_count, flags[0],
+                       op[75:72]);
+            end else begin
+              $display("%s: driving words that must be dropped", run_name);
+            end
+          end
           if (word_next >= word_lines) begin
             report($sformatf("operation %0d needs word %0d, words.hex has %0d", op_index, word_next, word_lines));
             finish_run();
