@@ -22,6 +22,8 @@ module mlse_top_gearbox (
     localparam int LOWER_LANES = 13;
     localparam int RESIDUE = 9;
     localparam int ELEMENTS = RESIDUE + 256;
+    localparam int COPY_ELEMENTS = 20;
+    localparam int START_COPIES = (ELEMENTS + COPY_ELEMENTS - 1) / COPY_ELEMENTS;
 
     logic                                   aligned;
     logic [3:0]                             residue_length;
@@ -36,7 +38,7 @@ module mlse_top_gearbox (
 
     logic                                   gather_valid;
     logic                                   gather_rate;
-    logic [4:0]                             gather_start;
+    logic [START_COPIES-1:0][4:0]           gather_start;
     logic [4:0]                             gather_count;
     logic [255:0]                           gather_bit;
     logic [1023:0]                          gather_rel;
@@ -155,7 +157,7 @@ module mlse_top_gearbox (
 
     always_ff @(posedge gather_control_clk) begin
         gather_rate <= side_rate;
-        gather_start <= start;
+        gather_start <= {START_COPIES{start}};
         gather_count <= count;
     end
 
@@ -212,22 +214,29 @@ module mlse_top_gearbox (
     end
 
     // shift by the start position, one level per bit
+    // The start position is registered once for every 20 elements, which keeps the
+    // fan-out of each select small enough for one cycle.
     for (genvar level = 0; level < 4; level++) begin : gen_level
         for (genvar element = 0; element < ELEMENTS; element++) begin : gen_element
             if (element + (1 << level) < ELEMENTS) begin : gen_move
-                assign shift_level[level+1][element] = gather_start[level] ? shift_level[level][element + (1 << level)]
-                                                                           : shift_level[level][element];
+                assign shift_level[level+1][element] = gather_start[element/COPY_ELEMENTS][level]
+                                                       ? shift_level[level][element + (1 << level)]
+                                                       : shift_level[level][element];
             end else begin : gen_fill
-                assign shift_level[level+1][element] = gather_start[level] ? 5'd0 : shift_level[level][element];
+                assign shift_level[level+1][element] = gather_start[element/COPY_ELEMENTS][level]
+                                                       ? 5'd0
+                                                       : shift_level[level][element];
             end
         end
     end
 
     for (genvar element = 0; element < 10*LANES; element++) begin : gen_last
         if (element + 16 < ELEMENTS) begin : gen_move
-            assign shifted[element] = gather_start[4] ? shift_level[4][element + 16] : shift_level[4][element];
+            assign shifted[element] = gather_start[element/COPY_ELEMENTS][4]
+                                    ? shift_level[4][element + 16]
+                                    : shift_level[4][element];
         end else begin : gen_fill
-            assign shifted[element] = gather_start[4] ? 5'd0 : shift_level[4][element];
+            assign shifted[element] = gather_start[element/COPY_ELEMENTS][4] ? 5'd0 : shift_level[4][element];
         end
     end
 
