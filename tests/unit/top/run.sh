@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Gearbox unit bench in Verilator and in the four-state simulator
+# Top-level unit benches in Verilator and in the four-state simulator
 
 set -u
 here="$(cd "$(dirname "$0")" && pwd)"
@@ -7,22 +7,42 @@ root="$(cd "$here/../../.." && pwd)"
 out="$root/build/rtl_top/unit"
 seed=${SEED:-1}
 mkdir -p "$out"
-status=0
+passed=0
+failed=0
 
-# Verilator
-echo "gearbox bench: Verilator"
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --top-module gearbox_tb -F "$here/files.f" -Mdir "$out/verilator" -o gearbox_tb \
-    > "$out/verilator_build.log" 2>&1 || { echo "Verilator build failed, see $out/verilator_build.log"; status=1; }
-if [ $status -eq 0 ]; then
-    "$out/verilator/gearbox_tb" +verilator+seed+"$seed" | tee "$out/verilator.log"
-    tail -n 1 "$out/verilator.log" | grep -q ' 0 failed$' || status=1
-fi
+# Count one run, passed when its last line reports no failure
+judge() {
+    local log=$1
+    if grep -v '^- ' "$log" | tail -n 1 | grep -qE '^[0-9]+ passed, 0 failed$'; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        echo "  failed: $log"
+    fi
+}
 
-# four-state simulator
-echo "gearbox bench: four-state simulator"
-"$root/tools/bench_sim.sh" "$here/files.f" gearbox_tb "$seed" "$out/fourstate" > "$out/fourstate.log" 2>&1
-cat "$out/fourstate.log"
-grep -q '^[0-9]* passed, 0 failed$' "$out/fourstate.log" || status=1
+for bench in gearbox input; do
+    top=${bench}_tb
+    files="$here/files_$bench.f"
+    mkdir -p "$out/$bench"
 
-exit $status
+    echo "$top: Verilator"
+    if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+        --top-module "$top" -F "$files" -Mdir "$out/$bench/verilator" -o "$top" \
+        > "$out/$bench.verilator_build.log" 2>&1; then
+        "$out/$bench/verilator/$top" +verilator+seed+"$seed" > "$out/$bench.verilator.log" 2>&1
+        grep -E '^(case|  )|passed' "$out/$bench.verilator.log"
+    else
+        echo "  build failed, see $out/$bench.verilator_build.log"
+        echo "build failed" > "$out/$bench.verilator.log"
+    fi
+    judge "$out/$bench.verilator.log"
+
+    echo "$top: four-state simulator"
+    "$root/tools/bench_sim.sh" "$files" "$top" "$seed" "$out/$bench/fourstate" > "$out/$bench.fourstate.log" 2>&1
+    grep -E '^(case|  )|passed' "$out/$bench.fourstate.log"
+    judge "$out/$bench.fourstate.log"
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
