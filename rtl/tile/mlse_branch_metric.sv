@@ -64,7 +64,8 @@ module mlse_branch_metric #(
 
         assign error = 12'(signed'(partial[10*OPTION +: 10])) - 12'(signed'(expected[STATE][FROM]));
 
-        // min(|e|, 31) squared: square the low bits while the carry settles
+        // min(|e|, 31) squared over 4, which is 240 once clipped; the low bits
+        // are squared while the carry of the upper bits settles
         assign in_range = error[11:5] == 7'b0000000
             || (error[11:5] == 7'b1111111 && error[4:0] != 5'd0);
         assign low_error = 12'(signed'(error[5:0]));

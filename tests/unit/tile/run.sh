@@ -4,7 +4,7 @@ set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${TILE_UNIT_OUT:-$repo/build/rtl_tile/unit}
-windows=${TILE_UNIT_WINDOWS:-"24 22 28"}
+windows=${TILE_UNIT_WINDOWS:-"24 22 26 28"}
 simulator=${TILE_UNIT_SIMULATOR:-poppy}
 cd "$repo"
 mkdir -p "$out"
