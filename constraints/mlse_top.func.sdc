@@ -58,11 +58,23 @@ set_max_delay 1205 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Scan ports
-# The chains shift only in shift mode. Here the scan pins get the ring host's budget, so that each path through
-# them stays bounded, by the crossing limits where a chain sits on the core tree. scan_clk reaches only the
-# deselected leg of the clock muxes.
-set scan_inputs [get_ports {scan_in[*] scan_clk}]
-set_input_delay {*}$ring_outside -max 4500 $scan_inputs
-set_input_delay {*}$ring_outside -min 0 $scan_inputs
-set_output_delay {*}$ring_outside -max 4500 [get_ports {scan_out[*]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[*]}]
+# Each scan pin is timed against the tree that its chain shifts on, with that clock's budget: chains 0 to 8 are on
+# the core tree, chains 9 and 10 on the ring tree. scan_clk reaches only the deselected leg of the clock muxes.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+    scan_in[7] scan_in[8]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8]}]
+set_input_delay {*}$core_outside -max 480 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 600 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set ring_scan_inputs [get_ports {scan_in[9] scan_in[10] scan_clk}]
+set ring_scan_outputs [get_ports {scan_out[9] scan_out[10]}]
+set_input_delay {*}$ring_outside -max 4500 $ring_scan_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
+set_output_delay {*}$ring_outside -max 4500 $ring_scan_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
+# The scan flops select their functional inputs in this mode, so nothing that enters at scan_in or leaves at
+# scan_out is captured.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

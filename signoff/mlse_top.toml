@@ -34,14 +34,24 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 4.5]
 
-# scan pins in functional mode: unused there, and held to the ring host's budget so that their paths stay bounded
+# scan pins in functional mode: unused there, each with the budget of the clock whose tree its chain shifts on
 [[timing.port]]
-name = ["scan_in*", "scan_clk"]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_in[8]"]
+modes = ["func"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[8]"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["scan_in[9]", "scan_in[10]", "scan_clk"]
 modes = ["func"]
 input_ns = [0.0, 4.5]
 
 [[timing.port]]
-name = ["scan_out*"]
+name = ["scan_out[9]", "scan_out[10]"]
 modes = ["func"]
 output_ns = [0.0, 4.5]
 
