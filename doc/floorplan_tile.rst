@@ -35,22 +35,23 @@ sets the width by the aspect.
    * - figure
      - value
    * - synthesized cell area
-     - 7,404.8 um2 (54,829 cells)
+     - 6,828.8 um2 (48,323 cells)
    * - flops
-     - 7,967
+     - 8,467
    * - scan growth (0.0729 um2 a flop)
-     - 580.8 um2
+     - 617.2 um2
    * - final cell area, with 10% allowance
-     - 8,784.1 um2
+     - 8,190.7 um2
    * - core at 58%
-     - 15,156 um2 (101.142 by 149.850 um, 555 rows of 1,873 sites)
+     - 14,137 um2 (97.686 by 144.720 um, 536 rows of 1,809 sites)
    * - die
-     - 103.302 by 152.010 um
+     - 99.846 by 146.880 um
    * - box that follows (W = 2H)
-     - about 712 by 356 um
+     - about 692 by 346 um
 
 This outline is much larger than the 77 by 110 um of the first estimate, because the synthesized tile has about
-7,400 um2 of cells against the 4,900 um2 that an outline of 8,500 um2 at 58% allows.
+6,800 um2 of cells against the 4,900 um2 that an outline of 8,500 um2 at 58% allows. At the placement stage the
+tile fills 54.5% of its core.
 
 Pins
 ----
@@ -129,7 +130,7 @@ A patched copy of the placed DEF shows the check failing. ``tests/floorplan/bad_
    MISS  193 pins win_* on the top edge: off it win_sample[0]
    MISS  0 tap cells placed
    MISS  every cell within 30 um of a tap in its row (worst inf um)
-   MISS  7966 scan flops and no plain flop: ring_rst_n_pin$_DFF_P_
+   MISS  8466 scan flops and no plain flop: ring_rst_n_pin$_DFF_P_
    MISS  chain scan_in[1] to scan_out[1] runs through 0 scan flops
    MISS  every scan flop lies on a chain (202 off)
    check_floorplan: 6 misses
