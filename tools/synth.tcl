@@ -5,7 +5,7 @@ set out $arg(out)
 file mkdir $out
 set_thread_count $arg(threads)
 
-# slow corner, LVT ahead of SLVT
+# read the slow corner, LVT ahead of SLVT
 # Only LVT sequential cells are read, so flops and clock gates are LVT whatever the slack. The RVT buffers
 # are read for the port drivers that the constraints name, and are barred below.
 set libdir /opt/orfs/flow/platforms/asap7/lib/NLDM
@@ -19,15 +19,15 @@ foreach group {SEQ_LVT_SS_nldm_220123.lib INVBUF_LVT_SS_nldm_220122.lib.gz SIMPL
 set lefdir /opt/orfs/flow/platforms/asap7/lef
 read_lef $lefdir/asap7_tech_1x_201209.lef $lefdir/asap7sc7p5t_28_L_1x_220121a.lef $lefdir/asap7sc7p5t_28_SL_1x_220121a.lef
 
-# barred cells
+# bar cells
 # The xp cells crowd pins, as the platform notes. Every flop must have an SDFH or SDFL twin that the scan
 # stage swaps in, so DFFHQx4, DFFLQx4 and the set-reset flop are out, and so are latches.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* DHL* DLL*}
 
-# sources
+# read the sources
 read_rtl -top $arg(top) {*}$arg(sources)
 
-# registers as written
+# keep registers as written
 # Keeping every register by name and polarity lets the sign-off RTL check and the equivalence run pair them.
 set_register_policy keep
 set_keep_registers
@@ -44,7 +44,7 @@ report_checks -path_count 20 > $out/synth_paths.txt
 write_register_record $out/synth_registers.tsv
 write_netlist $out/1_synth.v
 
-# cell count and Vt mix
+# count cells and the Vt mix
 set total 0
 set slvt 0
 set flops 0
