@@ -4,7 +4,7 @@ source flow/tile/settings.tcl
 read_db $build/5_place.odb
 source flow/common/platform.tcl
 
-# constraints of one mode
+# check the constraints of one mode
 # A name that matches nothing and any gap that check_setup finds stop the flow.
 set mode $::env(FLOW_MODE)
 set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
@@ -20,6 +20,6 @@ set text [utl::teeStringEnd]
 if {[string trim $text] ne ""} { error "constraints: check_setup finds gaps in $mode" }
 puts "constraints: $sdc matches the design and leaves no gap"
 
-# supply nets
+# check the supply nets
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -7,7 +7,7 @@ read_verilog $build/1_synth.v
 link_design $design
 read_sdc $func_sdc
 
-# cell area after scan
+# sum the cell area and the scan growth
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -22,7 +22,7 @@ set plain [$db findMaster DFFHQNx1_ASAP7_75t_L]
 set scan [$db findMaster SDFHx1_ASAP7_75t_L]
 set scan_growth [expr {$flops * ([$scan getWidth] - [$plain getWidth]) * [$scan getHeight] / double($dbu * $dbu)}]
 
-# outline
+# size the outline
 # The core holds the final cell area at the target utilization. The tile's aspect then makes the box twice as
 # wide as high: three tile columns with two channels and two vertical strips span half the width, and one tile row
 # with the bottom and notch strips spans half the height, so 3 * width = 2 * height + offset. Putting that width
@@ -48,10 +48,10 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
 
-# taps and row ends
+# place taps and row ends
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
-# pins
+# place the pins
 # Spreads the ports evenly over a stretch of one edge, in the order given, from a fraction of the edge to another.
 proc spread_pins {ports edge layer from to} {
     global die_width die_height
@@ -81,11 +81,11 @@ proc by_index {ports} {
     lmap pair [lsort -integer -index 0 $indexed] { lindex $pair 1 }
 }
 
-# windows in from the top strip
+# take windows in from the top strip
 set window [concat [get_ports win_valid] [by_index [get_ports win_sample*]]]
 spread_pins $window top $pin_layer_vertical 0.02 0.98
 
-# decisions out to the bottom strip, each bit beside its reliability
+# send decisions out to the bottom strip, each bit beside its reliability
 set decisions [concat [get_ports cfg_loaded] [get_ports dec_valid]]
 set bits [by_index [get_ports dec_bit*]]
 set reliabilities [by_index [get_ports dec_rel*]]
@@ -94,7 +94,7 @@ for {set k 0} {$k < [llength $bits]} {incr k} {
 }
 spread_pins $decisions bottom $pin_layer_vertical 0.02 0.98
 
-# ring and scan run left to right through the tiles
+# run ring and scan left to right through the tiles
 set ring_in [concat [get_ports ring_in_valid] [get_ports ring_in_sof] [by_index [get_ports ring_in_data*]]]
 set ring_out [concat [get_ports ring_out_valid] [get_ports ring_out_sof] [by_index [get_ports ring_out_data*]]]
 spread_pins $ring_in left $pin_layer_horizontal 0.60 0.90
@@ -103,7 +103,7 @@ spread_pins [get_ports {core_rst_n ring_rst_n scan_en}] left $pin_layer_horizont
 spread_pins [by_index [get_ports scan_in*]] left $pin_layer_horizontal 0.30 0.40
 spread_pins [by_index [get_ports scan_out*]] right $pin_layer_horizontal 0.30 0.40
 
-# clocks at the middle of the left edge
+# centre the clocks on the left edge
 spread_pins [get_ports {core_clk ring_clk}] left $pin_layer_horizontal 0.48 0.52
 
 write_db $build/2_floorplan.odb

@@ -8,10 +8,10 @@ source flow/common/scan.tcl
 read_sdc $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# first placement
+# place without chains
 global_placement -timing_driven -density $place_density
 
-# chains by place
+# stitch the chains by place
 # Chain 0 takes the flops of the core clock tree and chain 1 those of the ring tree, so no chain mixes trees.
 set block [ord::get_db_block]
 set core {}
@@ -29,24 +29,24 @@ set stripe [expr {10.0 * [$block getDbUnitsPerMicron]}]
 puts "scan: chain 0 holds [stitch_chain [order_by_location $core $stripe] {scan_in[0]} {scan_out[0]} BUFx2_ASAP7_75t_L] flops"
 puts "scan: chain 1 holds [stitch_chain [order_by_location $ring $stripe] {scan_in[1]} {scan_out[1]} BUFx2_ASAP7_75t_L] flops"
 
-# port buffers
+# buffer the ports
 buffer_ports
 
-# placement with the chains
+# place again with the chains
 global_placement -timing_driven -incremental -density $place_density
 
-# electrical repair
+# repair slew and load
 # Repair leaves a net under case analysis alone, so the scan enable is set free while it gets its buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# legal places
+# legalize
 detailed_placement
 check_placement -verbose
 
-# placed timing
+# report placed timing
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/5_place_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build/5_place_hold.rpt

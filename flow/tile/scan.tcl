@@ -8,7 +8,7 @@ source flow/common/scan.tcl
 set swapped [swap_scan_flops scan_en]
 puts "scan: $swapped flops swapped for scan flops"
 
-# leftover plain flops
+# check for plain flops
 set left 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match DFF* [[$inst getMaster] getName]]} { incr left }

@@ -6,7 +6,7 @@ set func_sdc constraints/mlse_tile.func.sdc
 set shift_sdc constraints/mlse_tile.shift.sdc
 
 # floorplan
-# The outline comes from the cell area, as doc/floorplan_tile.rst derives it.
+# The outline follows from the cell area at the target utilization, with room for growth.
 set target_utilization 0.58
 set growth_allowance 0.10
 set core_margin 1.08

@@ -21,7 +21,7 @@ estimate_parasitics -placement
 write_timing_model -library_name mlse_tile_$corner -cell_name $design $views/${design}_$corner.lib
 puts "views: $views/${design}_$corner.lib"
 
-# one abstract serves every corner
+# write one abstract for every corner
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
     puts "views: $views/$design.lef"
