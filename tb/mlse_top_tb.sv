@@ -897,6 +897,8 @@ module mlse_top_tb;
 
   // Throughput over the marked words and the worst latency in continuous traffic
   task automatic report_figures();
+    int first_word;
+    int last_word;
     int first_edge;
     int last_edge;
     int symbols;
@@ -905,14 +907,19 @@ module mlse_top_tb;
     int worst_word;
     real per_cycle;
 
-    if (measure_first_word < 0 || measure_end_word <= measure_first_word) begin
-      report("no throughput interval was marked");
+    // Count whole periods of five full-rate words (exactly 128 RS symbols each), leaving out the first marked
+    // word because it aligns the gearbox and drops the bits before its phase
+    first_word = measure_first_word + 1;
+    last_word = first_word + 5 * ((measure_end_word - first_word) / 5) - 1;
+    if (measure_first_word < 0 || last_word < first_word) begin
+      report($sformatf("no throughput interval of five words or more was marked (words %0d to %0d)",
+                       measure_first_word, measure_end_word - 1));
       return;
     end
-    first_edge = word_out_edge[measure_first_word];
-    last_edge = word_out_edge[measure_end_word - 1];
+    first_edge = word_out_edge[first_word];
+    last_edge = word_out_edge[last_word];
     if (first_edge < 0 || last_edge < first_edge) begin
-      report($sformatf("the symbols of words %0d to %0d did not arrive", measure_first_word, measure_end_word - 1));
+      report($sformatf("the symbols of words %0d to %0d did not arrive", first_word, last_word));
       return;
     end
     symbols = 0;
@@ -923,7 +930,7 @@ module mlse_top_tb;
     end
     per_cycle = real'(symbols) * 5.0 / real'(last_edge - first_edge + 1);
     $display("%s: %0d RS symbols in %0d cycles from words %0d to %0d", run_name, symbols,
-             last_edge - first_edge + 1, measure_first_word, measure_end_word - 1);
+             last_edge - first_edge + 1, first_word, last_word);
 
     worst = -1;
     worst_word = -1;
