@@ -20,6 +20,14 @@ set text [utl::teeStringEnd]
 if {[string trim $text] ne ""} { error "constraints: check_setup finds gaps in $mode" }
 puts "constraints: $sdc matches the design and leaves no gap"
 
-# check the supply nets
+# check the supply nets and every cell's supply pins
 check_power_grid -net VDD
 check_power_grid -net VSS
+set loose 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr loose }
+    }
+}
+if {$loose} { error "supplies: $loose supply pins of cells are on no net" }
+puts "supplies: every cell's supply pins are on their nets"

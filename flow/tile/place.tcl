@@ -46,6 +46,9 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
+# connect the new cells to the supplies
+global_connect
+
 # report placed timing
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/5_place_setup.rpt

@@ -8,6 +8,9 @@ source flow/common/scan.tcl
 set swapped [swap_scan_flops scan_en]
 puts "scan: $swapped flops swapped for scan flops"
 
+# connect the new flops to the supplies
+global_connect
+
 # check for plain flops
 set left 0
 foreach inst [[ord::get_db_block] getInsts] {
