@@ -601,6 +601,8 @@ def ring_reset(window):
     run.raw(run.header(1, tile_hops(3), 0x04), sof=True)
     run.idle(30)
     run.ring_reset(True)
+    run.raw(run.header(1, tile_hops(3), 0x04), sof=True)
+    run.raw(0x0055)
     run.traffic(50)
     run.ring_reset(False)
     run.read(tile_hops(3), 0x04)
@@ -743,7 +745,8 @@ def burst_edges(window):
     return run
 
 
-NOISELESS_TAPS = dict(h0=21, h1=12, h2=6, nl=[5, -5, 5, -5, -5, 5, -5, 5, 5, 5, -5, -5, -5, -5, 5, 5])
+# largest taps of the recommended range (model/README.rst): 3*(22+13+6) + 2 = 125
+NOISELESS_TAPS = dict(h0=22, h1=13, h2=6, nl=[2, -2, 2, -2, -2, 2, -2, 2, 2, 2, -2, -2, -2, -2, 2, 2])
 
 RUNS = {
     "workload": workload,
