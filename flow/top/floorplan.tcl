@@ -34,7 +34,7 @@ set channel 8.0
 set notch_strip_vertical 14.0
 set notch_strip_horizontal 8.0
 set top_strip 15.0
-set spine 11.0
+set spine 12.0
 set bottom_strip_left 18.0
 set bottom_strip_right 13.0
 
@@ -107,6 +107,40 @@ foreach inst $tiles {
 # L3 keeps the gearbox and output stage
 set l3_x [lindex $column_x 2]
 set l3_y $lower_y
+
+# strips and channels kept mostly for wires
+# Partial blockages cap the cell density of every band, so that the gearbox stays in L3 and each band keeps room
+# for its registers, repeaters and the wires of its worst cut.
+set band_density 30
+set tile_top_lower [expr {$lower_y + $tile_height}]
+set tile_top_upper [expr {$upper_y + $tile_height}]
+set tile_top_leg [expr {$leg_y + $tile_height}]
+set notch_left [expr {$l3_x + $tile_width}]
+set bands [list \
+    [list 0 $tile_top_upper $side $side] \
+    [list 0 $tile_top_lower $side $upper_y] \
+    [list 0 0 $side $lower_y] \
+    [list $side 0 [expr {2 * $side}] $leg_y] \
+    [list $side $tile_top_leg [expr {2 * $side}] $half] \
+    [list $notch_left $lower_y $side $tile_top_lower] \
+    [list $notch_left $upper_y $side $tile_top_upper] \
+    [list 0 $lower_y [lindex $column_x 0] $tile_top_lower] \
+    [list 0 $upper_y [lindex $column_x 0] $tile_top_upper]]
+for {set column 0} {$column < 2} {incr column} {
+    set gap_left [expr {[lindex $column_x $column] + $tile_width}]
+    set gap_right [lindex $column_x [expr {$column + 1}]]
+    lappend bands [list $gap_left $lower_y $gap_right $tile_top_lower]
+    lappend bands [list $gap_left $upper_y $gap_right $tile_top_upper]
+}
+set gap_left $side
+foreach x $leg_x {
+    lappend bands [list $gap_left $leg_y $x $tile_top_leg]
+    set gap_left [expr {$x + $tile_width}]
+}
+lappend bands [list $gap_left $leg_y [expr {2 * $side}] $tile_top_leg]
+foreach band $bands {
+    create_blockage -region $band -max_density $band_density
+}
 
 # top routing only on M7 over the tiles
 # The blockage stops 1 um inside the outline, so that pin stubs on the tile's edges stay reachable.

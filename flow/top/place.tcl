@@ -19,8 +19,17 @@ foreach port_name {test_mode scan_en} {
 
 # global placement
 # The top's own cells fill under a tenth of the free rows, so a low density keeps the strips open for wires.
-global_placement -timing_driven -routability_driven -density 0.45
+# Timing-driven placement added some 9,000 buffers to paths that met by 200 ps and tripled the overflow at the
+# spine, so the placer follows routability alone and repair comes after it.
+global_placement -routability_driven -density 0.2
 estimate_parasitics -placement
+
+# band blockages
+# The partial blockages have steered global placement. The legalizer reads them as hard and would fail on the
+# taps inside them, so they go now.
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 
 # electrical repair
 # scan_en and test_mode are under case analysis in this mode, and their trees must still be built.
