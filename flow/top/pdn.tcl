@@ -69,13 +69,15 @@ proc strap_centres {net_name layer_name} {
     lsort -real -unique $centres
 }
 foreach net_name {VDD VSS} side {-1 1} {
-    set m9 [strap_centres $net_name M9]
-    set m8 [strap_centres $net_name M8]
-    puts "pdn: $net_name has [llength $m9] M9 and [llength $m8] M8 straps"
-    foreach centre [lrange $m9 0 1] {
-        set expected [expr {$bump_start + $side * $strap_offset}]
-        if {abs(fmod($centre - $expected + 1000 * $bump_pitch, $bump_pitch)) > 0.01} {
-            error "pdn: $net_name M9 strap at $centre is not $strap_offset um [expr {$side < 0 ? "left" : "right"}] of a bump column"
+    set expected [expr {$bump_start + $side * $strap_offset}]
+    foreach layer_name {M9 M8} {
+        set centres [strap_centres $net_name $layer_name]
+        puts "pdn: $net_name has [llength $centres] $layer_name straps"
+        foreach centre $centres {
+            set off [expr {fmod($centre - $expected + 1000 * $bump_pitch, $bump_pitch)}]
+            if {min($off, $bump_pitch - $off) > 0.01} {
+                error "pdn: $net_name $layer_name strap at $centre is not $strap_offset um from its bumps"
+            }
         }
     }
 }
