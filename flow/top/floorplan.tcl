@@ -28,7 +28,6 @@ set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 puts "floorplan: tile $tile_width x $tile_height um"
 
 # bands and channels in um
-# doc/floorplan_top.rst derives each width from its worst cut and the cells it holds.
 set left_strip 8.0
 set channel 8.0
 set notch_strip_vertical 14.0
@@ -39,8 +38,8 @@ set bottom_strip_left 18.0
 set bottom_strip_right 13.0
 
 # side of the square left half
-# The box is 2S by S. The left half holds two rows of three slots, the right leg one row, so S must take the
-# widest of the three sums; it is rounded up to two rows and ten sites, so that S/2 also falls on a row.
+# The box is 2S by S. The left half holds two rows of three slots and the right leg one row, so S is the largest
+# of the three sums. It is rounded up to two rows, which is also ten sites, so that S/2 falls on a row too.
 set row_height 0.27
 set site_width 0.054
 set half_width [expr {$left_strip + 3 * $tile_width + 2 * $channel + $notch_strip_vertical}]
@@ -106,7 +105,6 @@ foreach inst $tiles {
 
 # L3 keeps the gearbox and output stage
 set l3_x [lindex $column_x 2]
-set l3_y $lower_y
 
 # strips and channels kept mostly for wires
 # Partial blockages cap the cell density of every band, so that the gearbox stays in L3 and each band keeps room

@@ -4,7 +4,7 @@ source [file dirname [info script]]/setup.tcl
 read_db $build/4_place.odb
 read_timing_libraries
 read_sdc $::env(TOP_SDC)
-set_wire_parasitics
+source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # route

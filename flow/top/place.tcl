@@ -4,8 +4,14 @@ source [file dirname [info script]]/setup.tcl
 read_db $build/3_pdn.odb
 read_timing_libraries
 read_sdc $::env(TOP_SDC)
-set_wire_parasitics
-set_repair_dont_use
+source $platform/setRC.tcl
+
+# cells that repair may not use
+# The xp cells crowd pins, scan flops and clock gates come only from the netlist, and RVT stays out of the mix.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFFHQx4_* DFFLQx4_*}]
+
+# routing layers
+# The top routes M1 to M7, and over a tile only on M7.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 

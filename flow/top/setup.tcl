@@ -25,15 +25,3 @@ proc read_timing_libraries {} {
         puts "setup: no timing view of mlse_tile, so paths into and out of the tiles are not timed"
     }
 }
-
-# cells that repair may not use
-# The xp cells crowd pins, scan flops and clock gates come only from the netlist, and RVT stays out of the mix.
-proc set_repair_dont_use {} {
-    set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFFHQx4_* DFFLQx4_*}]
-}
-
-# wire parasitics
-proc set_wire_parasitics {} {
-    global platform
-    source $platform/setRC.tcl
-}
