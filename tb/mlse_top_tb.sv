@@ -169,7 +169,8 @@ module mlse_top_tb;
     /* verilator lint_on ZERODLY */
   end
 
-  // Start the ring and scan clocks off the core clock's 5 ps grid, so that no edge meets a core edge
+  // At 1.205 ns every core edge falls on 0 or 2 ps modulo 5 ps. Starting the ring and scan clocks at 3 and 1 ps
+  // modulo 5 ps keeps their edges off every core edge, so that no bench process races another.
   initial begin
     ring_clk = 1'b0;
     #3333ps;
