@@ -10,8 +10,11 @@
     "rtl/tile/mlse_decision.sv",
     "rtl/tile/mlse_delay_line.sv",
     "rtl/tile/mlse_leadin_slicer.sv",
+    "rtl/tile/mlse_pair.sv",
     "rtl/tile/mlse_reliability.sv",
+    "rtl/tile/mlse_second_tap.sv",
     "rtl/tile/mlse_slicer.sv",
+    "rtl/tile/mlse_tap_products.sv",
     "rtl/tile/mlse_tile.sv",
     "rtl/tile/mlse_tile_config.sv",
     "rtl/tile/mlse_trellis.sv",
@@ -65,12 +68,24 @@
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=align",
+      "+test=burst_edges",
+      "+test=commit_traffic",
+      "+test=core_reset",
+      "+test=half_rate",
+      "+test=idle_ring",
+      "+test=noiseless",
+      "+test=rate_change",
+      "+test=ring_access",
+      "+test=ring_reset",
       "+test=workload"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mlse_model.py",
-  "macros": [],
+  "macros": [
+    "mlse_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/top.mk",
