@@ -304,17 +304,15 @@ module mlse_top_gearbox (
     end
 
     // thermometer of valid lanes
+    // Reset masks the lanes too, so that no lane loads data in the cycle where its
+    // valid bit is cleared.
     for (genvar lane = 0; lane < LANES; lane++) begin : gen_valid
-        assign lane_valid[lane] = minimum_valid & (minimum_count > 5'(lane));
+        assign lane_valid[lane] = minimum_valid & ~reset & (minimum_count > 5'(lane));
     end
 
     // output register
     always_ff @(posedge clk) begin
-        if (reset) begin
-            fec_valid <= '0;
-        end else begin
-            fec_valid <= lane_valid;
-        end
+        fec_valid <= lane_valid;
     end
 
     // Each half opens for the cycle after its last valid lane and during reset,

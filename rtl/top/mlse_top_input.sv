@@ -157,18 +157,16 @@ module mlse_top_input #(
         logic             window_clk;
         logic [WIDTH-1:0] window;
 
+        // Reset masks the window too, so that no window loads samples in the cycle
+        // where its valid bit is cleared.
         if (tile < 4) begin : gen_lower
-            assign window_next[tile] = word_valid;
+            assign window_next[tile] = word_valid & ~reset;
         end else begin : gen_upper
-            assign window_next[tile] = word_valid & ~word_rate;
+            assign window_next[tile] = word_valid & ~word_rate & ~reset;
         end
 
         always_ff @(posedge clk) begin
-            if (reset) begin
-                win_valid[tile] <= 1'b0;
-            end else begin
-                win_valid[tile] <= window_next[tile];
-            end
+            win_valid[tile] <= window_next[tile];
         end
 
         // The gate also opens for the cycle after a window and during reset, so that
