@@ -39,7 +39,7 @@ for bench in gearbox input; do
     judge "$out/$bench.verilator.log"
 
     echo "$top: four-state simulator"
-    "$root/tools/bench_sim.sh" "$files" "$top" "$seed" "$out/$bench/fourstate" > "$out/$bench.fourstate.log" 2>&1
+    (cd "$here" && "$root/tools/bench_sim.sh" "$files" "$top" "$seed" "$out/$bench/fourstate") > "$out/$bench.fourstate.log" 2>&1
     grep -E '^(case|  )|passed' "$out/$bench.fourstate.log"
     judge "$out/$bench.fourstate.log"
 done
