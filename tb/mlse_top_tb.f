@@ -24,4 +24,6 @@ rtl/top/mlse_top_rate.sv
 rtl/top/mlse_top_reset.sv
 rtl/top/mlse_top_weakest.sv
 tb/models/ICGx1_ASAP7_75t_L.v
+tb/models/INVx2_ASAP7_75t_L.v
+tb/models/AO22x2_ASAP7_75t_L.v
 tb/mlse_top_tb.sv

@@ -1,0 +1,10 @@
+// Inverter, behavioural model
+
+module INVx2_ASAP7_75t_L (
+    input  wire A,
+    output wire Y
+);
+
+    assign Y = ~A;
+
+endmodule
