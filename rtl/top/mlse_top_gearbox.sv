@@ -183,7 +183,8 @@ module mlse_top_gearbox (
     end
 
     // The delay line stands in for the tiles' valid chains, so the two must agree.
-    assert property (@(posedge clk) disable iff (reset)
+    // The check waits for a known reset release, since both chains start unknown.
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
         dec_valid == {{4{side_valid & ~side_rate}}, {4{side_valid}}});
 
     // residue, the last bits of the previous word
