@@ -21,7 +21,7 @@ judge() {
     fi
 }
 
-for bench in gearbox input; do
+for bench in gearbox input rate; do
     top=${bench}_tb
     files="$here/files_$bench.f"
     mkdir -p "$out/$bench"
