@@ -388,6 +388,8 @@ Where requests meet
    * - a frame cut by a ring reset
      - dropped by every node; no write of it is applied unless its data word had passed that node before the reset
    * - the first access after a ring reset ends
-     - every node leaves reset on the same ring edge, and a header in the first ring cycle after the release is taken
+     - ``ring_rst_n`` passes a two-flop synchronizer and a reset pipeline, so every node leaves reset on the same
+       ring edge, the fourth at which ``ring_rst_n`` is sampled high. Ring words on those four edges are ignored,
+       and a header on the fifth edge, the first cycle after the reset ends, is taken
    * - ``ring_in`` while the ring reset is asserted
      - ignored; ``ring_out`` stays idle
