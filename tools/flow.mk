@@ -59,3 +59,15 @@ $(TILE_EQUIVALENCE)/pass: $(TILE_BUILD)/5_place.odb $(TILE_RTL) tools/mlse_tile.
 	cp tools/mlse_tile.eqcheck.yaml $(TILE_EQUIVALENCE)/job.yaml
 	cd $$(realpath $(TILE_EQUIVALENCE)) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee run.log
 	touch $@
+
+# tile window trials
+# Each trial overrides the tile's WINDOW at synthesis only; the design itself keeps its default.
+TRIAL_WINDOWS := 22 24 26 28
+TRIAL_BUILD := build/synth_trials/window
+TRIAL_NETLISTS := $(foreach window,$(TRIAL_WINDOWS),$(TRIAL_BUILD)/w$(window)/1_synth.v)
+
+$(TRIAL_BUILD)/w%/1_synth.v: tools/synth.tcl $(TILE_RTL) $(TILE_FUNC_SDC)
+	mkdir -p $(dir $@)
+	$(SYNTHESIS) tools/synth.tcl out $(dir $@) top mlse_tile sdc $(TILE_FUNC_SDC) threads $(THREADS) window $* \
+	    sources "$(TILE_RTL)" > $(dir $@)synth.log 2>&1
+	grep "^synthesis:" $(dir $@)synth.log

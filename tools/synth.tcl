@@ -25,7 +25,11 @@ read_lef $lefdir/asap7_tech_1x_201209.lef $lefdir/asap7sc7p5t_28_L_1x_220121a.le
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* DHL* DLL*}
 
 # read the sources
-read_rtl -top $arg(top) {*}$arg(sources)
+set parameters {}
+if {[info exists arg(window)]} {
+    lappend parameters -parameter WINDOW=$arg(window)
+}
+read_rtl -top $arg(top) {*}$parameters {*}$arg(sources)
 
 # keep registers as written
 # Keeping every register by name and polarity lets the sign-off RTL check and the equivalence run pair them.
