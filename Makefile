@@ -19,10 +19,11 @@ export TILE_BUILD
 include tools/flow.mk
 -include flow/top.mk
 
-.PHONY: synth-tile floorplan-tile pdn-tile scan-tile place-tile views-tile
+.PHONY: synth-trials-tile synth-tile floorplan-tile pdn-tile scan-tile place-tile views-tile
 .PHONY: check-floorplan-tile check-constraints-tile early-tile equivalence-tile ci-tile
 
 synth-tile: $(TILE_BUILD)/1_synth.v
+synth-trials-tile: $(TRIAL_NETLISTS)
 floorplan-tile: $(TILE_BUILD)/2_floorplan.odb
 pdn-tile: $(TILE_BUILD)/3_pdn.odb
 scan-tile: $(TILE_BUILD)/4_scan.odb
