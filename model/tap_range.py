@@ -34,16 +34,17 @@ def supported_taps(nl_divisor=4, h1_limit=0.6, h2_limit=0.3):
                     yield h0, h1, h2, min(h0 // nl_divisor, room) if nl_divisor else 0
 
 
-def noiseless_errors(h0, h1, h2, nl, windows, window, seed):
+def noiseless_errors(h0, h1, h2, nl, windows, window, seed, lead_in="four"):
     channel = Channel(h0, h1, h2, nl, seed=seed)
     symbols, samples = channel.transmit(DECIDED * windows + window)
     cut, starts = batch.stream_windows(samples, window)
-    levels, _, _ = batch.reduced_state(cut, TileConfig(h0=h0, h1=h1, h2=h2, nl=tuple(nl)), window)
+    levels, _, _ = batch.reduced_state(cut, TileConfig(h0=h0, h1=h1, h2=h2, nl=tuple(nl)), window, lead_in)
     sent = symbols[starts[:, None] + np.arange(DECIDED)]
     return int((levels != sent).sum()), levels.size
 
 
-def sweep(window, nl_divisor, patterns, windows, seed, h1_limit=0.6, h2_limit=0.3, corners_only=False):
+def sweep(window, nl_divisor, patterns, windows, seed, h1_limit=0.6, h2_limit=0.3, corners_only=False,
+          lead_in="four"):
     rng = np.random.default_rng(seed)
     errors = symbols = configs = failing = 0
     worst = None
@@ -52,7 +53,7 @@ def sweep(window, nl_divisor, patterns, windows, seed, h1_limit=0.6, h2_limit=0.
             continue
         for _ in range(patterns):
             nl = list(rng.choice([-amplitude, amplitude], 16)) if amplitude else [0] * 16
-            count, size = noiseless_errors(h0, h1, h2, nl, windows, window, int(rng.integers(1 << 31)))
+            count, size = noiseless_errors(h0, h1, h2, nl, windows, window, int(rng.integers(1 << 31)), lead_in)
             errors += count
             symbols += size
             configs += 1
@@ -112,19 +113,21 @@ def main():
     parser.add_argument("--h1-limit", type=float, default=0.6, help="largest h1 as a fraction of h0")
     parser.add_argument("--h2-limit", type=float, default=0.3, help="largest h2 as a fraction of h0")
     parser.add_argument("--corners-only", action="store_true", help="sweep only the triples with the largest h1")
+    parser.add_argument("--lead-in", choices=["four", "zero"], default="four",
+                        help="the specified four chains, or a single chain from zero, in the sweep")
     parser.add_argument("--skip", choices=["sweep", "compare"], nargs="*", default=[])
     arguments = parser.parse_args()
 
     if "sweep" not in arguments.skip:
         print(f"h1 up to {arguments.h1_limit}*h0, h2 up to {arguments.h2_limit}*h0"
-              + (", largest h1 only" if arguments.corners_only else ""))
+              + (", largest h1 only" if arguments.corners_only else "") + f", {arguments.lead_in} lead-in")
         print("WINDOW  nl limit   configs      symbols  errors  failing  worst (errors, h0 h1 h2 nl)")
         for window in arguments.window:
             for divisor in arguments.divisors:
                 start = time.time()
                 result = sweep(window, divisor, arguments.patterns, arguments.windows, seed=window * 100 + divisor,
                                h1_limit=arguments.h1_limit, h2_limit=arguments.h2_limit,
-                               corners_only=arguments.corners_only)
+                               corners_only=arguments.corners_only, lead_in=arguments.lead_in)
                 print(f"{window:6}  h0/{divisor:<6} {result['configs']:8} {result['symbols']:12} {result['errors']:7}"
                       f" {result['failing']:8}  {result['worst']}  ({time.time() - start:.0f} s)", flush=True)
                 result = random_points(window, divisor, arguments.random_points, arguments.windows,
