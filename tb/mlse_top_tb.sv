@@ -271,6 +271,18 @@ module mlse_top_tb;
     return queue_tail - 1;
   endfunction
 
+  // Count rising edges since the ring reset pin rose
+  localparam int RING_RESET_END = 4;
+  int ring_high_edges = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1) begin
+      ring_high_edges <= 0;
+    end else if (ring_high_edges < RING_RESET_END) begin
+      ring_high_edges <= ring_high_edges + 1;
+    end
+  end
+
   // Drive a word at once, hold it through one rising edge, then go on at the falling edge
   task automatic ring_drive(input ring_word_t word, input int item, input bit last);
     ring_in_valid = word.valid;
@@ -299,6 +311,15 @@ module mlse_top_tb;
         item_driven = -1;
         item_last = 1'b0;
         wait (queue_head != queue_tail);
+      end
+      // Hold the next header until the ring reset has ended: four rising edges with ring_rst_n high
+      while (ring_high_edges < RING_RESET_END) begin
+        ring_in_valid = 1'b0;
+        ring_in_sof = 1'b0;
+        ring_in_data = 16'h0000;
+        item_driven = -1;
+        item_last = 1'b0;
+        @(negedge ring_clk);
       end
       slot = queue_head % RING_QUEUE;
       if (queue_pair[slot]) begin
