@@ -251,9 +251,6 @@ against the 2,000 to 4,000 planned.
 Open points
 -----------
 
-- The clock mux is built from an OA222 cell in the consensus form, so ``test_mode`` held at 0 does not block
-  ``scan_clk``. The timer then sees ``scan_clk`` reaching the core tree, and functional mode fails by 3.3 ns on
-  that path. The mux must be built so that the select's constant blocks the other leg.
 - The spine overflows at its right end, as above. The results of tiles 0 and 1 should drop over the lower row
   on M7, which the global router does not choose while the gearbox sits at the top of L3. Holding the gearbox's
   registers in the lower part of L3 by a region spread the gearbox and cost 640 ps, and cutting the spine's

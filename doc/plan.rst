@@ -65,15 +65,24 @@ The model of the received sample is ``y(n) = h0*L(a(n)) + h1*L(a(n-1)) + h2*L(a(
 Supported configurations
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The decisions are specified for every register value, but the detector is designed for ``16 <= h0 <= 40``,
-``0 <= h1 <= 0.6*h0``, ``0 <= h2 <= 0.3*h0``, ``|nl| <= h0/4`` and ``3*(h0+h1+h2) + max|nl| <= 127``, so that a
-noiseless sample never saturates. Within this range a noiseless run decides every symbol correctly, which the
-testbench's noiseless run checks at the largest taps (see ``model/README.rst`` for the figures).
+The decisions are specified for every register value, but the detector is designed for this range:
+
+- ``16 <= h0 <= 32``, ``0 <= h1 <= 0.6*h0``, ``0 <= h2 <= 0.3*h0``,
+- ``|nl| <= h0/8``,
+- ``3*(h0+h1+h2) + max|nl| <= 127``, so that a noiseless sample never saturates.
+
+Within it, a noiseless channel was decided without error in about 137 million symbols at ``WINDOW`` 24 (the sweep
+and its commands are in ``model/README.rst``), and the testbench's ``noiseless`` run checks the largest taps of the
+range (h0 22, h1 13, h2 6, nl of plus and minus 2) against the symbols sent. A sampled sweep is not a proof. With
+``|nl|`` up to ``h0/4``, or at ``WINDOW`` 22 with any nonzero table, rare noiseless errors occur in the first
+decided symbols, where several histories explain the lead-in equally well. ``h0`` stops at 32 because the branch
+metric clips the error at 31, which must not be much below the half distance between levels.
 
 Windows
 -------
 
-``WINDOW`` (W) is the number of trellis steps of a tile, an even number from 22 to 28. ``LEAD = (W-16)/2`` is the
+``WINDOW`` (W) is the number of trellis steps of a tile, an even number from 22 to 28, and is 24 in this design
+(see `Size`_). ``LEAD = (W-16)/2`` is the
 length of the lead-in before the 16 decided symbols and of the tail after them. Tile ``k``'s window at full rate holds
 samples ``16k-LEAD`` to ``16k+15+LEAD`` of the sample stream, where sample ``s`` of word ``N`` is stream sample
 ``128N+s``. Window sample ``j`` (0 to W-1) is step ``j`` of the trellis. Steps ``LEAD`` to ``LEAD+15`` are decided.
@@ -132,7 +141,8 @@ Add-compare-select
 ~~~~~~~~~~~~~~~~~~
 
 Path metrics are 13-bit unsigned and start from zero in each window. No normalization is needed, because 28 steps
-of at most 240 fit 13 bits.
+of at most 240 fit 13 bits. The two metrics of a step never differ by more than one branch metric (240), so the
+RTL keeps them modulo 1024 and compares them by their difference, with the same results.
 
 - Step 0 has one predecessor, the level ``L(p*(0))`` of the chain selected at step 0, with ``s`` unknown.
   ``PM(0,a) = BM(a, p*(0), unknown)``.
@@ -158,7 +168,8 @@ At each decided step ``j``, from the path metrics of that step:
 - the leader is candidate 1 if ``PM(j,1) < PM(j,0)``, else candidate 0,
 - ``r(j) = min(15, (min(|PM(j,1) - PM(j,0)|, 511) * noise_scale) >> 7)``.
 
-This is the temporary reliability of the soft-output reference ("Advanced MLSE with Simple Soft Output Achieving High
+The clamp at 511 never acts, because the difference is at most 240. This is the temporary reliability of the
+soft-output reference ("Advanced MLSE with Simple Soft Output Achieving High
 NGMI for SD-FEC in IM-DD Transmission with Severe Bandwidth Limitation", section 2, Eq. (1)), with the metric
 difference taken between the two states of the reduced trellis and ``noise_scale`` standing for ``1/(2 sigma^2)``.
 It waits in a delay line until the window's decision.
@@ -263,6 +274,36 @@ an RS symbol holding that word's bits at the ``fec_*`` ports, in continuous traf
    * - total
      - up to WINDOW + 13
 
+Inside the tile, step ``j`` of a window moves through these stages, counted in core edges from the edge that
+samples the window at the tile's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - pin registers for the samples and the valid bit, and the tap products ``h*L(q)``
+   * - ``j+1``
+     - slicer of step ``j`` (four chains in the lead-in), and ``y(j+1) - h2*t(j-1)`` for the next step, which keeps
+       the second tap out of the slicer loop
+   * - ``j+2``
+     - pair stage: chain choice and ``c(j)`` in the lead-in, and ``y(j) - h2*L(s)`` for both levels ``s`` that a
+       predecessor's survivor can hold two steps back
+   * - ``j+3``
+     - the eight branch metrics of the step (four at step 1, two at step 0)
+   * - ``j+4``
+     - add-compare-select of step ``j``, which selects each predecessor's branch metric by that predecessor's last
+       decision, so no squarer sits in the survivor feedback
+   * - ``j+5``, ``j+6``
+     - reliability of a decided step, then its delay line
+   * - ``WINDOW+4``
+     - decision, offset, Gray bits and the output register
+
+The tap products load with every accepted window, so a commit reaches the datapath with the first window after it.
+The top's delay line for the alignment inputs and the rate is ``WINDOW+7`` stages deep, the tile's latency plus two,
+and an assertion holds the tiles' ``dec_valid`` to it in every cycle.
+
 Clocks, resets and modes
 ------------------------
 
@@ -298,3 +339,140 @@ Clock gating
 Every pipeline stage's flops sit behind one clock gate enabled by that stage's valid bit. Configuration registers
 sit behind a gate enabled by their load. The valid chain, the synchronizers and the reset pipeline are the only
 ungated flops. Every output is zero while its valid is low.
+
+Scan
+----
+
+Every flop is a scan flop in the netlists that leave the flow. The flow swaps each flop for its scan twin after the
+floorplan and stitches the chains by location after global placement. ASAP7's scan flops have only an inverted
+output, so each chain inverts at every flop, and no scan flop has an asynchronous reset, which is why every reset
+is synchronous. A tile has one chain on the core tree (about 8,300 flops) and one on the ring tree (about 200). The
+top's chains are listed in ``interface.rst``. The chains never mix the two trees and never end on a synchronizer's
+first stage.
+
+In shift mode the scan pins shift at 100 MHz from the tester and get the ring pins' budget of 4.5 ns. In functional
+mode each scan pin is timed against the clock of the tree its chain shifts on.
+
+Floorplan
+---------
+
+The tile is a rectangle whose core holds the tile's final cell area at 58% utilization: the synthesized area, plus
+the growth of every flop into its scan twin, plus 10% for the clock tree, hold buffers and repair. Its aspect is
+chosen so that the box comes out twice as wide as high with the least slack. ``floorplan_tile.rst`` gives the
+derivation and the pin plan. At ``WINDOW`` 24 the tile is 99.8 by 146.9 um.
+
+The top is the L of three quarters of a box of ``2S`` by ``S``, with the equalizer in the upper right quarter.
+Nine slots of a tile's size stand in three columns: tiles 0 to 4 in U1, U2, U3, L1 and L2 of the left half, tiles
+5 to 7 in R1 to R3 of the right leg, and L3, below the inner corner, holds the gearbox and the output stage. Every
+tile is placed unrotated, so its ``win_`` pins face the band that feeds it and its ``dec_`` pins the band that
+collects its results. The top routes on M1 to M7 and has only M7 (vertical) over a tile, so every horizontal move
+of a top wire happens in a band, each sized from its worst cut at 40 wires per um on M2, M4 and M6 together, plus
+the band's own cells. ``S`` is the largest of the width of the left half, its height, and twice the height of the
+right leg. ``floorplan_top.rst`` gives the bands, the sums and the pin plan. With the tile above, the box is 678.2
+by 339.1 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - worst cut (nets)
+     - width (um)
+   * - top strip
+     - 448
+     - 15.2
+   * - spine, between the upper and lower rows
+     - 320
+     - 12
+   * - bottom strip, left half
+     - 648
+     - 18.2
+   * - bottom strip, right leg
+     - 486
+     - 14.7
+   * - vertical notch strip
+     - 416
+     - 15.6
+   * - horizontal notch strip
+     - 140
+     - 8
+   * - channels between tiles and the left edge strip
+     - 80
+     - 8
+
+The outline follows the tile's abstract until it is fixed at RTL freeze.
+
+Power grid
+----------
+
+A tile has M1 and M2 rails, vertical M5 straps and horizontal M6 straps at a 5.4 um pitch per net, and its M6
+straps are its supply pins. The top has the same rails and straps in its own rows, M7 straps over the whole die,
+tiles included, which join the tiles' M6 straps, and an M8 and M9 mesh under the package bumps. The bumps stand at a
+50 um pitch over the whole outline in a checkerboard of VDD and VSS, so each rail's bumps are 100 um apart along a
+row or a column. Each bump column gets two M9 straps and each bump row two M8 straps, one per rail, offset to either
+side of the bump centres, and each strap passes under its own rail's bumps only. The drop analysis is fed at the
+bumps. The specification's 3% at 1.25 times full load is 2.4% at full load, shared as 0.8% in the tile and 1.6% in
+the top, because the two drops add.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - core period
+     - 1.205 ns at SS, 0.63 V, 100 C, with 36 ps setup and 8 ps hold uncertainty and 5% derates on cells and nets;
+       hold also at FF
+   * - top ports
+     - ``eq_*`` inputs 480 ps, ``fec_*`` outputs 600 ps, ring ports 4.5 ns, from the mean clock arrival
+   * - tile ports
+     - registered at the pin; the top owns 60% of the period on every top-to-tile and tile-to-top path, so the
+       tile's core ports have 723 ps of outside delay and its ring ports 6 ns
+   * - crossings
+     - one core period (1.205 ns) into each synchronizer's first stage and on the shadow-to-active copy, without
+       hold
+   * - static IR drop
+     - 0.8% in the tile and 1.6% in the top at full load
+   * - Vt
+     - LVT for flops and clock buffers, SLVT only where setup needs it, at most 32% of instances
+
+Size
+----
+
+The first synthesis showed the tile far above the statement of work's estimate of 25,000 cells, as the plan review
+had foreseen. ``WINDOW`` moves the size most, so the tile was synthesized at every allowed window (record
+``runs/001_window_trial.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - WINDOW
+     - cells
+     - flops
+     - area (um2)
+   * - 22
+     - 43,464
+     - 7,575
+     - 6,146
+   * - 24
+     - 48,323
+     - 8,467
+     - 6,829
+   * - 26
+     - 53,163
+     - 9,391
+     - 7,525
+   * - 28
+     - 59,071
+     - 10,347
+     - 8,318
+
+``WINDOW`` 22 comes nearest the estimate, but with its lead-in of three symbols the detector makes noiseless errors
+for every nonzero nonlinear table (``model/README.rst``), which would leave the nonlinear correction without use.
+``WINDOW`` is therefore 24, the shortest window that decides the supported range without noiseless errors. The
+planned sizes are corrected to what the design needs without cutting function: about 48,000 synthesized cells per
+tile (8,500 flops, of them 2,400 in the sample skew), about 24,000 in the top (7,600 flops), and about 450,000
+placed cells in all, with the scan swap, clock trees, repair and the top's repeaters. The branch metric stage is
+the largest part of a tile, at about 800 cells a step, because it computes both options of the third tap for each
+branch, which keeps the squarer out of the survivor feedback.
