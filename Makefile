@@ -41,3 +41,17 @@ early-tile: $(TILE_BUILD)/5_place.odb
 equivalence-tile: $(TILE_BUILD)/equivalence/pass
 
 ci-tile: place-tile check-constraints-tile check-floorplan-tile early-tile equivalence-tile
+
+# layout pictures
+# Each picture is drawn from the newest DEF of its level; run records keep copies of the ones they discuss.
+.PHONY: images
+IMAGE_TILE_DEF ?= $(lastword $(sort $(wildcard $(TILE_BUILD)/[0-9]_*.def)))
+IMAGE_TOP_DEF ?= $(lastword $(sort $(wildcard build/mlse_top/[0-9]_*.def)))
+
+images:
+	mkdir -p build/images
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="" IMAGE_DEF=$(IMAGE_TILE_DEF) IMAGE_WIDTH=300 \
+	    IMAGE_PNG=build/images/mlse_tile.png openroad -exit -no_init scripts/layout_image.tcl > build/images/mlse_tile.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TILE_BUILD)/views/mlse_tile.lef" IMAGE_DEF=$(IMAGE_TOP_DEF) IMAGE_WIDTH=640 \
+	    IMAGE_PNG=build/images/mlse_top.png openroad -exit -no_init scripts/layout_image.tcl > build/images/mlse_top.log 2>&1
+	ls -l build/images/*.png
