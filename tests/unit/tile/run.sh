@@ -5,7 +5,6 @@ set -euo pipefail
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${TILE_UNIT_OUT:-$repo/build/rtl_tile/unit}
 windows=${TILE_UNIT_WINDOWS:-"24 22 26 28"}
-simulator=${TILE_UNIT_SIMULATOR:-poppy}
 cd "$repo"
 mkdir -p "$out"
 
@@ -42,9 +41,9 @@ for window in $windows; do
         total_failed=$((total_failed + 1))
     fi
 
-    echo "WINDOW $window: $simulator"
-    "$simulator" sim -f tests/unit/tile/files.f --top tb_mlse_tile --seed "$window" -G WINDOW="$window" \
-        +vectors="$vectors" > "$out/sim_w$window.log" 2>&1 || true
+    echo "WINDOW $window: four-state simulator"
+    tools/bench_sim.sh tests/unit/tile/files.f tb_mlse_tile "$window" "$out/fourstate_w$window" \
+        -G WINDOW="$window" +vectors="$vectors" > "$out/sim_w$window.log" 2>&1 || true
     tally "$out/sim_w$window.log"
 done
 
