@@ -55,3 +55,30 @@ images:
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TILE_BUILD)/views/mlse_tile.lef" IMAGE_DEF=$(IMAGE_TOP_DEF) IMAGE_WIDTH=640 \
 	    IMAGE_PNG=build/images/mlse_top.png openroad -exit -no_init scripts/layout_image.tcl > build/images/mlse_top.log 2>&1
 	ls -l build/images/*.png
+
+# checks that need only the sources
+.PHONY: test-model test-units bench function-top function-tile ci signoff-early
+test-model:
+	python3 -m pytest -q tests/model
+
+test-units:
+	tests/unit/ring/run.sh
+	tests/unit/top/run.sh
+	tests/unit/tile/run.sh
+
+bench:
+	scripts/run_bench.sh
+
+# Each sign-off run gets its own folder, because a run empties the folder it writes.
+function-top:
+	signoff run signoff/mlse_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/mlse_top.function
+
+function-tile:
+	signoff run signoff/mlse_tile.toml --only lock,design,bench -j $(THREADS) --out build/signoff/mlse_tile.function
+
+signoff-early: early-tile ci-top-early
+
+# continuous integration
+# The order puts the quick checks first, so a broken source fails within minutes.
+ci: test-model test-units bench function-top function-tile ci-tile ci-top-early
+	@echo "ci: every stage passed"
