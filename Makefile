@@ -18,6 +18,7 @@ export TILE_BUILD
 
 include tools/flow.mk
 -include flow/top.mk
+-include flow/targets.mk
 
 .PHONY: synth-trials-tile synth-tile floorplan-tile pdn-tile scan-tile place-tile views-tile
 .PHONY: check-floorplan-tile check-constraints-tile early-tile equivalence-tile ci-tile
