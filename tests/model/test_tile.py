@@ -118,3 +118,23 @@ def test_register_round_trip():
     cfg = TileConfig(h0=-5, h1=17, h2=-3, nl=list(range(-8, 8)), noise_scale=200, offset=11)
     assert TileConfig.from_registers(cfg.registers()) == cfg
     assert cfg.table()[3][0] == -5 * 3 + 17 * -3 + cfg.nl[12]
+
+
+def test_second_review_cold_start_case():
+    # h1 = 0.6*h0, no h2; +3 before the window, +1 after it; noise of -0.85*h0 at step 5, a decided step.
+    # A single chain started from zero slices +3, -1, +3, ... and loses +1 from the pair at step 5.
+    import batch
+
+    cfg = TileConfig(h0=20, h1=12, h2=0, noise_scale=16, offset=2)
+    samples = [20 + 12 * 3] + [20 + 12] * 23
+    samples[5] -= 17
+    trace = trace_window(samples, cfg)
+    assert trace["pairs"][5] == 1
+    bits, _ = decide_window(samples, cfg)
+    assert bits[2:4] == [1, 1]
+
+    windows = np.array([samples])
+    four, _, _ = batch.reduced_state(windows, cfg, 24, lead_in="four")
+    zero, _, _ = batch.reduced_state(windows, cfg, 24, lead_in="zero")
+    assert four[0, 1] == 2
+    assert zero[0, 1] != 2

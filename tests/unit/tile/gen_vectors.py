@@ -69,9 +69,17 @@ def main():
     plans = []
     windows = []
     expected = []
-    for segment in range(args.segments):
+    for segment in range(args.segments + 1):
+        # the first segment is the second review's cold-start case: h1 = 0.6*h0, +3 before the window, +1
+        # after it, and noise of -0.85*h0 at the second decided step
+        if segment == 0:
+            cfg = TileConfig(h0=20, h1=12, h2=0, noise_scale=16, offset=2)
+            lead = (args.window - 16) // 2
+            case = [20 + 12 * 3] + [20 + 12] * (args.window - 1)
+            case[lead + 1] -= 17
+            samples = [case] * 4
         # the last two segments use unrestricted registers and samples
-        if segment >= args.segments - 2:
+        elif segment >= args.segments - 1:
             cfg = any_config(rng)
             samples = random_windows(rng, args.windows, args.window)
         else:
@@ -82,7 +90,7 @@ def main():
         # every third segment has idle cycles; some have a core or ring reset halfway
         gaps = 1 if segment % 3 == 2 else 0
         core_reset = 1 if segment % 4 == 1 else 0
-        ring_reset = 1 if segment % 4 == 3 else 0
+        ring_reset = 1 if segment % 4 == 3 and segment > 0 else 0
         configs.append(pack([cfg.h0, cfg.h1, cfg.h2, cfg.noise_scale, cfg.offset] + list(cfg.nl), 8))
         plans.append((ring_reset << 18) | (core_reset << 17) | (gaps << 16) | len(samples))
         for window_samples in samples:
