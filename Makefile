@@ -14,13 +14,16 @@ TILE_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv)
 TILE_FUNC_SDC := constraints/mlse_tile.func.sdc
 TILE_SHIFT_SDC := constraints/mlse_tile.shift.sdc
 TILE_CORNERS := SS TT FF
+TILE_REPAIR_CORNERS := SS FF
+TILE_FINAL := $(foreach view,odb def v spef,$(TILE_BUILD)/6_final.$(view))
 export TILE_BUILD
 
 include tools/flow.mk
 -include flow/top.mk
 -include flow/targets.mk
 
-.PHONY: synth-trials-tile synth-tile floorplan-tile pdn-tile scan-tile place-tile views-tile
+.PHONY: synth-trials-tile synth-tile floorplan-tile pdn-tile scan-tile place-tile
+.PHONY: cts-tile groute-tile route-tile gds-tile views-tile signoff-tile
 .PHONY: check-floorplan-tile check-constraints-tile early-tile equivalence-tile ci-tile
 
 synth-tile: $(TILE_BUILD)/1_synth.v
@@ -29,7 +32,25 @@ floorplan-tile: $(TILE_BUILD)/2_floorplan.odb
 pdn-tile: $(TILE_BUILD)/3_pdn.odb
 scan-tile: $(TILE_BUILD)/4_scan.odb
 place-tile: $(TILE_BUILD)/5_place.odb
+cts-tile: $(TILE_BUILD)/6_1_cts.odb
+groute-tile: $(TILE_BUILD)/6_2_groute.odb
+route-tile: $(TILE_FINAL)
+gds-tile: $(TILE_BUILD)/6_final.gds
 views-tile: $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/views/$(corner).ok)
+
+# tile GDS
+# The cells keep the platform's own layout as instances, and the layer map is the platform's.
+TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+TILE_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def flow/common/gds.py
+	klayout -zz -r flow/common/gds.py -rd design=$< -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TILE_LEFS)" -rd cells="$(TILE_CELL_GDS)" 2>&1 | tee $(TILE_BUILD)/6_final_gds.log
+
+# tile sign-off, the whole run
+signoff-tile: $(TILE_BUILD)/6_final.gds
+	signoff run signoff/mlse_tile.toml -j $(THREADS) --out build/signoff/mlse_tile
 
 check-floorplan-tile: $(TILE_BUILD)/5_place.odb
 	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/5_place.def --settings flow/tile/settings.tcl

@@ -52,8 +52,19 @@ proc clock_root {net} {
     }
 }
 
-# Orders scan flops in vertical stripes from left to right, up one stripe and down the next. Each
-# synchronizer's second stage follows its first, so the first stage feeds only the second and never ends a chain.
+# The scan flops of each clock tree, by the name of its clock port. Chains never mix trees.
+proc flops_by_tree {} {
+    set trees [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set root [clock_root [[$inst findITerm CLK] getNet]]
+        if {$root eq ""} { error "scan: [$inst getName] is clocked from no port" }
+        dict lappend trees $root $inst
+    }
+    return $trees
+}
+
+# Orders scan flops in vertical stripes from left to right, up one stripe and down the next.
 proc order_by_location {insts stripe} {
     set keyed {}
     foreach inst $insts {
@@ -63,6 +74,58 @@ proc order_by_location {insts stripe} {
         lappend keyed [list $column $key $inst]
     }
     set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+    return [keep_synchronizers_together $ordered]
+}
+
+# Orders scan flops by the clock net at their pins, so that neighbours on a chain mostly share a leaf of the
+# tree and their hold checks keep the credit of the common clock path. The groups follow the stripes by their
+# middle, and each group is walked from the flop nearest the end of the one before.
+proc order_by_leaf {insts stripe} {
+    set groups [dict create]
+    foreach inst $insts {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set column [expr {int($sum_x / [llength $members] / $stripe)}]
+        set middle [expr {int($sum_y / [llength $members])}]
+        lappend keyed [list $column [expr {$column % 2 ? -$middle : $middle}] $members]
+    }
+    set ordered {}
+    set last_x 0
+    set last_y 0
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        set left [lindex $entry 2]
+        while {[llength $left]} {
+            set best 0
+            set best_distance Inf
+            for {set k 0} {$k < [llength $left]} {incr k} {
+                lassign [[lindex $left $k] getLocation] x y
+                set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+                if {$distance < $best_distance} {
+                    set best $k
+                    set best_distance $distance
+                }
+            }
+            set inst [lindex $left $best]
+            lappend ordered $inst
+            lassign [$inst getLocation] last_x last_y
+            set left [lreplace $left $best $best]
+        }
+    }
+    return [keep_synchronizers_together $ordered]
+}
+
+# Moves each synchronizer's second stage right behind its first, so the first stage feeds only the second and
+# never ends a chain.
+proc keep_synchronizers_together {ordered} {
     set seconds {}
     foreach inst $ordered {
         if {[string match *.stage2* [$inst getName]]} { lappend seconds [$inst getName] }
@@ -120,4 +183,83 @@ proc stitch_chain {flops scan_in scan_out buffer} {
     $drive setLocation {*}[[lindex $flops end] getLocation]
     $drive setPlacementStatus PLACED
     return [llength $flops]
+}
+
+# Stitches a stitched chain again in a new order. The net at the old first flop's SI, behind the port's buffers,
+# stays the head, and the buffer at the scan output takes the new last flop. Cells that fed only scan pins
+# are removed. The chain still inverts at every flop.
+proc restitch_chain {flops scan_in scan_out} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $scan_in] getNet]
+    set head ""
+    while {$head eq ""} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI" && $inst in $flops} {
+                set head $net
+                break
+            }
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { set next [[$inst findITerm Y] getNet] }
+        }
+        if {$head eq ""} {
+            if {$next eq ""} { error "scan: no chain starts at $scan_in" }
+            set net $next
+        }
+    }
+
+    # find the buffer at the scan output
+    # Its input is taken over by the new last flop. What stood between it and the old last flop is left to
+    # remove_unloaded, because a cell there may also serve the function.
+    set tail ""
+    foreach iterm [[[$block findBTerm $scan_out] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set tail [[$iterm getInst] findITerm A] }
+    }
+    if {$tail eq "" || $tail eq "NULL"} { error "scan: no buffer drives $scan_out" }
+
+    foreach inst $flops { [$inst findITerm SI] disconnect }
+    set net $head
+    foreach inst $flops {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $net
+    remove_unloaded
+    return [llength $flops]
+}
+
+# Removes buffers and inverters whose output drives nothing, and the nets left without pins.
+proc remove_unloaded {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {1} {
+        set found {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL"} { lappend found $inst; continue }
+                if {[llength [$net getBTerms]]} continue
+                set loads 0
+                foreach other [$net getITerms] { if {[$other isInputSignal]} { incr loads } }
+                if {!$loads} { lappend found $inst }
+            }
+        }
+        if {![llength $found]} break
+        foreach inst $found {
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+            }
+            odb::dbInst_destroy $inst
+            foreach net $nets {
+                if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+            }
+            incr removed
+        }
+    }
+    return $removed
 }

@@ -13,21 +13,12 @@ global_placement -timing_driven -density $place_density
 
 # stitch the chains by place
 # Chain 0 takes the flops of the core clock tree and chain 1 those of the ring tree, so no chain mixes trees.
+set trees [flops_by_tree]
+if {[lsort [dict keys $trees]] ne {core_clk ring_clk}} { error "scan: flops hang on [dict keys $trees]" }
 set block [ord::get_db_block]
-set core {}
-set ring {}
-foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set root [clock_root [[$inst findITerm CLK] getNet]]
-    switch $root {
-        core_clk { lappend core $inst }
-        ring_clk { lappend ring $inst }
-        default  { error "scan: [$inst getName] is clocked from '$root'" }
-    }
-}
 set stripe [expr {10.0 * [$block getDbUnitsPerMicron]}]
-puts "scan: chain 0 holds [stitch_chain [order_by_location $core $stripe] {scan_in[0]} {scan_out[0]} BUFx2_ASAP7_75t_L] flops"
-puts "scan: chain 1 holds [stitch_chain [order_by_location $ring $stripe] {scan_in[1]} {scan_out[1]} BUFx2_ASAP7_75t_L] flops"
+puts "scan: chain 0 holds [stitch_chain [order_by_location [dict get $trees core_clk] $stripe] {scan_in[0]} {scan_out[0]} BUFx2_ASAP7_75t_L] flops"
+puts "scan: chain 1 holds [stitch_chain [order_by_location [dict get $trees ring_clk] $stripe] {scan_in[1]} {scan_out[1]} BUFx2_ASAP7_75t_L] flops"
 
 # buffer the ports
 buffer_ports

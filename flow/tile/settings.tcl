@@ -35,3 +35,20 @@ set supply_pin_layer M6
 
 # placement
 set place_density 0.62
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 40
+
+# timing repair
+# Hold keeps 6 ps in hand, because hold inside the tile reads 4 to 6 ps worse in flat timing than alone.
+set setup_margin 10
+set hold_margin 6
+
+# fill
+# Fillers alone fill the rows: decap cells placed after routing can break spacing to the wires.
+# Each Vt has its own fillers, which the placer puts beside cells of that Vt.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat $filler_cells TAPCELL_ASAP7_75t_L]
