@@ -67,7 +67,7 @@ def main():
     # The drop of a resistive grid is linear in its current, so the workload's drop scales with the load.
     misses = 0
     worst = 0.0
-    print("rail   tile %   top %   sum %   at %.2fx %%   limit %%" % LOAD_FACTOR)
+    print("rail   tile %%   top %%   sum %%   at %.2fx %%   limit %%" % LOAD_FACTOR)
     for rail in RAILS:
         total = tile[rail] + top[rail]
         scaled = LOAD_FACTOR * total
