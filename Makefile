@@ -102,5 +102,15 @@ signoff-early: early-tile ci-top-early
 
 # continuous integration
 # The order puts the quick checks first, so a broken source fails within minutes.
-ci: test-model test-units bench function-top function-tile ci-tile ci-top-early
+ci: test-model test-units bench
+	$(MAKE) --no-print-directory -j2 --output-sync=line ci-function ci-flow
 	@echo "ci: every stage passed"
+
+# The mutants take longest, so the flow runs beside them.
+.PHONY: ci-function ci-flow
+ci-function: function-top
+
+ci-flow:
+	$(MAKE) --no-print-directory function-tile
+	$(MAKE) --no-print-directory ci-tile
+	$(MAKE) --no-print-directory ci-top-early
