@@ -121,7 +121,11 @@ failing case, its severity, the fix that the specification now holds, and the be
      - serious
      - Four slicer chains run through the lead-in, one from each previous level, and the one with the least
        accumulated error continues into the decided steps.
-     - ``noiseless`` and the model's comparison with a full-state detector (``model/README.rst``)
+     - ``noiseless``; the case itself in ``tests/model/test_tile.py`` and as the first segment of the tile unit
+       bench, where a single chain from zero fails and the four chains decide right. The model's comparison with a
+       16-state detector (``model/README.rst``) puts the four chains at 1.6 to 5 times its error rate at
+       ``sigma = 0.3*h0``, and shows no overall gain over a single chain from zero on noisy channels: the fix
+       removes this failure, not the general cost of the reduced trellis
    * - S3
      - A ring reset at half rate is missed by the stopped tiles' core sides, which later take the cleared toggle as
        a commit and load default taps.
