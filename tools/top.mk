@@ -6,16 +6,32 @@ $(TOP_BUILD)/1_synth.v: tools/synth_top.tcl tools/synth.tcl $(TOP_RTL) $(TOP_FUN
 	$(SYNTHESIS) tools/synth_top.tcl out $(TOP_BUILD) top mlse_top sdc $(TOP_FUNC_SDC) threads $(TOP_THREADS) \
 	    sources "-blackbox mlse_tile $(TOP_RTL)" 2>&1 | tee $(TOP_BUILD)/1_synth.log
 
-# physical stages
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TILE_LEF) flow/top/floorplan.tcl flow/top/pins.tcl \
+# physical stages, one session and one checkpoint each
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TILE_LEF_STAMP) flow/top/floorplan.tcl flow/top/pins.tcl \
     $(TOP_SCRIPTS) $(TOP_FUNC_SDC)
 	$(TOP_ENV) $(ROUTER) -exit flow/top/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/2_floorplan.log
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SCRIPTS)
 	$(TOP_ENV) $(ROUTER) -exit flow/top/pdn.tcl 2>&1 | tee $(TOP_BUILD)/3_pdn.log
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TILE_SLOW_LIB) flow/top/place.tcl $(TOP_SCRIPTS) $(TOP_FUNC_SDC)
-	$(TOP_ENV) $(ROUTER) -exit flow/top/place.tcl 2>&1 | tee $(TOP_BUILD)/4_place.log
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb flow/top/scan.tcl flow/common/scan.tcl $(TOP_SCRIPTS)
+	$(TOP_ENV) $(ROUTER) -exit flow/top/scan.tcl 2>&1 | tee $(TOP_BUILD)/4_scan.log
 
-$(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/4_place.odb flow/top/groute.tcl $(TOP_SCRIPTS) $(TOP_FUNC_SDC)
-	$(TOP_ENV) $(ROUTER) -exit flow/top/groute.tcl 2>&1 | tee $(TOP_BUILD)/5_groute.log
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb $(TILE_LIB_STAMP) flow/top/place.tcl flow/common/scan.tcl \
+    $(TOP_SCRIPTS) $(TOP_FUNC_SDC)
+	$(TOP_ENV) $(ROUTER) -exit flow/top/place.tcl 2>&1 | tee $(TOP_BUILD)/5_place.log
+
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb $(TILE_LIB_STAMP) flow/top/cts.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(TOP_ENV_CORNERS) $(ROUTER) -exit flow/top/cts.tcl 2>&1 | tee $(TOP_BUILD)/6_1_cts.log
+
+$(TOP_BUILD)/6_2_groute.odb: $(TOP_BUILD)/6_1_cts.odb flow/top/groute.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(TOP_ENV_CORNERS) $(ROUTER) -exit flow/top/groute.tcl 2>&1 | tee $(TOP_BUILD)/6_2_groute.log
+
+$(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_groute.odb flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(TOP_ENV_CORNERS) $(ROUTER) -exit flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/6_3_route.log
+
+$(TOP_BUILD)/6_4_fill.odb: $(TOP_BUILD)/6_3_route.odb flow/top/fill.tcl $(TOP_SCRIPTS)
+	$(TOP_ENV) $(ROUTER) -exit flow/top/fill.tcl 2>&1 | tee $(TOP_BUILD)/6_4_fill.log
+
+$(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_4_fill.odb flow/top/final.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(TOP_ENV_CORNERS) $(ROUTER) -exit flow/top/final.tcl 2>&1 | tee $(TOP_BUILD)/6_final.log
