@@ -11,7 +11,7 @@ read_lef $::env(TILE_LEF)
 read_timing_libraries
 read_verilog $::env(TOP_NETLIST)
 link_design mlse_top
-read_sdc $::env(TOP_SDC)
+read_sdc $func_sdc
 
 # tile size from its abstract
 set block [ord::get_db_block]
@@ -108,8 +108,10 @@ set l3_x [lindex $column_x 2]
 
 # strips and channels kept mostly for wires
 # Partial blockages cap the cell density of every band, so that the gearbox stays in L3 and each band keeps room
-# for its registers, repeaters and the wires of its worst cut.
+# for its registers, repeaters and the wires of its worst cut. The notch strips hold the pin, word and window
+# registers of the samples that enter there, so they are capped higher.
 set band_density 30
+set notch_density 60
 set tile_top_lower [expr {$lower_y + $tile_height}]
 set tile_top_upper [expr {$upper_y + $tile_height}]
 set tile_top_leg [expr {$leg_y + $tile_height}]
@@ -119,9 +121,7 @@ set bands [list \
     [list 0 $tile_top_lower $side $upper_y] \
     [list 0 0 $side $lower_y] \
     [list $side 0 [expr {2 * $side}] $leg_y] \
-    [list $side $tile_top_leg [expr {2 * $side}] $half] \
     [list $notch_left $lower_y $side $tile_top_lower] \
-    [list $notch_left $upper_y $side $tile_top_upper] \
     [list 0 $lower_y [lindex $column_x 0] $tile_top_lower] \
     [list 0 $upper_y [lindex $column_x 0] $tile_top_upper]]
 for {set column 0} {$column < 2} {incr column} {
@@ -138,6 +138,12 @@ foreach x $leg_x {
 lappend bands [list $gap_left $leg_y [expr {2 * $side}] $tile_top_leg]
 foreach band $bands {
     create_blockage -region $band -max_density $band_density
+}
+set notch_strips [list \
+    [list $side $tile_top_leg [expr {2 * $side}] $half] \
+    [list $notch_left $upper_y $side $tile_top_upper]]
+foreach strip $notch_strips {
+    create_blockage -region $strip -max_density $notch_density
 }
 
 # top routing only on M7 over the tiles
