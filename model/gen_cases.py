@@ -2,6 +2,7 @@
 # Testbench case generator
 
 import argparse
+import contextlib
 import dataclasses
 import pathlib
 import sys
@@ -10,9 +11,10 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import mlse_model  # noqa: E402
 from channel import Channel  # noqa: E402
-from mlse_model import (HALF_TILES, TILES, WORD_SAMPLES, Clear, TileConfig, Word, lead_of,  # noqa: E402
-                        run_stream)
+from mlse_model import (HALF_TILES, LEVELS, TILES, WORD_SAMPLES, Clear, TileConfig, Word, lead_of,  # noqa: E402
+                        run_stream, trace_window)
 
 FORMAT_VERSION = 1
 CORE_PERIOD_NS = 1.205
@@ -279,7 +281,7 @@ class Run:
     def phase(self):
         return (self.origin - self.stream_bits) % 10
 
-    def accept(self, lock=True, phase=None):
+    def accept(self, lock=True, phase=None, word=None):
         if self.switch_at is not None and self.cycle >= self.switch_at[0]:
             for index in self.switch_at[1]:
                 if self.nodes[index].pending:
@@ -287,7 +289,7 @@ class Run:
             self.switch_at = None
         assert self.ready(), f"{self.name}: a word is accepted while the model is not ready"
         phase = self.phase() if phase is None else phase
-        symbols, samples = self.word_samples()
+        symbols, samples = self.word_samples() if word is None else word
         self.words.append(samples)
         self.emit(ACCEPT, flags=int(bool(lock)), hops=phase)
         self.timeline.append(Word(True, samples=samples, lock=int(bool(lock)), phase=phase, half_rate=self.half_rate,
@@ -396,6 +398,90 @@ class Run:
                 "symbols": symbol_count, "segments": len(segments),
                 "dont_care": sum(sum(segment["dont_care"]) for segment in segments),
                 "decision_errors": decision_errors}
+
+
+# faults injected into the model for the window_edges run
+
+@dataclasses.dataclass(frozen=True)
+class Fault:
+    """One wrong value inside the tile model: a lead-in range test, the last slicer, or a last-step branch."""
+    kind: str
+    step: int = 0
+    chain: int = 0
+    candidate: int = 0
+    state: int = 0
+    source: int = 0
+    option: int = 0
+    value: int = 0
+
+
+def window_faults(window):
+    lead = lead_of(window)
+    faults = [Fault("leadin", step=step, chain=chain, candidate=candidate)
+              for step in range(lead) for chain in range(4) for candidate in range(4)]
+    faults += [Fault("last_slicer", value=value) for value in (0, 1)]
+    faults += [Fault("last_branch", state=state, source=source, option=option, value=value)
+               for value in (1, 0) for state in (0, 1) for source in (0, 1) for option in (0, 1)]
+    return faults
+
+
+@contextlib.contextmanager
+def injected(fault, window, pairs):
+    """Run the model with one fault, found by the order in which it calls its slicer and branch metric."""
+    lead = lead_of(window)
+    slicer_step = mlse_model.slicer_step
+    branch_metric = mlse_model.branch_metric
+    calls = {"slicer": 0, "branch": 0}
+
+    # The lead-in takes four slicer calls a step, chain by chain, then one call a step follows.
+    def faulty_slicer(sample, previous, before, cfg):
+        index = calls["slicer"]
+        calls["slicer"] += 1
+        z, level, error = slicer_step(sample, previous, before, cfg)
+        if fault.kind == "leadin" and index == 4 * fault.step + fault.chain:
+            if level == LEVELS[fault.candidate] and 0 <= z - cfg.h0 * level < 64:
+                error = 63
+        if fault.kind == "last_slicer" and index == 4 * lead + window - 1 - lead:
+            negated = 3 - LEVELS.index(previous)
+            wrong = negated | 1 if fault.value else negated & 2
+            z += cfg.h1 * (LEVELS[wrong] - LEVELS[negated])
+            level = -3 if z < -2 * cfg.h0 else -1 if z < 0 else 1 if z < 2 * cfg.h0 else 3
+        return z, level, error
+
+    # Step 0 takes two branch metric calls, every later step four (state, then predecessor).
+    def faulty_branch(sample, table, h2, a, b, s):
+        index = calls["branch"]
+        calls["branch"] += 1
+        metric = branch_metric(sample, table, h2, a, b, s)
+        last = 2 + 4 * (window - 2) + 2 * fault.state + fault.source
+        if fault.kind == "last_branch" and index == last and s - pairs[window - 3] == fault.option:
+            metric = metric | 128 if fault.value else metric & 127
+        return metric
+
+    mlse_model.slicer_step = faulty_slicer
+    mlse_model.branch_metric = faulty_branch
+    try:
+        yield
+    finally:
+        mlse_model.slicer_step = slicer_step
+        mlse_model.branch_metric = branch_metric
+
+
+def sensitive(samples, cfg, fault, window):
+    """Whether the fault changes any decided bit or reliability of the window."""
+    good = trace_window(samples, cfg, window)
+
+    # A fault in the last step can only matter where the two survivors before it still differ in a decided step.
+    if fault.kind != "leadin":
+        states = [0, 1]
+        for step in range(window - 2, lead_of(window) + 15, -1):
+            states = [good["decisions"][step][state] for state in states]
+        if states[0] == states[1]:
+            return False
+
+    with injected(fault, window, good["pairs"]):
+        bad = trace_window(samples, cfg, window)
+    return bad["bits"] != good["bits"] or bad["rels"] != good["rels"]
 
 
 # runs
@@ -745,6 +831,69 @@ def burst_edges(window):
     return run
 
 
+def window_edges(window):
+    run = Run("window_edges", 112, window)
+    lead = lead_of(window)
+    faults = window_faults(window)
+    leadin = [fault for fault in faults if fault.kind == "leadin"]
+    last = [fault for fault in faults if fault.kind != "leadin"]
+
+    # Random symbols through taps with a strong third tap decide the lead-in chains late. A run of one symbol
+    # through a channel that takes the previous symbol away keeps both survivors apart, and six random samples
+    # at the end of the window then decide between them.
+    def channel_window(generator, channel):
+        return channel.transmit(window)
+
+    def equal_runs(generator, channel):
+        held = int(generator.integers(4))
+        symbols = [held] * (window - 6) + [int(value) for value in generator.integers(4, size=6)]
+        samples = list(channel.samples(symbols))
+        samples[window - 6:] = [int(value) for value in generator.integers(-80, 81, size=6)]
+        return symbols, samples
+
+    blocks = ((dict(h0=16, h1=8, h2=16, nl=[0] * 16), 6.0, leadin, channel_window),
+              (dict(h0=24, h1=-24, h2=4, nl=[0] * 16), 1.0, last, equal_runs))
+    found = 0
+    wanted = 0
+    for taps, sigma, block_faults, draw in blocks:
+        configs = run.tile_configs(**taps)
+        if found == 0:
+            run.load(configs)
+        else:
+            run.write_config(configs)
+            run.commit_tiles()
+            run.wait_ready()
+
+        # Each word writes its chosen windows over a random stream. Neighbouring windows share samples, so the
+        # words take turns: odd tiles, then tiles 2, 4 and 6, then tile 0, whose lead-in lies in the word before.
+        channel = Channel(taps["h0"], taps["h1"], taps["h2"], taps["nl"], sigma=sigma,
+                          seed=int(run.rng.integers(1 << 31)))
+        words = 3 * len(block_faults)
+        symbols, samples = channel.transmit(WORD_SAMPLES * words)
+        symbols = list(symbols)
+        samples = [int(value) for value in samples]
+        turns = ((1, 3, 5, 7), (2, 4, 6), (0,))
+        for word in range(words):
+            for tile in turns[word % 3]:
+                fault = block_faults[(word // 3 + tile) % len(block_faults)]
+                start = WORD_SAMPLES * word + 16 * tile - lead
+                wanted += 1
+                for _ in range(4000):
+                    window_symbols, window_samples = draw(run.rng, channel)
+                    window_samples = [int(value) for value in window_samples]
+                    if sensitive(window_samples, configs[tile], fault, window):
+                        symbols[start:start + window] = [int(value) for value in window_symbols]
+                        samples[start:start + window] = window_samples
+                        found += 1
+                        break
+        for word in range(words):
+            part = slice(WORD_SAMPLES * word, WORD_SAMPLES * (word + 1))
+            run.accept(word=(symbols[part], samples[part]))
+    run.drain()
+    assert found == wanted, f"window_edges: {wanted - found} of {wanted} windows found no sensitive samples"
+    return run
+
+
 # largest taps of the recommended range (model/README.rst): 3*(22+13+6) + 2 = 125
 NOISELESS_TAPS = dict(h0=22, h1=13, h2=6, nl=[2, -2, 2, -2, -2, 2, -2, 2, 2, 2, -2, -2, -2, -2, 2, 2])
 
@@ -760,6 +909,7 @@ RUNS = {
     "noiseless": lambda window: noiseless(window, NOISELESS_TAPS),
     "commit_traffic": commit_traffic,
     "burst_edges": burst_edges,
+    "window_edges": window_edges,
 }
 
 
