@@ -9,8 +9,11 @@
     "rtl/tile/mlse_decision.sv",
     "rtl/tile/mlse_delay_line.sv",
     "rtl/tile/mlse_leadin_slicer.sv",
+    "rtl/tile/mlse_pair.sv",
     "rtl/tile/mlse_reliability.sv",
+    "rtl/tile/mlse_second_tap.sv",
     "rtl/tile/mlse_slicer.sv",
+    "rtl/tile/mlse_tap_products.sv",
     "rtl/tile/mlse_tile.sv",
     "rtl/tile/mlse_tile_config.sv",
     "rtl/tile/mlse_trellis.sv"
