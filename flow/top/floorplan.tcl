@@ -73,18 +73,23 @@ initialize_floorplan -die_area [l_shape $side $half 0] -core_area [l_shape $side
 source $platform/openRoad/make_tracks.tcl
 
 # slots
-# Every tile keeps R0, so win_ faces up into its feeding band and dec_ down toward the bottom strip.
+# Every tile keeps R0, so win_ faces up into its feeding band and dec_ down toward the bottom strip. A tile's pins
+# sit on its own M4 and M5 tracks, so its corner goes on a point where the top's tracks meet them: x on 0.432 um,
+# which is both the site and the M5 pitch, and y on the M4 pitch of 0.048 um. The tile's height is a whole number
+# of M4 pitches, so the spine keeps its exact width.
 proc snap {value step} { expr {round(round($value / $step) * $step * 1000) / 1000.0} }
+set grid_x 0.432
+set grid_y 0.048
 set column_x {}
 for {set column 0} {$column < 3} {incr column} {
-    lappend column_x [snap [expr {$left_strip + $column * ($tile_width + $channel)}] $site_width]
+    lappend column_x [snap [expr {$left_strip + $column * ($tile_width + $channel)}] $grid_x]
 }
-set lower_y [snap $bottom_strip_left $row_height]
-set upper_y [snap [expr {$bottom_strip_left + $tile_height + $spine}] $row_height]
-set leg_y [snap $bottom_strip_right $row_height]
+set lower_y [snap $bottom_strip_left $grid_y]
+set upper_y [snap [expr {$lower_y + $tile_height + $spine}] $grid_y]
+set leg_y [snap $bottom_strip_right $grid_y]
 set leg_x {}
 for {set column 0} {$column < 3} {incr column} {
-    lappend leg_x [snap [expr {$side + $channel + $column * ($tile_width + $channel)}] $site_width]
+    lappend leg_x [snap [expr {$side + $channel + $column * ($tile_width + $channel)}] $grid_x]
 }
 set slots [list \
     [list [lindex $column_x 0] $upper_y] [list [lindex $column_x 1] $upper_y] [list [lindex $column_x 2] $upper_y] \

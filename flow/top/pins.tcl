@@ -3,6 +3,10 @@
 # Pins are set one by one from the data flow, so the sample order along each notch edge is exact. Pins on a
 # vertical edge use M4 and pins on a horizontal edge M5, each centred on its own track.
 set pin_depth 0.5
+
+# The router takes the space beyond a notch edge for a wide obstruction, which a pin must clear by 72 nm. Pins on
+# the two notch edges, the only right and top edges with pins, therefore stop two M4 pitches short of the edge.
+set notch_inset 0.096
 set m4_track {0.012 0.048}
 set m5_track {0.012 0.048}
 
@@ -13,7 +17,7 @@ proc on_track {value track} {
 
 # spread ports evenly along one edge, in list order
 proc spread_pins {ports edge fixed from to} {
-    global pin_depth m4_track m5_track
+    global pin_depth notch_inset m4_track m5_track
     set count [llength $ports]
     set step [expr {($to - $from) / double($count)}]
     if {abs($step) < 0.096} {
@@ -28,7 +32,7 @@ proc spread_pins {ports edge fixed from to} {
                 place_pin -pin_name $port -layer M4 -location $location -pin_size [list $pin_depth 0.024]
             }
             right {
-                set location [list [expr {$fixed - $pin_depth / 2}] [on_track $along $m4_track]]
+                set location [list [expr {$fixed - $notch_inset - $pin_depth / 2}] [on_track $along $m4_track]]
                 place_pin -pin_name $port -layer M4 -location $location -pin_size [list $pin_depth 0.024]
             }
             bottom {
@@ -36,7 +40,7 @@ proc spread_pins {ports edge fixed from to} {
                 place_pin -pin_name $port -layer M5 -location $location -pin_size [list 0.024 $pin_depth]
             }
             top {
-                set location [list [on_track $along $m5_track] [expr {$fixed - $pin_depth / 2}]]
+                set location [list [on_track $along $m5_track] [expr {$fixed - $notch_inset - $pin_depth / 2}]]
                 place_pin -pin_name $port -layer M5 -location $location -pin_size [list 0.024 $pin_depth]
             }
         }
