@@ -37,20 +37,28 @@ check-latency: $(LATENCY_LOG)
 	python3 scripts/check_latency.py $(LATENCY_LOG)
 
 # power in three states, from bench activity on the routed netlists
+# A missing netlist or parasitics file stops make with its name.
 POWER_BUILD := $(TARGETS_BUILD)/power
 POWER_LOGS := $(foreach state,workload half_rate idle_ring,$(POWER_BUILD)/$(state).power.log)
+POWER_INPUTS := $(TARGET_TILE_SIGNOFF)/layout/final.v $(TARGET_TOP_SIGNOFF)/layout/final.v \
+    $(TARGET_TILE_SIGNOFF)/parasitics/TT.spef $(TARGET_TOP_SIGNOFF)/parasitics/TT.spef
 
-power-states:
+$(POWER_LOGS) &: $(POWER_INPUTS) scripts/power_states.py scripts/power_states.sv scripts/power_states.tcl \
+    tb/mlse_top_tb.sv $(TOP_RTL) $(TOP_FUNC_SDC)
 	python3 scripts/power_states.py --jobs $(TARGETS_THREADS) --out $(POWER_BUILD) \
-	    --tile-netlist $(TARGET_TILE_SIGNOFF)/layout/final.v --top-netlist $(TARGET_TOP_SIGNOFF)/layout/final.v \
-	    --tile-spef $(TARGET_TILE_SIGNOFF)/parasitics/TT.spef --top-spef $(TARGET_TOP_SIGNOFF)/parasitics/TT.spef
+	    --tile-netlist $(word 1,$(POWER_INPUTS)) --top-netlist $(word 2,$(POWER_INPUTS)) \
+	    --tile-spef $(word 3,$(POWER_INPUTS)) --top-spef $(word 4,$(POWER_INPUTS))
 
-check-power-states: power-states
+power-states: $(POWER_LOGS)
+
+check-power-states: $(POWER_LOGS)
 	python3 scripts/check_power_states.py --full $(POWER_BUILD)/workload.power.log \
 	    --half $(POWER_BUILD)/half_rate.power.log --idle $(POWER_BUILD)/idle_ring.power.log
 
-check-ir-drop:
-	python3 scripts/check_ir_drop.py --tile $(TARGET_TILE_SIGNOFF)/report.json --top $(TARGET_TOP_SIGNOFF)/report.json
+# The sign-off drops come at the mean power of each level's workload run, and are scaled to full load.
+check-ir-drop: $(POWER_LOGS)
+	python3 scripts/check_ir_drop.py --tile $(TARGET_TILE_SIGNOFF)/report.json --top $(TARGET_TOP_SIGNOFF)/report.json \
+	    --full-power $(POWER_BUILD)/workload.power.log
 
 # flat timing of both levels' final netlists and parasitics, one session a mode and corner
 check-flat-timing:

@@ -54,6 +54,8 @@ def level_slack(figures, side, mode, corner):
     if figures is None:
         return None
     value = figures.get("%s_slack_%s_%s_ns" % (side, mode, corner))
+    if isinstance(value, dict):
+        value = value.get("value")
     return None if value is None else 1000.0 * float(value)
 
 

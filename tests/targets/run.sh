@@ -69,10 +69,11 @@ expect_miss power_missing "cannot run: .* is missing" \
 expect_miss power_no_netlist "cannot run: .* missing" \
     python3 scripts/power_states.py --tile-netlist $out/none.v --out $out/power
 
-expect_miss ir_sum "^MISS  VDD drops 3.125%" \
-    python3 scripts/check_ir_drop.py --tile $here/ir_tile.json --top $here/ir_top.json
+expect_miss ir_sum "^MISS  VSS drops 3.050%" \
+    python3 scripts/check_ir_drop.py --tile $here/ir_tile.json --top $here/ir_top.json --full-power $here/power_full.log
 expect_miss ir_not_run "cannot run: .* has no ir check" \
-    python3 scripts/check_ir_drop.py --tile build/signoff/mlse_tile.early/report.json --top $here/ir_top.json
+    python3 scripts/check_ir_drop.py --tile build/signoff/mlse_tile.early/report.json --top $here/ir_top.json \
+    --full-power $here/power_full.log
 
 # Placed netlists without a clock tree or parasitics miss both setup and hold
 expect_miss flat_placed "^MISS  setup slack" \

@@ -1,0 +1,302 @@
+#!/usr/bin/env python3
+"""Power of the routed block in its three operating states"""
+
+import argparse
+import concurrent.futures
+import glob
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+STATES = {
+    "workload": "traffic",
+    "half_rate": "traffic",
+    "idle_ring": "ring",
+}
+PERIOD_NS = 1.205
+TILE_COUNT = 8
+# Two tiles run as netlists, and each stands for its group: tile 0 for tiles 0 to 3, which run at both
+# rates, and tile 7 for tiles 4 to 7, which stop at half rate.
+SIMULATED_TILES = {"u_tile0": ["u_tile1", "u_tile2", "u_tile3"], "u_tile7": ["u_tile4", "u_tile5", "u_tile6"]}
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+
+CLOCK_GATE_MODEL = """module {name} (input wire CLK, input wire ENA, input wire SE, output wire GCLK);
+    reg latched;
+    always_latch begin
+        if (!CLK) begin
+            latched = ENA | SE;
+        end
+    end
+    assign GCLK = CLK & latched;
+endmodule
+"""
+
+
+def say(text):
+    print("power_states: " + text, flush=True)
+
+
+def fail(text):
+    say(text)
+    sys.exit(1)
+
+
+def run(command, log, **options):
+    say("running %s" % " ".join(command[:2]))
+    with open(log, "w") as stream:
+        status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, **options).returncode
+    if status != 0:
+        tail = open(log, errors="replace").read().splitlines()[-15:]
+        fail("%s failed (exit %d), see %s:\n%s" % (command[0], status, log, "\n".join(tail)))
+
+
+def masters(path):
+    found = set()
+    for match in re.finditer(r"^\s*(\w+_ASAP7_75t_\w+)\s", open(path).read(), re.M):
+        found.add(match.group(1))
+    return found
+
+
+def build_models(arguments, used):
+    """Cell models from the typical Liberty, clock gates and physical cells written here."""
+    folder = os.path.join(arguments.out, "models")
+    os.makedirs(folder, exist_ok=True)
+    platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+    libraries = sorted(glob.glob(os.path.join(platform, "lib", "NLDM", "asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*")))
+    if not libraries:
+        fail("cannot run: no typical Liberty under %s" % platform)
+
+    # convert Liberty functions to Verilog
+    # The readers take plain text, so compressed views are unpacked into the model folder first.
+    cells = os.path.join(folder, "cells.v")
+    if not os.path.isfile(cells):
+        script = []
+        for library in libraries:
+            plain = os.path.join(folder, os.path.basename(library).replace(".gz", ""))
+            if library.endswith(".gz"):
+                subprocess.run("gunzip -c %s > %s" % (shlex.quote(library), shlex.quote(plain)), shell=True, check=True)
+            else:
+                subprocess.run(["cp", library, plain], check=True)
+            script.append("read_liberty -ignore_miss_func -ignore_miss_dir %s" % plain)
+        script.append("write_verilog -noattr %s" % cells)
+        open(os.path.join(folder, "cells.ys"), "w").write("\n".join(script) + "\n")
+        run(["yosys", "-q", os.path.join(folder, "cells.ys")], os.path.join(folder, "cells.log"))
+    modelled = set(re.findall(r"^module (\w+)", open(cells).read(), re.M))
+
+    # write what the Liberty functions leave out
+    extra = []
+    for name in sorted(used - modelled):
+        if name.startswith("ICG"):
+            extra.append(CLOCK_GATE_MODEL.format(name=name))
+        elif name.startswith(PHYSICAL_ONLY):
+            extra.append("module %s;\nendmodule\n" % name)
+        else:
+            fail("cannot run: cell %s has no model" % name)
+    own = os.path.join(folder, "own_cells.v")
+    open(own, "w").write("// Cells without a Liberty function\n\n" + "\n".join(extra))
+    return [cells, own]
+
+
+def copy_netlists(arguments):
+    """Run-time copies in which the simulated tiles instantiate the tile netlist under its own name."""
+    folder = os.path.join(arguments.out, "netlists")
+    os.makedirs(folder, exist_ok=True)
+    tile_text = open(arguments.tile_netlist).read()
+    tile_text, renamed = re.subn(r"^module mlse_tile\b", "module mlse_tile_gates", tile_text, count=1, flags=re.M)
+    if renamed != 1:
+        fail("cannot run: %s has no module mlse_tile" % arguments.tile_netlist)
+    top_text = open(arguments.top_netlist).read()
+    for tile in SIMULATED_TILES:
+        top_text, swapped = re.subn(r"^(\s*)mlse_tile\s+%s\b" % tile, r"\1mlse_tile_gates %s" % tile, top_text,
+                                    count=1, flags=re.M)
+        if swapped != 1:
+            fail("cannot run: %s has no instance %s of mlse_tile" % (arguments.top_netlist, tile))
+    tile_copy = os.path.join(folder, "tile_gates.v")
+    top_copy = os.path.join(folder, "top_gates.v")
+    open(tile_copy, "w").write(tile_text)
+    open(top_copy, "w").write(top_text)
+    return tile_copy, top_copy
+
+
+def write_file_list(arguments, models, netlists):
+    """The bench with the top's netlist, two tile netlists and RTL for the other six tiles."""
+    rtl = sorted(glob.glob("rtl/common/*.sv")) + sorted(glob.glob("rtl/tile/*.sv"))
+    files = ["tb/mlse_top_tb.sv", "scripts/power_states.sv"] + rtl + models + list(netlists)
+    file_list = os.path.join(arguments.out, "files.f")
+    open(file_list, "w").write("\n".join(os.path.abspath(path) for path in files) + "\n")
+    return file_list
+
+
+def simulate(arguments, file_list, state):
+    """One bench run in the simulator, dumping the window's activity."""
+    dump = os.path.join(arguments.out, "%s.raw.vcd" % state)
+    log = os.path.join(arguments.out, "%s.sim.log" % state)
+    if os.path.exists(dump):
+        os.remove(dump)
+    command = ["tools/bench_sim.sh", file_list, "mlse_top_tb", str(arguments.seed), os.path.join(arguments.out, "cache"),
+               "+test=%s" % state, "+period_ns=%s" % PERIOD_NS, "+dump=%s" % dump, "+window=%s" % STATES[state]]
+    say("%s: simulating" % state)
+    with open(log, "w") as stream:
+        status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=arguments.timeout).returncode
+    text = open(log, errors="replace").read()
+    opens = re.search(r"power_window: opens at ([\d.]+) ns", text)
+    closes = re.search(r"power_window: closes at ([\d.]+) ns after (\d+) core cycles", text)
+    if status != 0 or not opens or not closes or not os.path.isfile(dump):
+        fail("cannot run: the %s run gave no window (exit %s), see %s" % (state, status, log))
+    errors = re.findall(r"^.*(?:\$error|BENCH FAIL|Assertion failed|%Error|Error:).*$", text, re.M)
+    if errors:
+        fail("the %s run on the netlists reported an error before the window closed: %s" % (state, errors[0]))
+    window = (float(opens.group(1)), float(closes.group(1)), int(closes.group(2)))
+    say("%s: window %.3f to %.3f ns, %d core cycles" % (state, *window))
+    return dump, window
+
+
+def scope_blocks(header, parent):
+    """Line ranges of each scope directly under the named one, in a VCD header."""
+    blocks = {}
+    depth = 0
+    inside = None
+    start = None
+    name = None
+    for number, line in enumerate(header):
+        words = line.split()
+        if words[:1] == ["$scope"]:
+            depth += 1
+            if inside is None and words[2] == parent:
+                inside = depth
+            elif inside is not None and depth == inside + 1:
+                name, start = words[2], number
+        elif words[:1] == ["$upscope"]:
+            if inside is not None and depth == inside + 1 and name is not None:
+                blocks[name] = (start, number + 1)
+                name = None
+            if inside is not None and depth == inside:
+                break
+            depth -= 1
+    return blocks
+
+
+def rework_dump(raw, final):
+    """Give every tile the activity of its group's simulated tile.
+
+    Only the header changes. A copied scope names the same signal codes as its source, as VCD allows, and the RTL
+    tile's own scope stays under a name that matches no instance, so that its codes are still declared."""
+    header = []
+    with open(raw) as stream:
+        for line in stream:
+            header.append(line)
+            if line.startswith("$enddefinitions"):
+                break
+    blocks = scope_blocks(header, "dut")
+    missing = [tile for tile in SIMULATED_TILES if tile not in blocks]
+    if missing:
+        fail("cannot run: %s has no activity of %s" % (raw, ", ".join(missing)))
+    replaced = {copy: source for source, copies in SIMULATED_TILES.items() for copy in copies}
+    starts = {start: (name, end) for name, (start, end) in blocks.items()}
+    output = []
+    number = 0
+    while number < len(header):
+        if number in starts and starts[number][0] in replaced:
+            name, end = starts[number]
+            first, last = blocks[replaced[name]]
+            output.append(header[first].replace(" %s " % replaced[name], " %s " % name, 1))
+            output.extend(header[first + 1:last])
+            output.append(header[number].replace(" %s " % name, " %s_rtl " % name, 1))
+            output.extend(header[number + 1:end])
+            number = end
+            continue
+        output.append(header[number])
+        number += 1
+    with open(raw, "rb") as source, open(final, "wb") as target:
+        target.write("".join(output).encode())
+        size = sum(len(line.encode()) for line in header)
+        source.seek(size)
+        while True:
+            chunk = source.read(1 << 24)
+            if not chunk:
+                break
+            target.write(chunk)
+    say("%s: tiles %s take the activity of their group" % (os.path.basename(final),
+                                                          " ".join(sorted(tile for tile in replaced if tile in blocks))))
+
+
+def report_power(arguments, state, dump, window):
+    log = os.path.join(arguments.out, "%s.power.log" % state)
+    environment = dict(os.environ)
+    environment.update({
+        "POWER_STATE": state,
+        "POWER_VCD": dump,
+        "POWER_TILE_NETLIST": arguments.tile_netlist,
+        "POWER_TOP_NETLIST": arguments.top_netlist,
+        "POWER_TILE_SPEF": arguments.tile_spef or "",
+        "POWER_TOP_SPEF": arguments.top_spef or "",
+        "POWER_SDC": "constraints/mlse_top.func.sdc",
+    })
+    environment.setdefault("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+    command = shlex.split(arguments.timer) + ["-exit", "scripts/power_states.tcl"]
+    with open(log, "w") as stream:
+        stream.write("window: %s, %.3f to %.3f ns, %d core cycles\n" % (state, *window))
+        if not arguments.tile_spef:
+            stream.write("parasitics: none\n")
+        stream.flush()
+        status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=environment,
+                                timeout=arguments.timeout).returncode
+    if status != 0:
+        fail("cannot run: the power report of %s failed (exit %d), see %s" % (state, status, log))
+    say("%s: power report in %s" % (state, log))
+    return log
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tile-netlist", default="build/signoff/mlse_tile/layout/final.v")
+    parser.add_argument("--top-netlist", default="build/signoff/mlse_top/layout/final.v")
+    parser.add_argument("--tile-spef", default="build/signoff/mlse_tile/parasitics/TT.spef")
+    parser.add_argument("--top-spef", default="build/signoff/mlse_top/parasitics/TT.spef")
+    parser.add_argument("--no-parasitics", action="store_true", help="leave wire loads out; the check then fails")
+    parser.add_argument("--states", nargs="*", default=list(STATES))
+    parser.add_argument("--timer", default="openroad", help="the command that runs the power script")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--out", default="build/targets/power")
+    arguments = parser.parse_args()
+
+    if arguments.no_parasitics:
+        arguments.tile_spef = arguments.top_spef = None
+    inputs = [arguments.tile_netlist, arguments.top_netlist, "tb/mlse_top_tb.sv", "constraints/mlse_top.func.sdc",
+              "tools/bench_sim.sh"]
+    inputs += [path for path in (arguments.tile_spef, arguments.top_spef) if path]
+    missing = [path for path in inputs if not os.path.isfile(path)]
+    if missing:
+        fail("cannot run: %s missing" % ", ".join(missing))
+    unknown = [state for state in arguments.states if state not in STATES]
+    if unknown:
+        fail("cannot run: unknown state %s" % ", ".join(unknown))
+    os.makedirs(arguments.out, exist_ok=True)
+    say("tile %s, top %s, parasitics %s" % (arguments.tile_netlist, arguments.top_netlist,
+                                            "none" if arguments.no_parasitics else "typical"))
+
+    # put the bench on the netlists
+    used = masters(arguments.tile_netlist) | masters(arguments.top_netlist)
+    models = build_models(arguments, used)
+    netlists = copy_netlists(arguments)
+    file_list = write_file_list(arguments, models, netlists)
+
+    # simulate each state in turn, then weigh the activities side by side
+    windows = {}
+    for state in arguments.states:
+        raw, windows[state] = simulate(arguments, file_list, state)
+        rework_dump(raw, os.path.join(arguments.out, "%s.vcd" % state))
+        os.remove(raw)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        logs = list(pool.map(lambda state: report_power(arguments, state, os.path.join(arguments.out, "%s.vcd" % state),
+                                                        windows[state]), arguments.states))
+    for log in logs:
+        say("wrote %s" % log)
+
+
+if __name__ == "__main__":
+    main()
