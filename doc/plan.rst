@@ -302,7 +302,10 @@ samples the window at the tile's pins.
 
 The tap products load with every accepted window, so a commit reaches the datapath with the first window after it.
 The top's delay line for the alignment inputs and the rate is ``WINDOW+7`` stages deep, the tile's latency plus two,
-and an assertion holds the tiles' ``dec_valid`` to it in every cycle.
+so it must follow any change of the tile's pipeline. No assertion in the RTL holds the two together, because the
+gate-level runs start every register at random and no qualifier in the RTL can tell a real reset from a random
+start; a delay line that disagrees with the tiles misplaces every word's phase and rate, which the testbench's
+comparison of every output shows.
 
 Clocks, resets and modes
 ------------------------

@@ -182,11 +182,6 @@ module mlse_top_gearbox (
         assign gather_rel[128*tile +: 128] = tile_rel;
     end
 
-    // The delay line stands in for the tiles' valid chains, so the two must agree.
-    // The check waits for a known reset release, since both chains start unknown.
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
-        dec_valid == {{4{side_valid & ~side_rate}}, {4{side_valid}}});
-
     // residue, the last bits of the previous word
     mlse_clock_gate u_residue_gate (
         .clk         (clk),
