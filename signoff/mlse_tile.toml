@@ -64,8 +64,30 @@ reason = "the scan stage swaps every flop for its scan twin and stitches the cha
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.commit_toggle*", "u_config.commit_ack*", "u_config.cfg_loaded*", "ring_rst_n_pin*", "core_rst_n_pin*"]
-reason = "commit and acknowledge toggles, status bits and each domain's registered reset into the other domain"
+from = ["u_config.commit_toggle"]
+reason = "the commit toggle leaves the ring side as a level and reaches the core side through the two-flop synchronizer u_core_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.commit_ack"]
+reason = "the acknowledge toggle leaves the core side as a level and reaches the ring side through the two-flop synchronizer u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.cfg_loaded"]
+reason = "the loaded status bit is a level that the ring side reads through the two-flop synchronizer u_status_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst_n_pin"]
+modes = ["func"]
+reason = "the ring reset, registered at its pin, reaches the core side through u_core_sync, which ignores the commit toggle while it is asserted"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n_pin"]
+modes = ["func"]
+reason = "the core reset, registered at its pin, reaches the ring side through u_status_sync, and the ring side refuses commits while it is asserted"
 
 [[crossing]]
 scheme = "qualified"
