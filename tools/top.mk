@@ -7,6 +7,9 @@ $(TOP_BUILD)/1_synth.v: tools/synth_top.tcl tools/synth.tcl $(TOP_RTL) $(TOP_FUN
 	    sources "-blackbox mlse_tile $(TOP_RTL)" 2>&1 | tee $(TOP_BUILD)/1_synth.log
 
 # physical stages, one session and one checkpoint each
+TOP_ENV += ROUTER_SETTINGS=tools/router_top.tcl
+TOP_ENV_CORNERS += ROUTER_SETTINGS=tools/router_top.tcl
+TOP_SCRIPTS += tools/router_top.tcl
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TILE_LEF_STAMP) flow/top/floorplan.tcl flow/top/pins.tcl \
     $(TOP_SCRIPTS) $(TOP_FUNC_SDC)
 	$(TOP_ENV) $(ROUTER) -exit flow/top/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/2_floorplan.log
