@@ -6,6 +6,7 @@ read_timing_libraries
 read_modes
 set_wire_values
 bar_cells
+router_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # price clock wires as routed on M5
@@ -50,14 +51,14 @@ foreach mode {func shift} {
 set_mode func
 
 # repair setup, then hold at both corners and in both modes
-# Hold keeps 6 ps in hand, because flat timing reads hold at the tile pins a few ps worse than the views do.
+# Hold keeps 3 ps in hand for extraction, which read the worst hold within 1 ps of the global-route estimate.
 # The ports need the most: their delays count from the mean clock arrival, with no credit for the tree that
 # they share with the registers, so the 5% derates on some 500 ps of latency fall on them whole. Hold repair
 # gets the LVT delay cells, which the bar on xp cells keeps from every other step, so that each port takes one
 # or two cells rather than six buffers.
 repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+repair_timing -hold -hold_margin 3 -max_buffer_percent 40
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # legalize

@@ -12,6 +12,7 @@ foreach mode {func shift} {
 set_mode func
 set_wire_values
 bar_cells
+router_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # route
@@ -31,7 +32,7 @@ global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+repair_timing -hold -hold_margin 3 -max_buffer_percent 40
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 detailed_placement
 check_placement -verbose

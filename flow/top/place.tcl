@@ -6,6 +6,7 @@ read_timing_libraries
 read_sdc $func_sdc
 set_wire_values
 bar_cells
+router_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/common/scan.tcl
 set block [ord::get_db_block]
@@ -83,7 +84,7 @@ proc split_clock_gate {gate square} {
         incr copies
         set copy [odb::dbInst_create $block [$gate getMaster] ${name}_copy$copies]
         foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-        set net [odb::dbNet_create $block ${name}_copy$copies]
+        set net [odb::dbNet_create $block ${name}_copy${copies}_clock]
         $net setSigType CLOCK
         [$copy findITerm GCLK] connect $net
         set sum_x 0
@@ -155,8 +156,15 @@ puts "place: chain 8 holds [stitch_chain $chain(core) {scan_in[8]} {scan_out[8]}
 puts "place: chain 9 holds [stitch_chain $chain(ring) {scan_in[9]} {scan_out[9]} BUFx2_ASAP7_75t_L] flops"
 
 # port buffers
+# Input delays count from the mean clock arrival, with no credit for the tree that the registers share, so the
+# 5% derates on the whole latency fall on every input's hold. A delay cell as the input buffer covers most of
+# that at no cost to setup, where the inputs have some 700 ps in hand, in place of several hold buffers each.
 # buffer_ports passes over inputs under case analysis, so the two test controls get theirs by hand.
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+set input_buffer HB4xp67_ASAP7_75t_L
+unset_dont_use [get_lib_cells $input_buffer]
+buffer_ports -inputs -buffer_cell $input_buffer
+set_dont_use [get_lib_cells $input_buffer]
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 foreach port_name {test_mode scan_en} {
     insert_buffer -net [get_nets -of_objects [get_ports $port_name]] -buffer_cell BUFx4_ASAP7_75t_L \
         -buffer_name ${port_name}_input -net_name ${port_name}_input

@@ -76,6 +76,12 @@ proc bar_cells {} {
     set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* DFF* DHL* DLL*}]
 }
 
+# settings of the router in use
+# tools/ keeps what only one router understands, and the make include names the file.
+proc router_settings {} {
+    if {[info exists ::env(ROUTER_SETTINGS)]} { source $::env(ROUTER_SETTINGS) }
+}
+
 # routing layers
 # The top routes M1 to M7, and over a tile only on M7. M8 and M9 carry the bump mesh.
 set signal_layers M2-M7
