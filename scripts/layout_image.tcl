@@ -11,9 +11,10 @@ foreach lef [split $::env(IMAGE_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# draw cells, pins and the lower layers, without the supply grid
+# draw the signal routing on M2 to M7, without the rails and the supply grid
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list "Layers/$layer" false]
 }
+lappend options -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false}
 save_image {*}$options -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
