@@ -30,11 +30,11 @@ $(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb $(TILE_LIB_STAMP) flow/top/ct
 $(TOP_BUILD)/6_2_groute.odb: $(TOP_BUILD)/6_1_cts.odb flow/top/groute.tcl $(TOP_SCRIPTS) $(TOP_SDC)
 	$(TOP_ENV_CORNERS) $(ROUTER) -exit flow/top/groute.tcl 2>&1 | tee $(TOP_BUILD)/6_2_groute.log
 
-$(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_groute.odb flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_SDC)
-	$(TOP_ENV_CORNERS) $(ROUTER) -exit flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/6_3_route.log
+$(TOP_BUILD)/6_3_fill.odb: $(TOP_BUILD)/6_2_groute.odb flow/top/fill.tcl $(TOP_SCRIPTS)
+	$(TOP_ENV) $(ROUTER) -exit flow/top/fill.tcl 2>&1 | tee $(TOP_BUILD)/6_3_fill.log
 
-$(TOP_BUILD)/6_4_fill.odb: $(TOP_BUILD)/6_3_route.odb flow/top/fill.tcl $(TOP_SCRIPTS)
-	$(TOP_ENV) $(ROUTER) -exit flow/top/fill.tcl 2>&1 | tee $(TOP_BUILD)/6_4_fill.log
+$(TOP_BUILD)/6_4_route.odb: $(TOP_BUILD)/6_3_fill.odb flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(TOP_ENV_CORNERS) $(ROUTER) -exit flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/6_4_route.log
 
-$(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_4_fill.odb flow/top/final.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+$(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_4_route.odb flow/top/final.tcl $(TOP_SCRIPTS) $(TOP_SDC)
 	$(TOP_ENV_CORNERS) $(ROUTER) -exit flow/top/final.tcl 2>&1 | tee $(TOP_BUILD)/6_final.log
