@@ -1,7 +1,7 @@
 # Top detailed route
 
 source [file dirname [info script]]/setup.tcl
-read_db $build/6_2_groute.odb
+read_db $build/6_3_fill.odb
 read_guides $build/6_2_groute.guide
 read_timing_libraries
 set ::clock_tree_built 1
@@ -17,17 +17,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # route
 set reports $build/reports
 file mkdir $reports
-detailed_route -output_drc $reports/6_3_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $reports/6_4_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # antennas
 # ASAP7's technology LEF states no antenna rules, so the check is expected to find nothing.
-set antennas [check_antennas -report_file $reports/6_3_antenna.rpt]
+set antennas [check_antennas -report_file $reports/6_4_antenna.rpt]
 puts "route: $antennas antenna violations"
 if {$antennas > 0} {
     repair_antennas
-    detailed_route -output_drc $reports/6_3_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-    check_antennas -report_file $reports/6_3_antenna.rpt
+    detailed_route -output_drc $reports/6_4_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    check_antennas -report_file $reports/6_4_antenna.rpt
 }
 
 # checkpoint
-write_db $build/6_3_route.odb
+write_db $build/6_4_route.odb
