@@ -73,10 +73,30 @@ modes = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer in u_reset"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_config.commit_toggle", "u_reset.ring_stage2_n"]
+modes = ["func"]
+reason = "ring side to core side: the commit toggle into u_config.u_core_sync, and the released ring reset into u_config.u_core_sync and u_reset.u_ring_core_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.commit_ack", "u_config.top_loaded", "u_reset.core_stage2_n", "u_rate.half_rate_now", "u_rate.ready", "u_tile*.cfg_loaded"]
+modes = ["func"]
+reason = "core side to ring side: the acknowledge toggle into u_config.u_ack_sync, and the status bits (loaded flags, core reset, rate in effect, ready) into u_config.u_status_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.shadow_rate"]
+to = ["u_config.rate_half"]
+modes = ["func"]
+reason = "the rate in effect copies the shadow only in the cycle after the synchronized commit toggle changes, and the shadow is held while the commit is pending"
+
+[[crossing]]
 scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both resets while the chains shift"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "with scan_en held low every scan flop in the tiles takes its functional input, so nothing on scan_in is captured; the functional constraints cut these pins, and they are timed in the shift mode"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
