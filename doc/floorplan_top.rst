@@ -37,7 +37,10 @@ in a band, because the top has only M7 over a tile.
 
 Every tile is placed in R0, so that its ``win_`` pins on the top edge face the band that feeds it and its ``dec_``
 pins on the bottom edge face the band that collects its results. The flow finds the tiles as instances of
-``mlse_tile`` and puts tile ``k`` into its slot by the index in its name.
+``mlse_tile`` and puts tile ``k`` into its slot by the index in its name. A tile's pins lie on its own M4 and M5
+tracks, so its lower left corner goes on a point where the top's tracks meet them: x on a multiple of 0.432 um
+(the site and the M5 pitch together) and y on a multiple of 0.048 um (the M4 pitch). Placed between tracks, all
+3,065 tile pins had no access point for the detailed router.
 
 Bands and channels
 ------------------
@@ -105,9 +108,10 @@ windows count once.
      - 2.0
      - 8
 
-The spine and the channels stay within the specification's 12 um. The spine takes all 12 um, because its right
-end is where the global route overflows (see below). The bands are set at the top of ``flow/top/floorplan.tcl``, and
-the script derives the box from them and from the tile's abstract.
+The spine and the channels stay within the specification's 12 um. The spine is exactly 12 um, because the tile's
+height is a whole number of M4 pitches, and the channels come out between 7.7 and 8.2 um after the grid above. The
+bands are set at the top of ``flow/top/floorplan.tcl``, and the script derives the box from them and from the
+tile's abstract.
 
 Outline
 -------
@@ -184,6 +188,10 @@ Pins
 Samples 0 to 79 are decided by tiles 0 to 4 and enter on the vertical notch edge. Samples 80 to 127 belong to
 tiles 5 to 7 and enter on the horizontal notch edge.
 
+The router takes the space beyond a notch edge for a wide obstruction, which a pin must clear by 72 nm. Pins on the
+two notch edges therefore end 0.096 um (two M4 pitches) inside the die, while pins on the left and bottom edges
+touch the die's edge. With the notch pins on the edge, 2,064 spacing markers were left that no wire can mend.
+
 Power grid
 ----------
 
@@ -201,27 +209,119 @@ Vias above M6 get their own cut pitch (0.078 um on V6, 0.08 um on V7 and 0.114 u
 arrays break the spacing rules there. The sign-off drop analysis is fed at the bumps, never over the top layer: the
 grid stage writes three points a bump on its own rail's M9 strap, 6 um apart within the bump's pad (taken as
 16 um), and ``make signoff/mlse_top.bumps.toml`` copies them to the file that ``signoff/mlse_top.toml`` includes.
-Of the bumps, 67 lie wholly inside the outline, 34 on VDD and 33 on VSS.
+Of the bumps, 67 lie wholly inside the outline, 34 on VDD and 33 on VSS. The stages that time wires give M8 and M9
+the resistance of the extraction rules (8.4 and 8.9 mohm a square), which the platform leaves out.
+
+Stages
+------
+
+Each stage is one script in ``flow/top/`` and one checkpoint in ``build/mlse_top/``. You run a stage and all
+before it with its make target. The stages read the tile's abstract and timing views from
+``build/mlse_tile/views/``, and a checksum of the views decides whether they rerun, so a view that is rewritten
+with the same content reruns nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - checkpoint
+     - what it does
+   * - ``floorplan-top``
+     - ``floorplan.tcl``, ``pins.tcl``
+     - ``2_floorplan``
+     - outline, tiles, bands, taps and pins
+   * - ``pdn-top``
+     - ``pdn.tcl``
+     - ``3_pdn``
+     - supply grid and the bump feed points
+   * - ``scan-top``
+     - ``scan.tcl``
+     - ``4_scan``
+     - every flop of the top swapped for its scan twin
+   * - ``place-top``
+     - ``place.tcl``
+     - ``5_place``
+     - result drops, clock muxes, placement, split clock gates, chains 8 and 9, port buffers, repair
+   * - ``cts-top``
+     - ``cts.tcl``
+     - ``6_1_cts``
+     - clock trees, constraints read again on the tree, setup and hold repair in both modes
+   * - ``groute-top``
+     - ``groute.tcl``
+     - ``6_2_groute``
+     - global route, which stops on overflow, and repair on the routes
+   * - ``fill-top``
+     - ``fill.tcl``
+     - ``6_3_fill``
+     - decaps and fillers in every gap of the rows
+   * - ``route-top``
+     - ``route.tcl``
+     - ``6_4_route``
+     - detailed route and the antenna check
+   * - ``final-top``
+     - ``final.tcl``
+     - ``6_final``
+     - database, DEF, netlist, SPEF and the timing on extracted wires
+   * - ``gds-top``
+     - ``gds.py``
+     - ``6_final.gds``
+     - the layout with every cell's and every tile's own GDS in place
 
 Placement
 ---------
 
-The top's own cells take about 5% of the free rows. Partial blockages cap every band and channel at 30% cell
-density, and global placement runs at a target density of 0.2 and without timing drive, so that the gearbox stays
-in L3 and the bands keep room for wires. The blockages are removed before legalization. Ports get input and output
-buffers, and ``test_mode`` and ``scan_en`` get theirs by hand, because they are under case analysis. Electrical and
-setup repair follow, then legalization.
+The top's own cells take about a tenth of the free rows. Partial blockages cap the bands and channels at 30% cell
+density and the two notch strips at 60%, and global placement runs at a target density of 0.3 without timing drive.
+The notch strips hold the pin, word and window registers of the samples that enter there. At a density of 0.2 they
+could not, the placer gathered the right leg's registers at the inner corner, and the horizontal notch strip
+overflowed where its samples crossed the corner twice. The blockages are removed before legalization.
 
-Scan budgets
-------------
+Before placement the flow fixes three kinds of cells by design:
+
+- A repeater at the foot of each of the 322 result drops of tiles 0 and 1, in the bottom strip right below its
+  ``dec_`` pin. The router otherwise ran these results along the spine, which is sized for the samples of tiles 3
+  and 4 alone, because the way down over the lower row lies outside each net's box. The repeaters and the nets up
+  to them are kept from repair, which would buffer them halfway, wherever there is room.
+- Each clock mux right inside the pin of its own clock, with its select inverter beside it. The placer had pulled
+  the core clock mux to the test pins on the left edge, 340 um from ``core_clk``.
+- A delay cell (``HB4xp67``) as the buffer of every input port, for the hold that the ports need (see below).
+
+After the first global placement, every clock gate whose flops spread beyond one 40 um square gets a copy for each
+further square, placed at the middle of its flops and sharing the enable and test enable. The input stage's gates
+each drove up to 512 flops along a whole notch strip. The copies come to about 225.
+
+Scan chains
+-----------
+
+The scan stage swaps all 7,644 flops of the top for scan flops. After the first global placement the flow stitches
+chain 8 from the core tree's 7,573 flops and chain 9 from the ring tree's 71, through one clock gate's flops at a
+time, the gates from left to right, and within a gate in 10 um stripes by place. A chain that changes gates only
+some 290 times keeps nearly every hop inside one gate's subtree, where hold has little skew to cover. Each
+synchronizer's second stage follows its first, so no chain ends on a first stage. ``scan_en`` and ``test_mode`` get
+their own input buffers and buffer trees, because case analysis holds them in the functional mode.
 
 The scan pins shift at 100 MHz from the tester and get the ring pins' budget of 4.5 ns in shift mode.
 
-First placement
----------------
+Clock trees
+-----------
 
-The run below used the tile's placed abstract and slow-corner view, with ideal clocks, at the slow corner with 5%
-derates and 36 ps of setup uncertainty.
+The trees are built on M4 to M7 with LVT buffers (x4 to x16, x24 at the root), a skew target of 30 ps and both
+modes loaded, so the shift mode's single clock on both trees is balanced too. The tiles are sinks with the insertion
+delay of their timing views, so each tile's clock pin is reached that much before the top's registers, and tiles 4
+to 7 hang behind their clock gates, which the tree drives like any other sink. The constraints are read again on
+the built tree, so port delays count from the mean clock arrival.
+
+Hold is repaired at the fast corner in both modes, with 3 ps in hand. The input ports need the most, because their
+delays count from the mean clock arrival with no credit for the tree that they share with the registers, so the 5%
+derates on some 450 ps of fast-corner latency fall on them whole. Hold repair may use the LVT delay cells, which the
+bar on xp cells keeps from every other step.
+
+Results
+-------
+
+The figures below are from ``make gds-top`` with the tile's routed views, at the slow corner with 5% derates and
+36 ps of setup uncertainty, and hold at the fast corner. Run records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -229,34 +329,24 @@ derates and 36 ps of setup uncertainty.
    * - figure
      - value
    * - synthesized cells, tiles aside
-     - 23,613, of them 7,644 flops
-   * - placed cells, taps aside
-     - 32,127, of them 8,515 buffers (1,511 at ports)
-   * - worst core setup slack, placed
-     - +245 ps
-   * - top to tile, placed and after global routing
-     - +476 ps
-   * - tile to top, placed and after global routing
-     - +358 ps and +377 ps
-   * - worst core setup slack after global routing
-     - +181 ps
+     - 23,639, of them 7,644 flops
+   * - cells after routing, taps and fill aside
+     - 38,862, of them 8,694 delay cells (about 7,000 for hold) and 6,138 buffers
+   * - worst setup slack, placed / after global routing / extracted
+     - +152.9 ps / +135.2 ps / +141.8 ps
+   * - worst hold slack, extracted
+     - +3.7 ps
+   * - clock latency of the core tree at the slow corner
+     - 681 ps at the registers, 436 ps at the tiles' clock pins
    * - global route overflow
-     - 665 gcell edges (M6 441, M2 131, M4 93), 1.1% of the die above capacity
-
-The overflow lies where the spine meets the channel between L2 and L3, where the samples of tiles 3 and 4 turn
-into the spine, the results of tiles 0 and 1 run along it toward the gearbox, and the results of tile 2 drop into
-L3. The cell count is 1.8 times the plan's 13,000 before placement, and placement adds about 7,000 repeaters
-against the 2,000 to 4,000 planned.
+     - 0 gcell edges
+   * - detailed route markers
+     - 0
 
 Open points
 -----------
 
-- The spine overflows at its right end, as above. The results of tiles 0 and 1 should drop over the lower row
-  on M7, which the global router does not choose while the gearbox sits at the top of L3. Holding the gearbox's
-  registers in the lower part of L3 by a region spread the gearbox and cost 640 ps, and cutting the spine's
-  capacity for the router raised the overflow there to 31,625 edges instead of moving the results onto M7.
+- The hold cells on the input ports, some 3,000 of the top's delay cells, follow from the derates on the whole
+  latency of the core tree. A tree with less latency would need fewer.
 - The M7 straps next to a tile's left edge overlap the ends of the tile's M6 straps by 2 nm, where the grid gets
-  no via and warns. It does no harm to the grid, but the slivers want checking at routing.
-- Hold is not repaired before the clock tree. With ideal clocks the pin registers of ``eq_sample`` miss hold by
-  up to 12 ps.
-- The static drop at the bumps has not been computed yet.
+  no via and warns. It does no harm to the grid, and sign-off's decks judge it.
