@@ -1,0 +1,10 @@
+run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cell area um2,cells,note
+top_001a,2026-12-20,383926d,global route,63.9,0,,3,,4691.0,29608,"baseline with the resynthesized netlist and the old scripts; spine cut at x=211 um carries 658 nets, 261 of them results of tiles 0 and 1; ideal clocks, no scan"
+top_001b,2026-12-20,383926d,global route,10.7,0,,216,,4776.2,32699,"trial: gather registers held low in L3 by a region; the router kept the results in the spine (718 nets across the cut); not kept"
+top_001c,2026-12-20,c711c36,global route,197.4,0,,0,,,,"result drops of tiles 0 and 1 over the lower row on M7, with repeaters kept from repair; spine cut 485 nets; before the clock tree"
+top_002a,2026-12-20,c711c36,cts,102.2,0,-40.8,,,,36032,"first tree: core clock mux at the left edge, latency 851 to 864 ps; hold repair stopped at 9193 buffers"
+top_003a,2026-12-20,c711c36,global route,,,,14,,,,"horizontal notch strip: 452 nets across x=348.5 um; right leg registers gathered at the inner corner at density 0.2; global route stopped"
+top_003b,2026-12-20,c711c36,global route,106.6,0,8.3,0,,7781.1,60880,"notch strips at 60% and density 0.3; 16000 hold cells with crosstalk cures on"
+top_004a,2026-12-20,c711c36,detailed route,,,,0,,,,"3065 tile pins off the top's tracks: detailed route stopped (DRT-0073)"
+top_004b,2026-12-20,e810371,detailed route,,,,0,2064,,,"tiles on the track grid; 2064 markers between notch pins and the notch; then 1032 with a 48 nm inset"
+top_004c,2026-12-20,d02665f,final,141.8,0,3.7,0,0,5790.5,38862,"notch pins 96 nm inside, split gate nets renamed, delay cells at inputs and for hold, crosstalk cures off, decaps before routing; tile's routed views; flow's own extraction"
