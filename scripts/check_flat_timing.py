@@ -69,6 +69,8 @@ def main():
     parser.add_argument("--top-out", default="build/signoff/mlse_top", help="the top's sign-off folder")
     parser.add_argument("--tile-netlist", help="default: TILE_OUT/layout/final.v")
     parser.add_argument("--top-netlist", help="default: TOP_OUT/layout/final.v")
+    parser.add_argument("--tile-spef", help="one SPEF for every corner; default: TILE_OUT/parasitics/CORNER.spef")
+    parser.add_argument("--top-spef", help="one SPEF for every corner; default: TOP_OUT/parasitics/CORNER.spef")
     parser.add_argument("--no-parasitics", action="store_true", help="time with ideal wires; never a pass")
     parser.add_argument("--modes", nargs="*", default=list(MODES))
     parser.add_argument("--corners", nargs="*", default=list(CORNERS))
@@ -85,8 +87,8 @@ def main():
     spefs = {}
     if not arguments.no_parasitics:
         for corner in arguments.corners:
-            spefs[corner] = [os.path.join(arguments.tile_out, "parasitics", "%s.spef" % corner),
-                             os.path.join(arguments.top_out, "parasitics", "%s.spef" % corner)]
+            spefs[corner] = [arguments.tile_spef or os.path.join(arguments.tile_out, "parasitics", "%s.spef" % corner),
+                             arguments.top_spef or os.path.join(arguments.top_out, "parasitics", "%s.spef" % corner)]
             missing += [path for path in spefs[corner] if not os.path.isfile(path)]
     missing += [path for path in ("constraints/mlse_top.%s.sdc" % mode for mode in arguments.modes)
                 if not os.path.isfile(path)]
@@ -110,8 +112,9 @@ def main():
     # compare with each level's own figures
     tile = level_figures(os.path.join(arguments.tile_out, "report.json"))
     top = level_figures(os.path.join(arguments.top_out, "report.json"))
-    if tile is None or top is None:
-        print("note: a level's report.json is missing, so its own slack is not shown")
+    for name, figures in (("tile", tile), ("top", top)):
+        if figures is None:
+            print("note: the %s has no sign-off report.json, so its own slack is not shown" % name)
     print("%-6s %-3s %10s %10s %10s %10s %10s %10s  (ps)" % (
         "mode", "", "flat setup", "tile", "top", "flat hold", "tile", "top"))
     misses = 0

@@ -24,9 +24,14 @@ if {[info commands read_lef] ne ""} {
 }
 
 # link the top with the tiles as netlists
+# OpenROAD keeps the tiles as instances only with -hier, which read_spef -path needs.
 read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design mlse_top
+if {[info commands read_lef] ne ""} {
+    link_design -hier mlse_top
+} else {
+    link_design mlse_top
+}
 puts "flat_timing: [llength [get_cells -hierarchical *]] instances linked"
 
 # read the parasitics of each level

@@ -237,7 +237,7 @@ def report_power(arguments, state, dump, window):
     environment.setdefault("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
     command = shlex.split(arguments.timer) + ["-exit", "scripts/power_states.tcl"]
     with open(log, "w") as stream:
-        stream.write("window: %s, %.3f to %.3f ns, %d core cycles\n" % (state, *window))
+        stream.write("window: %s, %.3f to %.3f ns, %d core cycles\n" % (state, window[0], window[1], window[2]))
         if not arguments.tile_spef:
             stream.write("parasitics: none\n")
         stream.flush()
@@ -258,8 +258,9 @@ def main():
     parser.add_argument("--no-parasitics", action="store_true", help="leave wire loads out; the check then fails")
     parser.add_argument("--states", nargs="*", default=list(STATES))
     parser.add_argument("--timer", default="openroad", help="the command that runs the power script")
-    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--jobs", type=int, default=1, help="power sessions side by side, each about 9 GB")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--reuse-dumps", action="store_true", help="take each state's dump from an earlier run")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--out", default="build/targets/power")
     arguments = parser.parse_args()
@@ -279,6 +280,17 @@ def main():
     say("tile %s, top %s, parasitics %s" % (arguments.tile_netlist, arguments.top_netlist,
                                             "none" if arguments.no_parasitics else "typical"))
 
+    # copy the inputs first, because a sign-off run empties its folder when it starts again
+    inputs = os.path.join(arguments.out, "inputs")
+    os.makedirs(inputs, exist_ok=True)
+    for name, suffix in (("tile_netlist", "tile.v"), ("top_netlist", "top.v"), ("tile_spef", "tile.spef"),
+                         ("top_spef", "top.spef")):
+        path = getattr(arguments, name)
+        if path:
+            copy = os.path.join(inputs, suffix)
+            subprocess.run(["cp", path, copy], check=True)
+            setattr(arguments, name, copy)
+
     # put the bench on the netlists
     used = masters(arguments.tile_netlist) | masters(arguments.top_netlist)
     models = build_models(arguments, used)
@@ -288,9 +300,16 @@ def main():
     # simulate each state in turn, then weigh the activities side by side
     windows = {}
     for state in arguments.states:
+        dump = os.path.join(arguments.out, "%s.vcd" % state)
+        record = os.path.join(arguments.out, "%s.window" % state)
+        if arguments.reuse_dumps and os.path.isfile(dump) and os.path.isfile(record):
+            windows[state] = tuple(float(value) for value in open(record).read().split())
+            say("%s: reusing %s" % (state, dump))
+            continue
         raw, windows[state] = simulate(arguments, file_list, state)
-        rework_dump(raw, os.path.join(arguments.out, "%s.vcd" % state))
+        rework_dump(raw, dump)
         os.remove(raw)
+        open(record, "w").write("%.3f %.3f %d\n" % windows[state])
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         logs = list(pool.map(lambda state: report_power(arguments, state, os.path.join(arguments.out, "%s.vcd" % state),
                                                         windows[state]), arguments.states))
