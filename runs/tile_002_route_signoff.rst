@@ -65,5 +65,20 @@ reset register starts at 0, and the tiles' valid chains and the top's side delay
 values. The all-RTL bench fails the same way when started with random registers (``+verilator+rand+reset+2``,
 seeds 1 and 3), so the layout is not the cause. ``record`` wants a row in ``runs/signoff.csv``.
 
+A second whole run on the same layout, with the mended file list, one crossing entry for each synchronizer and the
+gearbox assertion since taken out of the RTL, passed 25 checks and failed two:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1619 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   PASS  gatesim      22 of 22 items passed, 1279 s
+   PASS  rtl          6 of 6 items passed, 1673 s
+   SIGNOFF FAIL mlse_tile (not signed off): 25 passed; failed: mutants, record
+
+Seven of the mutants that survive sit in the tile's lead-in slicer, branch metric, add-compare-select and
+configuration, and two in control. They call for sharper tests, not for a change of the layout. ``record`` still
+wants its row.
+
 Not checked in this run: flat timing of the tile inside the top, and the DRC deck on the 114 windows that were
 not drawn (36 of 150 ran).
