@@ -49,6 +49,15 @@ rm -rf "$out/cells" "$out/netlists" "$out"/*.log "$out"/*.json "$out"/*.txt
 mkdir -p "$out/cells"
 echo "scan_shift: $level from ${netlists[*]}, output in $out"
 
+# Work on copies, because the flow may rewrite a netlist while this runs
+mkdir -p "$out/netlists"
+snapshots=()
+for netlist in "${netlists[@]}"; do
+    snapshot=$out/netlists/$(echo "$netlist" | tr '/' '_')
+    cp "$netlist" "$snapshot"
+    snapshots+=("$snapshot")
+done
+
 # Write cell models from the kit's Liberty (typical corner, every Vt the flow may pick)
 liberty=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/lib/NLDM
 read_cmd="read_liberty -ignore_miss_func"
@@ -75,17 +84,8 @@ fi
 # latch-and-AND model under each clock gate cell's name.
 models=$out/cells/models.v
 cp "$out/cells/liberty.v" "$models"
-for cell in $(grep -ohE '\bICGx[0-9a-zA-Z]+_ASAP7_75t_[A-Z]+\b' "${netlists[@]}" | sort -u); do
+for cell in $(grep -ohE '\bICGx[0-9a-zA-Z]+_ASAP7_75t_[A-Z]+\b' "${snapshots[@]}" | sort -u); do
     sed "s/\bICGx1_ASAP7_75t_L\b/$cell/" tb/models/ICGx1_ASAP7_75t_L.v >> "$models"
-done
-
-# Work on copies, because the flow may rewrite a netlist while this runs
-mkdir -p "$out/netlists"
-snapshots=()
-for netlist in "${netlists[@]}"; do
-    snapshot=$out/netlists/$(echo "$netlist" | tr '/' '_')
-    cp "$netlist" "$snapshot"
-    snapshots+=("$snapshot")
 done
 
 # Trace the chains
