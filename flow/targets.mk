@@ -45,7 +45,7 @@ POWER_INPUTS := $(TARGET_TILE_SIGNOFF)/layout/final.v $(TARGET_TOP_SIGNOFF)/layo
 
 $(POWER_LOGS) &: $(POWER_INPUTS) scripts/power_states.py scripts/power_states.sv scripts/power_states.tcl \
     tb/mlse_top_tb.sv $(TOP_RTL) $(TOP_FUNC_SDC)
-	python3 scripts/power_states.py --out $(POWER_BUILD) \
+	python3 scripts/power_states.py --out $(POWER_BUILD) --timer "$(ROUTER)" --jobs $(TARGETS_THREADS) \
 	    --tile-netlist $(word 1,$(POWER_INPUTS)) --top-netlist $(word 2,$(POWER_INPUTS)) \
 	    --tile-spef $(word 3,$(POWER_INPUTS)) --top-spef $(word 4,$(POWER_INPUTS))
 

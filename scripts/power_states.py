@@ -222,17 +222,21 @@ def rework_dump(raw, final):
                                                           " ".join(sorted(tile for tile in replaced if tile in blocks))))
 
 
-def report_power(arguments, state, dump, window):
-    log = os.path.join(arguments.out, "%s.power.log" % state)
+def power_session(arguments, state, level, window):
+    """One power report, of the block or of one tile alone, from the state's dump."""
+    suffix = "" if level == "block" else "." + level
+    log = os.path.join(arguments.out, "%s%s.power.log" % (state, suffix))
     environment = dict(os.environ)
     environment.update({
         "POWER_STATE": state,
-        "POWER_VCD": dump,
+        "POWER_LEVEL": level,
+        "POWER_VCD": os.path.join(arguments.out, "%s.vcd" % state),
         "POWER_TILE_NETLIST": arguments.tile_netlist,
         "POWER_TOP_NETLIST": arguments.top_netlist,
         "POWER_TILE_SPEF": arguments.tile_spef or "",
         "POWER_TOP_SPEF": arguments.top_spef or "",
-        "POWER_SDC": "constraints/mlse_top.func.sdc",
+        "POWER_TOP_SDC": "constraints/mlse_top.func.sdc",
+        "POWER_TILE_SDC": "constraints/mlse_tile.func.sdc",
     })
     environment.setdefault("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
     command = shlex.split(arguments.timer) + ["-exit", "scripts/power_states.tcl"]
@@ -243,10 +247,22 @@ def report_power(arguments, state, dump, window):
         stream.flush()
         status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=environment,
                                 timeout=arguments.timeout).returncode
-    if status != 0:
-        fail("cannot run: the power report of %s failed (exit %d), see %s" % (state, status, log))
-    say("%s: power report in %s" % (state, log))
-    return log
+    text = open(log, errors="replace").read()
+    total = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M)
+    if status != 0 or not total:
+        fail("cannot run: the power report of %s, %s failed (exit %d), see %s" % (state, level, status, log))
+    say("%s, %s: %.3f mW" % (state, level, 1000 * float(total.group(4))))
+    return log, total.groups()
+
+
+def add_tile_lines(log, tiles):
+    """List every tile's power under the block's report, each from its group's simulated tile."""
+    with open(log, "a") as stream:
+        stream.write("\ntiles, each alone with the activity of its group's simulated tile\n")
+        stream.write("     Internal    Switching      Leakage        Total\n")
+        for source, copies in SIMULATED_TILES.items():
+            for tile in [source] + copies:
+                stream.write(" %s %s %s %s %s\n" % (*tiles[source], tile))
 
 
 def main():
@@ -258,9 +274,10 @@ def main():
     parser.add_argument("--no-parasitics", action="store_true", help="leave wire loads out; the check then fails")
     parser.add_argument("--states", nargs="*", default=list(STATES))
     parser.add_argument("--timer", default="openroad", help="the command that runs the power script")
-    parser.add_argument("--jobs", type=int, default=1, help="power sessions side by side, each about 9 GB")
+    parser.add_argument("--jobs", type=int, default=1, help="power sessions side by side")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--reuse-dumps", action="store_true", help="take each state's dump from an earlier run")
+    parser.add_argument("--reuse-dumps", action="store_true",
+                        help="take each state's dump from an earlier run on the same netlists")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--out", default="build/targets/power")
     arguments = parser.parse_args()
@@ -268,7 +285,7 @@ def main():
     if arguments.no_parasitics:
         arguments.tile_spef = arguments.top_spef = None
     inputs = [arguments.tile_netlist, arguments.top_netlist, "tb/mlse_top_tb.sv", "constraints/mlse_top.func.sdc",
-              "tools/bench_sim.sh"]
+              "constraints/mlse_tile.func.sdc", "tools/bench_sim.sh"]
     inputs += [path for path in (arguments.tile_spef, arguments.top_spef) if path]
     missing = [path for path in inputs if not os.path.isfile(path)]
     if missing:
@@ -310,10 +327,14 @@ def main():
         rework_dump(raw, dump)
         os.remove(raw)
         open(record, "w").write("%.3f %.3f %d\n" % windows[state])
+    sessions = [(state, level) for state in arguments.states for level in ["block"] + list(SIMULATED_TILES)]
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        logs = list(pool.map(lambda state: report_power(arguments, state, os.path.join(arguments.out, "%s.vcd" % state),
-                                                        windows[state]), arguments.states))
-    for log in logs:
+        futures = {session: pool.submit(power_session, arguments, *session, windows[session[0]])
+                   for session in sessions}
+        results = {session: future.result() for session, future in futures.items()}
+    for state in arguments.states:
+        log = results[(state, "block")][0]
+        add_tile_lines(log, {tile: results[(state, tile)][1] for tile in SIMULATED_TILES})
         say("wrote %s" % log)
 
 
