@@ -11,6 +11,7 @@ import subprocess
 import sys
 
 MODES = ("func", "shift")
+PORT_GROUPS = ("input_ports", "output_ports")
 CORNERS = ("SS", "TT", "FF")
 
 
@@ -36,10 +37,11 @@ def run_session(arguments, mode, corner, netlists, spefs):
             status = "timed out"
     text = open(log, errors="replace").read()
     found = {}
-    for side, value in re.findall(r"^worst slack (max|min) (-?\d+(?:\.\d+)?)", text, re.M):
-        found["setup" if side == "max" else "hold"] = float(value)
-    for side, value in re.findall(r"^tns (max|min) (-?\d+(?:\.\d+)?)", text, re.M):
-        found["setup_tns" if side == "max" else "hold_tns"] = float(value)
+    for group, side, value in re.findall(r"^Path Group: (.+?)\s*\nPath Type: (max|min)\n.*?^\s*(-?\d+(?:\.\d+)?)\s+slack",
+                                         text, re.M | re.S):
+        kind = ("ports_" if group in PORT_GROUPS else "") + ("setup" if side == "max" else "hold")
+        found[kind] = min(found.get(kind, float(value)), float(value))
+        found.setdefault("groups", []).append((group, side, float(value)))
     errors = re.findall(r"^\[ERROR.*$|^Error.*$", text, re.M)
     return mode, corner, status, found, errors, log
 
@@ -115,28 +117,29 @@ def main():
     for name, figures in (("tile", tile), ("top", top)):
         if figures is None:
             print("note: the %s has no sign-off report.json, so its own slack is not shown" % name)
-    print("%-6s %-3s %10s %10s %10s %10s %10s %10s  (ps)" % (
-        "mode", "", "flat setup", "tile", "top", "flat hold", "tile", "top"))
+    print("%-6s %-3s %10s %10s %10s %10s %10s %10s %10s %10s  (ps)" % (
+        "mode", "", "flat setup", "tile", "top", "flat hold", "tile", "top", "port setup", "port hold"))
     misses = 0
     worst = {"setup": None, "hold": None}
     for mode, corner in sessions:
         status, found, errors, log = results[(mode, corner)]
-        print("%-6s %-3s %10s %10s %10s %10s %10s %10s" % (
+        print("%-6s %-3s %10s %10s %10s %10s %10s %10s %10s %10s" % (
             mode, corner, text(found.get("setup")), text(level_slack(tile, "setup", mode, corner)),
             text(level_slack(top, "setup", mode, corner)), text(found.get("hold")),
-            text(level_slack(tile, "hold", mode, corner)), text(level_slack(top, "hold", mode, corner))))
+            text(level_slack(tile, "hold", mode, corner)), text(level_slack(top, "hold", mode, corner)),
+            text(found.get("ports_setup")), text(found.get("ports_hold"))))
         if status != 0 or "setup" not in found or "hold" not in found or errors:
             print("MISS  %s at %s did not run through: exit %s, %s" % (
                 mode, corner, status, errors[0] if errors else "no slack reported"))
             misses += 1
             continue
         for side in ("setup", "hold"):
-            passed = found[side] >= 0
             if worst[side] is None or found[side] < worst[side]:
                 worst[side] = found[side]
-            if not passed:
-                print("MISS  %s slack %.1f ps in %s at %s (TNS %.1f ps), see %s" % (
-                    side, found[side], mode, corner, found.get(side + "_tns", 0.0), log))
+            if found[side] < 0:
+                groups = ", ".join("%s %.1f" % (group, value) for group, kind, value in found["groups"]
+                                   if value < 0 and group not in PORT_GROUPS and (kind == "max") == (side == "setup"))
+                print("MISS  %s slack %.1f ps in %s at %s (%s), see %s" % (side, found[side], mode, corner, groups, log))
                 misses += 1
     if arguments.no_parasitics:
         print("MISS  timed without parasitics, so this run can only inform")

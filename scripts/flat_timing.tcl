@@ -54,11 +54,13 @@ foreach sdc $::env(FLAT_SDC) {
 }
 set_propagated_clock [all_clocks]
 
-# report the worst paths
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+# report the worst path of each group
+# Port paths get groups of their own, because their budgets count from the mean clock arrival, which moves
+# when the tiles' registers join the top's. Each level's own sign-off judges its ports.
+group_path -name input_ports -from [all_inputs]
+group_path -name output_ports -to [all_outputs]
 puts "flat_timing: worst paths of $mode at $corner"
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_tns -max -digits 1
-report_tns -min -digits 1
