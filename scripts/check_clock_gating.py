@@ -222,7 +222,7 @@ def main():
         print("%s  %s: at least %.0f%% of flops behind clock gates" % ("pass" if passed else "MISS", name, 100 * GATED_SHARE))
         misses += 0 if passed else 1
 
-    # the tiles' clock pins, as the top gates them
+    # follow each tile's clock pins into the top
     tiles = sorted(instance for instance, master in top_design["masters"].items() if master == "mlse_tile")
     if len(tiles) != TILE_COUNT:
         print("MISS  the top places %d tiles, %d expected" % (len(tiles), TILE_COUNT))

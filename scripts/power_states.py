@@ -43,15 +43,6 @@ def fail(text):
     sys.exit(1)
 
 
-def run(command, log, **options):
-    say("running %s" % " ".join(command[:2]))
-    with open(log, "w") as stream:
-        status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, **options).returncode
-    if status != 0:
-        tail = open(log, errors="replace").read().splitlines()[-15:]
-        fail("%s failed (exit %d), see %s:\n%s" % (command[0], status, log, "\n".join(tail)))
-
-
 def masters(path):
     found = set()
     for match in re.finditer(r"^\s*(\w+_ASAP7_75t_\w+)\s", open(path).read(), re.M):
@@ -82,7 +73,15 @@ def build_models(arguments, used):
             script.append("read_liberty -ignore_miss_func -ignore_miss_dir %s" % plain)
         script.append("write_verilog -noattr %s" % cells)
         open(os.path.join(folder, "cells.ys"), "w").write("\n".join(script) + "\n")
-        run(["yosys", "-q", os.path.join(folder, "cells.ys")], os.path.join(folder, "cells.log"))
+        say("converting %d Liberty files to cell models" % len(libraries))
+        log = os.path.join(folder, "cells.log")
+        with open(log, "w") as stream:
+            status = subprocess.run(["yosys", "-q", os.path.join(folder, "cells.ys")], stdout=stream,
+                                    stderr=subprocess.STDOUT).returncode
+        if status != 0:
+            if os.path.exists(cells):
+                os.remove(cells)
+            fail("cannot run: the cell models failed (exit %d), see %s" % (status, log))
     modelled = set(re.findall(r"^module (\w+)", open(cells).read(), re.M))
 
     # write what the Liberty functions leave out
