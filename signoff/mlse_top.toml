@@ -106,3 +106,9 @@ reason = "the flow swaps in scan flops and stitches the chains after the floorpl
 
 [power]
 mode = "func"
+
+# coverage exclusions, each for code that no input reaches
+[[coverage.exclude]]
+module = "mlse_trellis"
+text = ["sum[8] ? 8'd255 : sum[7:0]"]
+reason = "the lead-in chain error sum saturates at 255 only past 256, but at WINDOW 24 it adds at most four errors of 63 (252)"
