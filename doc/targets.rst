@@ -146,7 +146,7 @@ Results
 
 The tile is the routed tile of commit ``6d7b244`` with its second sign-off run, and the top the routed top of
 commit ``d02665f`` with its partial sign-off run in ``build/signoff/mlse_top.layout``. The RTL is that of commit
-``b389f81``.
+``cc130ea``, and ``make check-targets`` on these gave ``5 passed, 2 failed``.
 
 .. list-table::
    :header-rows: 1
