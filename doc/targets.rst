@@ -144,9 +144,10 @@ slack from its ``report.json``.
 Results
 -------
 
-The tile is the routed tile of commit ``6d7b244`` with its second sign-off run, and the top the routed top of
-commit ``d02665f`` with its partial sign-off run in ``build/signoff/mlse_top.layout``. The RTL is that of commit
-``cc130ea``, and ``make check-targets`` on these gave ``5 passed, 2 failed``.
+The tile is the routed tile of commit ``6d7b244`` with its second whole sign-off run, and the top the routed top
+of commit ``d02665f`` with its first whole sign-off run (``build/signoff/mlse_top``, which used the same netlist
+as the partial run in ``build/signoff/mlse_top.layout``). The RTL is that of commit ``cc130ea``. ``make
+check-targets`` on these gave ``5 passed, 2 failed``.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +180,7 @@ commit ``d02665f`` with its partial sign-off run in ``build/signoff/mlse_top.lay
      - 5.21 mW, 1.8% of full load, in a window of 6,777 cycles
      - pass
    * - static IR drop
-     - tile 0.133% (VSS) at 6.59 mW, 0.80% at 1.25 times full load; top not yet measured
+     - tile 0.133% (VSS) at 6.59 mW, 0.80% at 1.25 times full load; the top's drop was not computed
      - cannot run
    * - flat timing, inside the block
      - setup +131.9 ps (SS), hold -39.7 ps (shift, FF); functional hold +4.6 ps (FF)
@@ -192,6 +193,75 @@ The ungated flops, 75 in each tile and 160 in the top, are the valid chains, syn
 that the specification names, and also flops that it does not list: the ring node's 28 flops at each level, six
 configuration control flops in each tile, and in the top 31 flops of the side delay line, 29 of the gearbox and
 11 of the input stage.
+
+The top's sign-off IR check ended in error, because its first feed point (M9 at 21, 19 um) lies on no VDD wire.
+The routed top's M9 strap at x = 21 um starts at y = 20.2 um, so the lowest feed point of each bump next to the
+bottom edge falls below its strap's end. The top's sign-off power is 61.40 mW, of which
+52.75 mW are the eight tiles at their own run's 6.59 mW, so the top's drop will be scaled by 4.67 once it is
+computed. The tile's drop at 1.25 times full load already takes 0.80% of the 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - flat setup
+     - tile
+     - top
+     - flat hold
+     - tile
+     - top
+   * - func
+     - SS
+     - +131.9
+     - +133.4
+     - +148.3
+     - +14.4
+     - +27.1
+     - +14.3
+   * - func
+     - TT
+     - +438.3
+     - +272.3
+     - +300.4
+     - +13.8
+     - +14.3
+     - +13.8
+   * - func
+     - FF
+     - +605.8
+     - +311.1
+     - +372.1
+     - +4.6
+     - +7.8
+     - +6.8
+   * - shift
+     - SS
+     - +8745.9
+     - +3259.4
+     - +4260.0
+     - -4.7
+     - +27.1
+     - +14.3
+   * - shift
+     - TT
+     - +9085.6
+     - +3464.7
+     - +4583.0
+     - -26.2
+     - +14.3
+     - +13.8
+   * - shift
+     - FF
+     - +9274.0
+     - +3577.8
+     - +4741.8
+     - -39.7
+     - +7.8
+     - +6.8
+
+The table gives worst slack in ps, flat on the paths inside the block and each level's own from its sign-off run.
+Flat setup at SS lies 1.5 ps below the tile's own, and functional hold at FF 3.2 ps below it.
 
 Flat timing misses hold only in shift mode, at SS (-4.7 ps), TT (-26.2 ps) and FF (-39.7 ps), all in
 ``scan_clk``. The worst paths run from a flop on a tile's core tree to the first stage of a synchronizer on its
@@ -250,7 +320,7 @@ rounded it up, and ``check-utilization`` missed it before the top's floorplan wa
 Open points
 -----------
 
-- The top has no whole sign-off run yet, so the IR check cannot run, and flat timing used the top's partial run.
+- The top's sign-off IR check ended in error on a feed point off the grid, so the IR check cannot run.
 - Flat timing misses shift-mode hold by up to 39.7 ps between the tiles' core and ring trees.
 - Power rests on two simulated tiles. A tile of a group whose data or position differs from its group's
   simulated tile is not weighed on its own.
