@@ -48,7 +48,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -cells mlse_tile -name tile -voltage_domains CORE -halo {1.0 1.08 1.0 1.08}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
-pdngen
+# Each M8 and M9 strap runs the whole core. Trimmed at its last via, it ended inside the pads of the outermost bump
+# rows, where sign-off's feed points then lay on no wire.
+pdngen -skip_trim
 
 # strap positions against the bumps
 set tech [ord::get_db_tech]
@@ -84,7 +86,28 @@ foreach net_name {VDD VSS} side {-1 1} {
 
 # bump feed points
 # The sign-off drop analysis is fed at the bumps. Each bump gives three points on its own rail's M9 strap, 6 um
-# apart along the strap, within the bump's pad.
+# apart along the strap, within the bump's pad, and each must lie on the strap.
+proc strap_under_pad {net_name x low high} {
+    global block tech
+    set layer [$tech findLayer M9]
+    set best {}
+    set best_length 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+            set centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            if {abs($centre - $x) > 0.01} continue
+            set from [expr {max($low, [ord::dbu_to_microns [$box yMin]])}]
+            set to [expr {min($high, [ord::dbu_to_microns [$box yMax]])}]
+            if {$to - $from > $best_length} {
+                set best [list $from $to]
+                set best_length [expr {$to - $from}]
+            }
+        }
+    }
+    return $best
+}
+
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
 set side [ord::dbu_to_microns [$die yMax]]
@@ -101,8 +124,13 @@ for {set column 0} {$bump_start + $column * $bump_pitch < $width} {incr column} 
         if {$right > $width || $top > $side || ($right > $side && $top > $half)} continue
         set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
         set strap_x [expr {$x + ($net_name eq "VDD" ? -$strap_offset : $strap_offset)}]
+        set span [strap_under_pad $net_name $strap_x [expr {$y - $pad / 2}] [expr {$y + $pad / 2}]]
+        if {![llength $span]} { error "pdn: no $net_name strap under the bump at $x $y" }
+        lassign $span low high
         foreach shift {-6 0 6} {
-            dict lappend sources $net_name [list M9 $strap_x [expr {$y + $shift}]]
+            set point [expr {$y + $shift}]
+            if {$point < $low || $point > $high} { error "pdn: $net_name feed point $strap_x $point lies on no strap" }
+            dict lappend sources $net_name [list M9 $strap_x $point]
         }
         incr bumps
     }
