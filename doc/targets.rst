@@ -280,7 +280,7 @@ Seen to fail
 
 ``make test-targets`` runs ``tests/targets/run.sh``, which spoils copies of the placed tile and top and feeds
 every check inputs that must fail. Each case passes only when its check exits with 1 and prints the expected
-line. The last run gave ``17 passed, 0 failed``.
+line. The last run gave ``18 passed, 0 failed``.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ line. The last run gave ``17 passed, 0 failed``.
      - ``MISS  setup slack -1474.8 ps in func at SS (core_clk -1474.8)``
 
 Every check also fails with ``cannot run`` on a missing input, and the IR check on a report without an IR
-check. Real data failed too: the placed top of commit ``03b4b11`` had a spine of 12.15 um, because the rows
+check or on a tile's report given as the top's. Real data failed too: the placed top of commit ``03b4b11`` had a spine of 12.15 um, because the rows
 rounded it up, and ``check-utilization`` missed it before the top's floorplan was changed.
 
 Open points

@@ -52,8 +52,9 @@ def level_drops(path, name):
     power = figure(report.get("figures", {}), "power_mw")
     if not power:
         raise ValueError("%s gives no power_mw, so its drop cannot be scaled" % path)
-    print("  at %.3f mW, the sign-off workload's mean power" % power)
-    return drops, power
+    macros = figure(report.get("figures", {}), "macro_power_mw") or 0.0
+    print("  at %.3f mW, the sign-off workload's mean power, %.3f mW of it in macros" % (power, macros))
+    return drops, power, macros
 
 
 def full_load(path):
@@ -80,9 +81,11 @@ def main():
 
     print("check_ir_drop: tile %s, top %s, full load %s" % (arguments.tile, arguments.top, arguments.full_power))
     try:
-        tile, tile_power = level_drops(arguments.tile, "tile")
-        top, top_power = level_drops(arguments.top, "top")
+        tile, tile_power, _ = level_drops(arguments.tile, "tile")
+        top, top_power, top_macros = level_drops(arguments.top, "top")
         block_full, tile_full = full_load(arguments.full_power)
+        if top_macros <= 0:
+            raise ValueError("%s counts no tile power, so it is no top's report" % arguments.top)
     except (ValueError, json.JSONDecodeError) as error:
         print("check_ir_drop: cannot run: %s" % error)
         sys.exit(1)

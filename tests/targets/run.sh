@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../.."
 here=tests/targets
 out=build/targets/bad
 tile_def=${BAD_TILE_DEF:-build/mlse_tile/5_place.def}
-top_def=${BAD_TOP_DEF:-build/mlse_top/4_place.def}
+top_def=${BAD_TOP_DEF:-build/mlse_top/5_place.def}
 tile_lef=${BAD_TILE_LEF:-build/mlse_tile/views/mlse_tile.lef}
 mkdir -p "$out"
 
@@ -71,6 +71,8 @@ expect_miss power_no_netlist "cannot run: .* missing" \
 
 expect_miss ir_sum "^MISS  VSS drops 3.050%" \
     python3 scripts/check_ir_drop.py --tile $here/ir_tile.json --top $here/ir_top.json --full-power $here/power_full.log
+expect_miss ir_tile_as_top "cannot run: .* counts no tile power" \
+    python3 scripts/check_ir_drop.py --tile $here/ir_tile.json --top $here/ir_tile.json --full-power $here/power_full.log
 expect_miss ir_not_run "cannot run: .* has no ir check" \
     python3 scripts/check_ir_drop.py --tile build/signoff/mlse_tile.early/report.json --top $here/ir_top.json \
     --full-power $here/power_full.log
