@@ -293,7 +293,7 @@ line. The last run gave ``18 passed, 0 failed``.
      - ``MISS  tile utilization 60.44% lies in 55% to 58%``
    * - channels
      - ``u_tile1`` moved 5 um to the right
-     - ``MISS  7 channels between tiles, the widest 12.99 um, 12 um at most``
+     - ``MISS  7 channels between tiles, the widest 12.72 um, 12 um at most``
    * - Vt mix
      - two in five tile cells turned into SLVT
      - ``MISS  SLVT is 37.4% of the block's instances, 32% at most``
