@@ -31,6 +31,11 @@ PENDING, CFG_LOADED, WRITE_ERROR, IN_RESET, HALF_RATE, READY = 0x01, 0x02, 0x04,
 TILE_MASKS = {0x04: 0xFF, 0x05: 0xFF, 0x06: 0xFF, 0x07: 0xFF, 0x08: 0x0F, **{0x10 + i: 0xFF for i in range(16)}}
 TILE_RESET = TileConfig().registers()
 
+# Every bit of noise_scale and offset is set in some tile. A zero noise scale makes every reliability equal to the
+# offset, so that the weakest bit index is decided by its tie rule.
+NOISE_SCALES = (0, 16, 40, 100, 255, 7, 64, 130)
+OFFSETS = (4, 8, 13, 2, 7, 12, 0, 15)
+
 TOP_HOPS = 0
 LAST_TILE_HOPS = TILES
 
@@ -128,9 +133,11 @@ class Run:
                           offset=offset if offset is not None else 0)
 
     def tile_configs(self, **changes):
-        """Equal taps in every tile, with noise_scale and offset varied by tile."""
+        """Equal taps in every tile, with noise_scale and offset varied by tile and turned by the run's seed."""
         base = self.config(**changes)
-        return [dataclasses.replace(base, noise_scale=2 + k, offset=(3 * k) % 7) for k in range(TILES)]
+        turn = self.seed % TILES
+        return [dataclasses.replace(base, noise_scale=NOISE_SCALES[(k + turn) % TILES],
+                                    offset=OFFSETS[(k + turn) % TILES]) for k in range(TILES)]
 
     def running_tiles(self):
         return range(HALF_TILES if self.half_rate else TILES)
