@@ -203,12 +203,14 @@ The bumps sit at a 50 um pitch from (25, 25) um over the whole outline, VDD wher
 to an even number, so each rail's bumps are 100 um apart along a row or column. Each bump column gets two 1.6 um
 M9 straps, VDD 4 um left of the bump centres and VSS 4 um right, and each bump row the same on M8, VDD below and
 VSS above. A strap therefore passes under its own rail's bumps only. The grid script checks the straps' positions
-against the bumps.
+against the bumps. Every strap runs the whole core: trimmed at its last via, an M9 strap ended inside the pads of
+the outermost bump rows.
 
 Vias above M6 get their own cut pitch (0.078 um on V6, 0.08 um on V7 and 0.114 um on V8), because the default via
 arrays break the spacing rules there. The sign-off drop analysis is fed at the bumps, never over the top layer: the
 grid stage writes three points a bump on its own rail's M9 strap, 6 um apart within the bump's pad (taken as
-16 um), and ``make signoff/mlse_top.bumps.toml`` copies them to the file that ``signoff/mlse_top.toml`` includes.
+16 um), stops if any of them lies on no strap of its rail, and ``make signoff/mlse_top.bumps.toml`` copies them
+to the file that ``signoff/mlse_top.toml`` includes.
 Of the bumps, 67 lie wholly inside the outline, 34 on VDD and 33 on VSS. The stages that time wires give M8 and M9
 the resistance of the extraction rules (8.4 and 8.9 mohm a square), which the platform leaves out.
 

@@ -21,6 +21,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -max_
 report_cts
 
 # time the ports against the tree
+# Port delays count from the register closest to the mean clock arrival, which the constraints pick as they are
+# read. They are read again once the wires are estimated, so that the pick follows the tree as built.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_modes
 foreach mode {func shift} {
@@ -28,7 +31,6 @@ foreach mode {func shift} {
     set_propagated_clock [all_clocks]
 }
 set_mode func
-estimate_parasitics -placement
 
 # clock arrival at each tile
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == mlse_tile"] -filter "name =~ *_clk"] {

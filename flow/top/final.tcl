@@ -10,18 +10,21 @@ write_def $build/6_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build/6_final.v
 
 # timing on extracted wires
+# The constraints are read again after the parasitics, so that the port delays count from the mean clock arrival
+# on them. Both modes exist before the parasitics are read, so that every scene gets them.
 read_timing_libraries
 set ::clock_tree_built 1
+read_modes
+set_wire_values
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 read_modes
 foreach mode {func shift} {
     set_mode $mode
     set_propagated_clock [all_clocks]
 }
 set_mode func
-set_wire_values
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
 
 # reports
 set reports $build/reports

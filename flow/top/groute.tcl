@@ -22,7 +22,15 @@ file mkdir $reports
 global_route -guide_file $build/6_2_groute.guide -congestion_report_file $reports/6_2_groute_congestion.rpt -verbose
 
 # timing on the global routes
+# The constraints are read again on the routed estimates, so that the port delays count from the mean clock
+# arrival as the routes give it.
 estimate_parasitics -global_routing
+read_modes
+foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -32,7 +40,7 @@ global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 detailed_placement
 check_placement -verbose

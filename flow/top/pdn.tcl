@@ -34,6 +34,15 @@ add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing 
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
     -offset $first_strap -starts_with POWER
 
+# notch straps
+# The right leg's upper bump row would stand across the notch, so the leg's top 40 um were fed over M7 alone and
+# dropped 1.8% on VSS. An M8 pair right under the notch, one strap per rail and tapping no bump, ties the M9 straps
+# together there.
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set notch_pair [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] / 2 - 8.0}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing 2.4 -pitch $bump_pitch -number_of_straps 1 \
+    -offset [expr {$notch_pair - $core_bottom}] -starts_with POWER
+
 # vias
 # Above M6 the default cut arrays break the via spacing rules, so each connection gets its own cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -76,6 +85,8 @@ foreach net_name {VDD VSS} side {-1 1} {
         set centres [strap_centres $net_name $layer_name]
         puts "pdn: $net_name has [llength $centres] $layer_name straps"
         foreach centre $centres {
+            set notch_centre [expr {$notch_pair + ($net_name eq "VSS" ? $strap_width + 2.4 : 0)}]
+            if {$layer_name eq "M8" && abs($centre - $notch_centre) < 0.01} continue
             set off [expr {fmod($centre - $expected + 1000 * $bump_pitch, $bump_pitch)}]
             if {min($off, $bump_pitch - $off) > 0.01} {
                 error "pdn: $net_name $layer_name strap at $centre is not $strap_offset um from its bumps"
