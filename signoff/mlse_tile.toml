@@ -93,3 +93,11 @@ reason = "the core reset, registered at its pin, reaches the ring side through u
 scheme = "qualified"
 from = ["u_config.shadow_*", "u_config.g_shadow_nl*"]
 reason = "the active registers copy the shadows only after the commit toggle has passed the core-side synchronizer"
+
+# The tile's own testbench reaches faults inside one tile that the top's words do not, such as unrestricted
+# register values, windows chosen for single lead-in and tail faults, and a core reset that loads nothing.
+# It reads tests/cases/tile/ from the project's root.
+[[extra_bench]]
+top = "mlse_tile_tb"
+files = ["tb/models/ICGx1_ASAP7_75t_L.v", "tests/tile_bench/mlse_tile_tb.sv"]
+plusargs = ["+test=datapath", "+test=resets", "+test=traffic"]
