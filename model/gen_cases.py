@@ -33,8 +33,8 @@ TILE_RESET = TileConfig().registers()
 
 # Every bit of noise_scale and offset is set in some tile. A zero noise scale makes every reliability equal to the
 # offset, so that the weakest bit index is decided by its tie rule.
-NOISE_SCALES = (0, 16, 40, 100, 255, 7, 64, 130)
-OFFSETS = (4, 8, 13, 2, 7, 12, 0, 15)
+WIDE_NOISE_SCALES = (0, 16, 40, 100, 255, 7, 64, 130)
+WIDE_OFFSETS = (4, 8, 13, 2, 7, 12, 0, 15)
 
 TOP_HOPS = 0
 LAST_TILE_HOPS = TILES
@@ -132,12 +132,17 @@ class Run:
                           noise_scale=noise_scale if noise_scale is not None else 0x10,
                           offset=offset if offset is not None else 0)
 
-    def tile_configs(self, **changes):
-        """Equal taps in every tile, with noise_scale and offset varied by tile and turned by the run's seed."""
+    def tile_configs(self, wide=False, **changes):
+        """Equal taps in every tile, with noise_scale and offset varied by tile.
+
+        The usual settings keep the reliabilities below saturation, where they show small changes of the path
+        metrics. The wide settings set every bit of both registers.
+        """
         base = self.config(**changes)
-        turn = self.seed % TILES
-        return [dataclasses.replace(base, noise_scale=NOISE_SCALES[(k + turn) % TILES],
-                                    offset=OFFSETS[(k + turn) % TILES]) for k in range(TILES)]
+        if wide:
+            return [dataclasses.replace(base, noise_scale=WIDE_NOISE_SCALES[k], offset=WIDE_OFFSETS[k])
+                    for k in range(TILES)]
+        return [dataclasses.replace(base, noise_scale=2 + k, offset=(3 * k) % 7) for k in range(TILES)]
 
     def running_tiles(self):
         return range(HALF_TILES if self.half_rate else TILES)
@@ -863,7 +868,7 @@ def window_edges(window):
     found = 0
     wanted = 0
     for taps, sigma, block_faults, draw in blocks:
-        configs = run.tile_configs(**taps)
+        configs = run.tile_configs(wide=True, **taps)
         if found == 0:
             run.load(configs)
         else:
