@@ -96,21 +96,20 @@ function-top:
 	signoff run signoff/mlse_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/mlse_top.function
 
 function-tile:
-	signoff run signoff/mlse_tile.toml --only lock,design,bench -j $(THREADS) --out build/signoff/mlse_tile.function
+	signoff run signoff/mlse_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/mlse_tile.function
 
 signoff-early: early-tile ci-top-early
 
 # continuous integration
 # The order puts the quick checks first, so a broken source fails within minutes.
 ci: test-model test-units bench
-	$(MAKE) --no-print-directory -j2 --output-sync=line ci-function ci-flow
+	$(MAKE) --no-print-directory -j3 --output-sync=line ci-function ci-flow
 	@echo "ci: every stage passed"
 
-# The mutants take longest, so the flow runs beside them.
+# The mutants take longest, so each level's run goes beside the flow.
 .PHONY: ci-function ci-flow
-ci-function: function-top
+ci-function: function-top function-tile
 
 ci-flow:
-	$(MAKE) --no-print-directory function-tile
 	$(MAKE) --no-print-directory ci-tile
 	$(MAKE) --no-print-directory ci-top-early
