@@ -120,6 +120,8 @@ def faulty_trace(samples, cfg, fault):
             if here and fault.kind == "leadin_pair":
                 upper = signed_bits((cfg.h0 & 0x3FF) ^ 1, 10)
                 pair = 0 if z < -cfg.h0 else 1 if z < upper else 2
+            if here and fault.kind == "leadin_pair_low" and pair == 1:
+                pair = 0
             outcomes.append((z, pair))
         best = min(range(4), key=lambda p: (errors[p], p))
         selected.append(best)
@@ -190,6 +192,7 @@ def faulty_trace(samples, cfg, fault):
 # random samples under any register values, or random samples under supported taps.
 FAULTS = (
     (Fault("leadin_pair", step=3, chain=3), "any"),
+    (Fault("leadin_pair_low", step=0, chain=0), "any"),
     (Fault("leadin_sign_bit", step=0, chain=3), "any"),
     (Fault("leadin_product", step=2, chain=0), "any"),
     (Fault("leadin_range", step=2, chain=1), "any"),
