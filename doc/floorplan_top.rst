@@ -206,6 +206,10 @@ VSS above. A strap therefore passes under its own rail's bumps only. The grid sc
 against the bumps. Every strap runs the whole core: trimmed at its last via, an M9 strap ended inside the pads of
 the outermost bump rows.
 
+The right leg's upper bump row would stand across the notch, so one more M8 pair, VDD 8 um and VSS 4 um under the
+notch edge, ties the M9 straps together along the top of the leg. It taps no bump. Without it the leg's top 40 um
+were fed over M7 alone, and VSS dropped 1.82% there against the top's 1.6%.
+
 Vias above M6 get their own cut pitch (0.078 um on V6, 0.08 um on V7 and 0.114 um on V8), because the default via
 arrays break the spacing rules there. The sign-off drop analysis is fed at the bumps, never over the top layer: the
 grid stage writes three points a bump on its own rail's M9 strap, 6 um apart within the bump's pad (taken as
@@ -314,7 +318,9 @@ delay of their timing views, so each tile's clock pin is reached that much befor
 to 7 hang behind their clock gates, which the tree drives like any other sink. The constraints are read again on
 the built tree, so port delays count from the mean clock arrival.
 
-Hold is repaired at the fast corner in both modes, with 3 ps in hand. The input ports need the most, because their
+Hold is repaired at the fast corner in both modes, with 3 ps in hand at the tree and 5 ps on the global
+routes. Each stage reads the constraints again once its wires are estimated, because the register that a port delay
+counts from is picked, as the one closest to the mean clock arrival, while the constraints are read. The input ports need the most, because their
 delays count from the mean clock arrival with no credit for the tree that they share with the registers, so the 5%
 derates on some 450 ps of fast-corner latency fall on them whole. Hold repair may use the LVT delay cells, which the
 bar on xp cells keeps from every other step.
