@@ -49,7 +49,7 @@ misses until the modes came first.
      - 81 ps / 53 ps
      - 91 ps / 58 ps
    * - placed cells
-     - 38,862
+     - not counted
      - 38,964
 
 The VSS drop passes by 0.02 points of the supply, and its worst place is still at the top of the right leg, where
