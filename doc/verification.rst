@@ -1,0 +1,462 @@
+Verification
+============
+
+The detector is verified at the ports of ``mlse_top``. A self-checking testbench (``tb/mlse_top_tb.sv``) drives
+sample words and ring frames from a list of operations and compares every RS symbol that leaves the design with the
+reference model (``model/``). The runs are written by ``model/gen_cases.py`` into ``tests/cases/`` in the format that
+``tests/cases/FORMAT.rst`` gives. Two scripts of the project cover what the bench cannot see: a four-state
+simulation of the control outputs after reset, and a shift simulation of the scan chains of a netlist.
+
+Running the checks
+------------------
+
+You regenerate the runs and check that the committed files match the generator with::
+
+    python3 model/gen_cases.py
+    python3 -m pytest -q tests/model
+
+You run every bench run in Verilator and in the four-state simulator with ``scripts/run_bench.sh``, or a few of
+them by name (``scripts/run_bench.sh align noiseless``). The sign-off command runs the same bench on the RTL, and
+its coverage and mutant checks, each into its own folder::
+
+    signoff run signoff/mlse_top.toml --only bench --out build/signoff/verif_bench
+    signoff run signoff/mlse_top.toml --only coverage --out build/signoff/verif_coverage
+    signoff run signoff/mlse_top.toml --only mutants -j 4 --out build/signoff/verif_mutants
+
+The two scripts of the project are run from the repository's root::
+
+    scripts/check_unknown_outputs.sh
+    scripts/scan_shift.sh mlse_tile
+    scripts/scan_shift.sh mlse_top
+
+Each script prints its progress and ends with a line ``N passed, N failed``. It exits with a nonzero status when
+anything failed, could not run, or gave no result.
+
+Bench runs
+----------
+
+Every run starts from both resets, released together, and loads the configuration over the ring before the first
+word, unless the run tests what happens before that. The tiles share their taps, and tile ``k`` takes a noise scale of
+``2 + k`` and an offset of ``3k mod 7``, which keep the reliabilities below saturation, where they show small changes
+of the path metrics. The bench checks these in every run:
+
+- every RS symbol, in order, against the model: data, least reliability and weakest bit index, segment by segment,
+  with the prefix and "don't care" rules of the case format,
+- that the symbols of one word leave in one cycle, and that no symbol is missing or left over at the end,
+- that ``fec_valid`` is a thermometer code, that every lane that is not valid is zero, that no ``fec`` output is
+  unknown after reset, and that ``fec_valid`` is low from eight cycles into a core reset,
+- that every ring word comes back on ``ring_out`` nine ring cycles later, a header with ``hops`` less nine, the data
+  word of a taken read as a known value, and an idle word as zero,
+- the expected value of every ``READ`` and ``POLL``, and the number of accepted words,
+- a watchdog sized from the run's operations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it drives and checks beyond the above
+   * - ``workload``
+     - 320 back-to-back words at full rate with noise (sigma 3). Measures throughput over whole five-word periods and the worst latency in continuous traffic, and gives the
+       activity for power. Two words before the first commit must be dropped.
+   * - ``half_rate``
+     - Half rate from the first commit: 64-sample words, gaps of one to three cycles, a one-word burst and a phase
+       slip of seven bits.
+   * - ``idle_ring``
+     - No traffic. 48 writes of random values to random registers of random tiles, each read back through the
+       masks of the register map, with the top's ``STATUS`` and ``LOADED`` between them.
+   * - ``ring_access``
+     - The register map: node identities, reset values, unused bits and unlisted addresses, read-only registers,
+       broadcast writes and reads, hop counts past the last node, a commit of one tile, a shadow write and a commit
+       while a commit is pending (``write_error``, then write 1 to clear), the top's commit, idle words between a
+       header and its data word, a header in place of a data word, and a data word without a header.
+   * - ``core_reset``
+     - A core reset in traffic, a commit refused while the core is in reset, a ring access in the first cycle
+       after the release, words dropped until the reload, then traffic again from the untouched shadows.
+   * - ``ring_reset``
+     - Three commits, then a ring reset in traffic that cuts a frame after its header. Traffic goes on with the
+       active registers through the reset, the shadows read their reset values after it, and a new commit works.
+   * - ``rate_change``
+     - Full to half rate and back with traffic before and after, a ring reset at half rate, and a commit to a
+       stopped tile that stays pending until the tile's clock returns.
+   * - ``align``
+     - Lock rising late, phases 10 to 15 taken as no lock, a phase slip while locked, lock low while aligned, gaps
+       in traffic, and a new phase in every word.
+   * - ``noiseless``
+     - The largest taps of the supported range (h0 22, h1 13, h2 6, nl of plus and minus 2) without noise. Every
+       decided symbol must also equal the symbol sent.
+   * - ``commit_traffic``
+     - A broadcast commit of new taps while words flow. The words that pass the tiles while the copy lands are
+       "don't care", every other word must match the model with the old or the new settings.
+   * - ``burst_edges``
+     - The first word after the load alone, then bursts of one to six words with gaps, so that lead-ins and tails
+       come from words that were not valid and must be zero samples.
+   * - ``window_edges``
+     - Windows chosen so that their decisions depend on the edges of the trellis (see below): 192 words for the
+       lead-in and 54 for the last step, 656 chosen windows in all.
+
+The twelve runs took about 6 seconds of simulation together in the sign-off run ``verif_bench``, against the
+command's budget of 40. The figures come from ``workload``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+   * - ``symbols_per_cycle``
+     - 128.00
+     - at least 127.5
+   * - ``latency_cycles``
+     - 37
+     - at most ``WINDOW + 14`` = 38
+   * - ``window_symbols``
+     - 24
+     - \-
+
+Windows at the edges of the trellis
+-----------------------------------
+
+Random traffic rarely reaches two parts of a tile. The lead-in chain choice matters only where the four slicer
+chains disagree, and the last trellis step matters only where the two survivors still differ in a decided step,
+which the model showed in none of 2,000 windows at the workload's taps and noise. ``window_edges`` therefore
+chooses its windows with the model. For each window the generator injects one fault into the model and keeps random
+samples only once that fault changes a decided bit or a reliability of the window. The faults are:
+
+- a lead-in range test that fails for a small positive residual, for every lead-in step, chain and level (64),
+- the last slicer taking its first-tap term from the wrong level, both ways (2),
+- bit 7 of one branch metric of the last step set or cleared, for each state, predecessor and third-tap option (16).
+
+Each tile meets every fault once. The tiles take wide settings here, which together set every bit of the noise
+scale and the offset and include a zero noise scale, under which every reliability equals the offset and the weakest
+bit index is decided by its tie rule. Words take turns so that neighbouring windows never share a chosen sample: odd
+tiles, then tiles 2, 4 and 6, then tile 0, whose lead-in lies in the word before. The lead-in block runs random
+symbols through h0 16, h1 8, h2 16 with noise (sigma 6). The last-step block holds one symbol for 18 steps through
+h0 24, h1 -24, h2 4, which keeps both survivors apart, and ends each window in six random samples. Both channels lie
+outside the supported range, where the decisions are still specified, so the run's decisions are compared with the
+model only. The decision errors that the bench reports for it against the sent symbols have no meaning.
+
+Coverage
+--------
+
+All runs together reach every line and every branch of the RTL but one, which no input reaches. It is excluded in
+``signoff/mlse_top.toml`` with its reason, which takes the line and both of its arms out of the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off run
+     - lines
+     - branches
+     - not reached
+   * - ``verif_coverage``, eleven runs, no exclusion
+     - 100 % (496 of 496)
+     - 99.5 % (194 of 195)
+     - ``mlse_trellis.sv:199``, the saturation of a lead-in chain's error sum at 255
+   * - ``verif_coverage``, twelve runs, with the exclusion
+     - 100 % (495 of 495)
+     - 100 % (193 of 193)
+     - \-
+
+The lead-in adds at most four errors of 63 at ``WINDOW`` 24, so its sum stays at or below 252 and never
+saturates. The clamp acts only at ``WINDOW`` 28.
+
+Mutants
+-------
+
+The mutant check draws 30 mutants over all modules and 20 in control logic from the RTL's text, so the draw stays
+the same while the RTL does not change. The first sign-off run with the eleven runs (``top_mutants_trial``) left
+five survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - mutant
+     - change
+     - answer
+   * - 5
+     - last slicer of tile 1 (step 23), bit 0 of the negated previous level stuck at 0
+     - killed by ``window_edges`` (last slicer faults)
+   * - 24
+     - last step of tile 5, bit 7 of branch metric 1 (state 0, predecessor 0, option 1) stuck at 1
+     - killed by ``window_edges`` (last-step branch faults)
+   * - 26
+     - lead-in step 2 of tile 5, chain 1, level -1: bit 7 of the residual inverted in the range test
+     - killed by ``window_edges`` (lead-in range faults)
+   * - 100
+     - tile 6, enable of the output stage's clock gate stuck at 1
+     - no test: the output register then loads zeros in every idle cycle instead of holding the zeros it loaded
+       after the last window, so no output changes. It costs only clock power
+   * - 108
+     - tile 1, the same enable's valid terms stuck at 1
+     - no test, as mutant 100
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off run
+     - all modules
+     - control logic
+     - survivors
+   * - ``top_mutants_trial`` (eleven runs)
+     - 27 of 30
+     - 18 of 20
+     - 5, 24, 26, 100, 108
+   * - ``verif_mutants`` (with ``window_edges``)
+     - 30 of 30
+     - 18 of 20
+     - 100, 108
+
+The bars are 26 of 30 and 14 of 20. The sign-off command could not prove mutants 100 and 108 equivalent because the
+design is too large for its proof, so they count as survivors.
+
+A second draw (``--seed 2``, sign-off run ``verif_mutants_seed2``) shows how the bench fares on mutants that it was
+not tuned to. It caught 27 of 30 and 18 of 20. Its first run, before ``window_edges`` took its wide settings, also
+left mutant 4 (an offset bit that no run set) alive, which led to those settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - mutant
+     - change
+     - why it survives
+   * - 2
+     - gearbox lane 4, weakest bit, bit 0 of the left value stuck at 1 in the pair compare that picks the value
+     - equivalent: it changes the pick only between two equal values
+   * - 3
+     - tile 0, step 5, branch metric 2, bit 4 of the square stuck at 1 (the metric rises by 4)
+     - no run has a window whose decision hangs on that change
+   * - 27
+     - tile 6, step 12, branch metric 7, one bit of the range test for a small negative error inverted
+     - as mutant 3; the ``window_edges`` of the eleven-run draw's fix caught it by chance, the present one does not
+   * - 92
+     - gearbox, enable of the upper lanes' minimum register gate stuck at 1
+     - only clock power: the upper lanes it loads are not valid at half rate
+   * - 94
+     - rate controller, bit 1 of the drain counter inverted
+     - the drain keeps its 33 cycles and the settle after a rate change grows from 4 to 6, which the
+       specification leaves free, because the host polls ``ready``
+
+Control outputs after reset
+---------------------------
+
+``scripts/check_unknown_outputs.sh`` runs ``tests/unknown/unknown_outputs_tb.sv`` in the four-state simulator,
+through the simulator hook in ``tools/``. Every flop starts unknown, and the bench first checks that the outputs do.
+It then resets both domains, reads the top's ``STATUS`` and ``LOADED`` and the ``STATUS`` of tiles 0 and 7, commits
+every node, sends 40 words, resets the core alone and then the ring alone, each in traffic, and reads the registers
+again after each step. From the release of the first reset it fails on any unknown ``fec_valid``, ``ring_out_valid``
+or ``ring_out_sof``, on any unknown ``ring_out_data`` (which carries each tile's ``cfg_loaded`` in ``LOADED`` and
+``STATUS``), and on unknown data in a valid lane (where a tile's ``dec_valid`` shows). It also fails when no symbol
+leaves the design.
+
+On the committed RTL it checks 2,821 core cycles and 340 ring cycles with no unknown output. To see it fail, you
+give it a patched copy of the RTL::
+
+    mkdir -p build/unknown/toggle_without_reset && cp -r rtl build/unknown/toggle_without_reset/
+    sed -i "/commit_toggle <= 1'b0;/d" build/unknown/toggle_without_reset/rtl/tile/mlse_tile_config.sv
+    scripts/check_unknown_outputs.sh build/unknown/toggle_without_reset
+
+With the tiles' commit toggle left without reset, ``LOADED`` reads ``00xx``, tile ``STATUS`` reads ``000X``, the
+commits never settle, ``fec_valid`` turns unknown once words arrive, and the script ends with ``0 passed, 1
+failed``.
+
+Scan shift
+----------
+
+``scripts/scan_shift.sh LEVEL [NETLIST ...]`` takes a stitched netlist, by default the level's newest
+(``6_final.v``, else ``5_place.v``, and the tile's for the top). It copies the netlists to ``build/scan/LEVEL`` and
+traces every chain back from its ``scan_out`` through buffers, inverters and, at the top, through the tiles, to
+count its flops. A chain fails the trace when it starts at another pin than its own ``scan_in``, passes a cell that
+is neither a buffer nor a scan flop, loops or is tied, or when any scan flop of the netlist is on no chain. The cells
+are written from the kit's typical Liberty into ``build/`` when the script runs, and the clock gate, which Liberty
+describes only as a state table, takes the bench's own model from ``tb/models``. The bench
+(``tests/scan/LEVEL_scan_tb.sv`` with ``tests/scan/scan_shift_check.sv``) runs in Verilator in shift mode:
+``scan_en`` 1, both resets held asserted, and at the top ``test_mode`` 1 with ``core_clk`` and ``ring_clk`` still
+running, so that the clock muxes must block them. Functional inputs change at random in every cycle. A random bit
+enters every chain at each edge, and each chain must return it after exactly its traced number of edges, inverted
+when that number is odd, because every flop drives only ``QN``. Every chain is compared for at least 400 bits.
+The top takes about 17 minutes to build and half a minute to shift, the tile three minutes in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - chains (flops)
+     - result
+   * - tile, ``5_place.v``
+     - 0: 8,264, 1: 203
+     - both pass
+   * - tile, ``6_final.v``
+     - 0: 8,264, 1: 203
+     - both pass
+   * - top, ``6_final.v`` with the tile's ``6_final.v``
+     - 0 to 7: 8,264 each, 8: 7,573, 9: 71, 10: 1,624 (75,380 in all)
+     - all eleven pass
+
+``SCAN_OUT`` moves the output folder, so that a trial does not replace the level's own results. The script was
+seen to fail on two broken copies of the tile's placed netlist, made like this (the net names are those of that
+netlist)::
+
+    sed '/\\sample\[100\]\$_DFF_P_ /,/;/ s/\.SI(_007387_)/.SI(net2257)/' build/mlse_tile/5_place.v \
+        > build/scan/demo/5_place_si_cut.v
+    SCAN_OUT=build/scan/demo/si_cut scripts/scan_shift.sh mlse_tile build/scan/demo/5_place_si_cut.v
+
+
+- with the scan input of ``sample[100]`` moved to its functional input, the trace reports chain 0 as starting at
+  ``win_sample[100]`` with 4,428 flops and 3,836 flops on no chain, and the shift of chain 0 fails (1 passed, 2
+  failed),
+- with that flop's ``SE`` tied low, the trace passes, but 206 of the 401 bits of chain 0 come out wrong (1 passed,
+  1 failed).
+
+Skipped and weak checks
+-----------------------
+
+- Mutants 100 and 108 change only clock power, which no bench run can observe at the ports.
+- ``window_edges`` finds its windows with faults modelled on the three survivors of the first draw. Another draw can
+  land on a part of the trellis that only random traffic reaches, as mutants 3 and 27 of the second draw did.
+- The four-state simulation is optimistic where an unknown value selects a branch of an ``if``. A copy of the RTL
+  with the gearbox's alignment state left without reset passed the check, because the first locked word overwrote
+  the unknown state before any symbol left.
+- The scan shift runs with zero delay in two-state Verilator, from Liberty functions, so it cannot see an unknown
+  value on a chain or a hold race. The clock gate is the bench's own model, not the kit's. The shift alone is
+  checked, not the capture of functional data.
+- The sign-off gate-level simulation of the bench was not run for this record.
+
+The tile's own testbench
+------------------------
+
+The top's bench reaches a tile only through the words it sends, with the taps of the supported range, so some
+faults inside one tile stay hidden from it. ``tests/tile_bench/mlse_tile_tb.sv`` therefore drives ``mlse_tile``
+directly, at its own ``WINDOW`` of 24. For each segment it writes the settings over the ring and commits them,
+streams windows on ``win_*``, and compares ``dec_bit``, ``dec_rel`` and the latency of 28 cycles of every window
+with the reference model. Outputs must be zero in every cycle without ``dec_valid``. The runs are read from
+``tests/cases/tile/NAME/`` and written by ``tests/tile_bench/gen_cases.py``, which you run from the repository's
+root (about 30 seconds)::
+
+    python3 tests/tile_bench/gen_cases.py
+
+Each run holds four files, each with a first line that names the generator, the run and its seed. ``config.hex`` has
+one line of settings per segment (h0, h1, h2, noise scale, offset, then the 16 table entries, a byte each from the
+low end), ``plan.hex`` the window count of each segment in bits 15:0 with its flags above, ``window.hex`` one window
+per line and ``expected.hex`` the 32 decided bits with their 32 reliabilities above them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plan bit
+     - meaning
+   * - 16
+     - idle cycles between windows
+   * - 17
+     - core reset halfway, after which the settings are committed again
+   * - 18
+     - ring reset of three ring cycles in traffic
+   * - 19
+     - core reset halfway with no commit after it, so that the second half is decided with the reset values
+   * - 20
+     - ring reset of one ring cycle in traffic, with the commit toggle set
+
+The bench is listed as an ``[[extra_bench]]`` in ``signoff/mlse_tile.toml``, so its runs count for the tile's
+coverage and mutant checks but not for a release, where the top's bench alone binds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - contents
+     - windows
+     - Verilator time
+   * - ``datapath``
+     - windows found with single faults injected into the model (below), each between two random windows, and two
+       segments of plain traffic with idle cycles
+     - 117
+     - 0.4 s
+   * - ``resets``
+     - two core resets that load nothing, with every active register away from its reset value before them, a core
+       reset followed by a commit, two ring resets of one ring cycle and one of three, all in traffic
+     - 168
+     - 0.1 s
+   * - ``traffic``
+     - six segments of supported taps at four noise levels and two of unrestricted registers on random samples
+     - 320
+     - 0.2 s
+
+The ``datapath`` windows are chosen as ``window_edges`` chooses its own. The generator runs a copy of the model's
+window trace that can take one fault, and keeps a window only once the fault changes a decided bit or a
+reliability. Most of them are searched for under register values outside the supported range, where they show
+far more often and the decisions are still specified.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - place
+     - windows from
+   * - upper pair threshold read as ``h0`` with bit 0 inverted
+     - lead-in step 3, chain 3
+     - unrestricted registers
+   * - middle pair read as the lower pair
+     - lead-in step 0, chain 0
+     - unrestricted registers
+   * - bit 4 of a negative residual inverted
+     - lead-in step 0, chain 3
+     - unrestricted registers
+   * - bit 8 of the product for level -3 set
+     - lead-in step 2, chain 0
+     - unrestricted registers
+   * - range test inverted for a residual of level -1
+     - lead-in step 2, chain 1
+     - unrestricted registers
+   * - bit 5 of either sum set in the compare
+     - step 3, state 1
+     - unrestricted registers, and random samples under supported taps
+   * - bit 0 of the error cleared before the square
+     - step 21, state 1, predecessor 0, third-tap option 0
+     - random samples under supported taps
+   * - bit 0 of the pair inverted
+     - step 22
+     - random samples under supported taps
+
+The ``resets`` run covers two cases at the tile's pins. After a core reset the active registers must hold their
+reset values, not the shadows, until the next commit, and the first window is sent in the first cycle after the
+reset pin register releases. A ring reset of one ring cycle clears the commit toggle on the same ring edge at which
+the reset ends, so the core side sees the toggle and the reset fall together. The core side must then follow the
+toggle without a copy, and traffic must go on in the committed settings, not in the cleared shadows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off run of the tile
+     - all modules
+     - control logic
+     - survivors
+   * - whole run before the tile bench (top's bench alone)
+     - 23 of 30 (76.7 %)
+     - 18 of 20 (90 %)
+     - 4, 5, 9, 20, 21, 23, 25, 98, 102
+   * - ``tile_mutants_extra``, first trial with both benches
+     - 30 of 30 (100 %)
+     - 19 of 20 (95 %)
+     - 97
+   * - ``tile_mutants_extra`` with both benches
+     - 30 of 30 (100 %)
+     - 20 of 20 (100 %)
+     - none
+
+Mutant 97 (chain 0's middle pair at lead-in step 0 read as the lower pair) depends on the settings that the top's
+runs give tile 0, and survived the top's runs of the first trial. The ``datapath`` run now holds windows for it. No
+survivor was found equivalent, so none is argued here.
+
+Note that an extra bench does not count at a release. There the tile is still judged by the top's bench alone,
+which catches 23 of 30 (76.7 %) and 18 of 20 (90 %) in the last run, below the bar of 26 of 30.
+
+Weak points of the tile bench:
+
+- The generator's faulty trace is a copy of ``trace_window`` and must follow any change of the model's arithmetic.
+  Nothing yet holds the committed files to the generator as ``tests/model`` does for the top's runs.
+- Its faults are those of the present draw. Another draw can land on a place that only random traffic reaches.
+- The one-cycle ring reset tests the two extra cycles of ``ring_rst_tail`` only where both synchronized bits change
+  on one core edge. Where they resolve a cycle apart, which a zero-delay simulation never shows, it is untested.
+- The bench does not test the ring node's routing of frames between nodes, which the top's bench covers.
