@@ -34,6 +34,13 @@ add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing 
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
     -offset $first_strap -starts_with POWER
 
+# straps between the bumps
+# A second pair on each layer halfway between the bump rows and columns doubles the mesh. These straps tap no bump.
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
+    -offset [expr {$first_strap + $bump_pitch / 2}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
+    -offset [expr {$first_strap + $bump_pitch / 2}] -starts_with POWER
+
 # notch straps
 # The right leg's upper bump row would stand across the notch, so the leg's top 40 um were fed over M7 alone and
 # dropped 1.8% on VSS. An M8 pair right under the notch, one strap per rail and tapping no bump, ties the M9 straps
@@ -87,9 +94,10 @@ foreach net_name {VDD VSS} side {-1 1} {
         foreach centre $centres {
             set notch_centre [expr {$notch_pair + ($net_name eq "VSS" ? $strap_width + 2.4 : 0)}]
             if {$layer_name eq "M8" && abs($centre - $notch_centre) < 0.01} continue
-            set off [expr {fmod($centre - $expected + 1000 * $bump_pitch, $bump_pitch)}]
-            if {min($off, $bump_pitch - $off) > 0.01} {
-                error "pdn: $net_name $layer_name strap at $centre is not $strap_offset um from its bumps"
+            set step [expr {$bump_pitch / 2}]
+            set off [expr {fmod($centre - $expected + 1000 * $bump_pitch, $step)}]
+            if {min($off, $step - $off) > 0.01} {
+                error "pdn: $net_name $layer_name strap at $centre is neither $strap_offset um from its bumps nor halfway"
             }
         }
     }
