@@ -1,4 +1,20 @@
 name,figure,value
+mlse_tile,bench_latency_cycles,37
+mlse_tile,bench_symbols_per_cycle,128
+mlse_tile,bench_window_symbols,24
+mlse_tile,cell_area_um2,8057.55
+mlse_tile,core_area_um2,14137.1
+mlse_tile,die_area_um2,14665.4
+mlse_tile,excepted_endpoints,338
+mlse_tile,exceptions,8
+mlse_tile,hold_slack_ns,0.007808
+mlse_tile,max_delays_ns,1.205
+mlse_tile,period_ns,1.205
+mlse_tile,power_mw,6.59362
+mlse_tile,setup_slack_ns,0.133428
+mlse_tile,synth_cells,48323
+mlse_tile,timed_endpoints,34318
+mlse_tile,wire_length_um,295176
 mlse_top,bench_latency_cycles,37
 mlse_top,bench_symbols_per_cycle,128
 mlse_top,bench_window_symbols,24
