@@ -52,3 +52,171 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
      - \-
      - 122,304 with the tiles
      - ``003_top_groute.rst``
+   * - tile_001
+     - tile
+     - ``6d7b244``
+     - cts
+     - 140.8
+     - 0
+     - 6.1
+     - \-
+     - \-
+     - 8197.3
+     - ``tile_001_cts_chains.rst``
+   * - tile_002
+     - tile
+     - ``6d7b244``
+     - signoff
+     - 133.4
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 8057.5
+     - ``tile_002_route_signoff.rst``
+   * - top_001a
+     - top
+     - ``383926d``
+     - global route
+     - 63.9
+     - 0
+     - \-
+     - 3
+     - \-
+     - 4691.0
+     - ``top_001_spine.rst``
+   * - top_001b
+     - top
+     - ``383926d``
+     - global route
+     - 10.7
+     - 0
+     - \-
+     - 216
+     - \-
+     - 4776.2
+     - ``top_001_spine.rst``
+   * - top_001c
+     - top
+     - ``c711c36``
+     - global route
+     - 197.4
+     - 0
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``top_001_spine.rst``
+   * - top_002a
+     - top
+     - ``c711c36``
+     - cts
+     - 102.2
+     - 0
+     - -40.8
+     - \-
+     - \-
+     - \-
+     - ``top_002_clock_tree.rst``
+   * - top_003a
+     - top
+     - ``c711c36``
+     - global route
+     - \-
+     - \-
+     - \-
+     - 14
+     - \-
+     - \-
+     - ``top_003_notch.rst``
+   * - top_003b
+     - top
+     - ``c711c36``
+     - global route
+     - 106.6
+     - 0
+     - 8.3
+     - 0
+     - \-
+     - 7781.1
+     - ``top_003_notch.rst``
+   * - top_004a
+     - top
+     - ``c711c36``
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``top_004_route.rst``
+   * - top_004b
+     - top
+     - ``e810371``
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 0
+     - 2064
+     - \-
+     - ``top_004_route.rst``
+   * - top_004c
+     - top
+     - ``d02665f``
+     - final
+     - 141.8
+     - 0
+     - 3.7
+     - 0
+     - 0
+     - 5790.5
+     - ``top_004_route.rst``
+   * - top_005
+     - top
+     - ``d02665f``
+     - signoff
+     - 148.3
+     - 0
+     - 6.8
+     - 0
+     - 0
+     - 5790.5
+     - ``top_005_signoff.rst``
+   * - top_006a
+     - top
+     - ``222f393``
+     - signoff (ir and timing only)
+     - 149.3
+     - 0
+     - -3.7
+     - 0
+     - 0
+     - \-
+     - ``top_006_drop_hold.rst``
+   * - top_006b
+     - top
+     - ``d2026cc``
+     - signoff (ir and timing only)
+     - 103.4
+     - 0
+     - 6.6
+     - 0
+     - 0
+     - 5825.5
+     - ``top_006_drop_hold.rst``
+   * - tile_003
+     - tile
+     - ``8a256c3``
+     - whole sign-off run, SIGNOFF PASS
+     - 133.4
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 8057.5
+     - ``tile_003_signoff_pass.rst``
+
+The rows ``tile_*`` and ``top_*`` come from ``tile_runs.csv`` and ``top_runs.csv``, which also hold the cell counts
+and a note on each run. The area of a top row is the top's own cells, the tiles aside.
