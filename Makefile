@@ -113,3 +113,18 @@ ci-function: function-top function-tile
 ci-flow:
 	$(MAKE) --no-print-directory ci-tile
 	$(MAKE) --no-print-directory ci-top-early
+
+# the whole sign-off
+# Both levels from the sources to GDS, the sign-off command on each, the tile first because the top's levels
+# check reads the tile's report, then the project's own checks of what the command does not judge.
+.PHONY: signoff signoff-top
+signoff-top: build/mlse_top/6_final.gds
+	signoff run signoff/mlse_top.toml -j $(THREADS) --out build/signoff/mlse_top
+
+signoff:
+	$(MAKE) --no-print-directory views-tile signoff-tile
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory check-targets
+	scripts/check_unknown_outputs.sh
+	scripts/scan_shift.sh mlse_tile
+	scripts/scan_shift.sh mlse_top
