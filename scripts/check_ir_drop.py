@@ -85,7 +85,7 @@ def main():
         top, top_power, top_macros = level_drops(arguments.top, "top")
         block_full, tile_full = full_load(arguments.full_power)
         if top_macros <= 0:
-            raise ValueError("%s counts no tile power, so it is no top's report" % arguments.top)
+            raise ValueError("%s counts no tile power, so its drop leaves the tiles' current out" % arguments.top)
     except (ValueError, json.JSONDecodeError) as error:
         print("check_ir_drop: cannot run: %s" % error)
         sys.exit(1)
