@@ -180,7 +180,7 @@ check-targets`` on these gave ``5 passed, 2 failed``.
      - 5.21 mW, 1.8% of full load, in a window of 6,777 cycles
      - pass
    * - static IR drop
-     - tile 0.133% (VSS) at 6.59 mW, 0.80% at 1.25 times full load; the top's drop was not computed
+     - tile 0.133% (VSS) at 6.59 mW, 0.81% at 1.25 times full load; top about 10.6% by hand (below)
      - cannot run
    * - flat timing, inside the block
      - setup +131.9 ps (SS), hold -39.7 ps (shift, FF); functional hold +4.6 ps (FF)
@@ -194,11 +194,20 @@ that the specification names, and also flops that it does not list: the ring nod
 configuration control flops in each tile, and in the top 31 flops of the side delay line, 29 of the gearbox and
 11 of the input stage.
 
-The top's sign-off IR check ended in error, because its first feed point (M9 at 21, 19 um) lies on no VDD wire.
-The routed top's M9 strap at x = 21 um starts at y = 20.2 um, so the lowest feed point of each bump next to the
-bottom edge falls below its strap's end. The top's sign-off power is 61.40 mW, of which
-52.75 mW are the eight tiles at their own run's 6.59 mW, so the top's drop will be scaled by 4.67 once it is
-computed. The tile's drop at 1.25 times full load already takes 0.80% of the 3%.
+The top's first whole sign-off run ended its IR check in error, because its first feed point (M9 at 21, 19 um)
+lay below the end of its strap. The partial runs since then give the top's drop, but none with both a tile
+power and its own ``power_mw``, so the check has not run on them. Two of them show what it will find:
+
+- In the first reading of run top_006 (``runs/top_006_drop_hold.rst``), with each tile counted at its own run's
+  6.59 mW, the top drew 61.25 mW and dropped 1.40% on VDD and 1.82% on VSS. The power states on the same netlist
+  gave 287.0 mW at full load, so by the check's rule the VSS drop scales by 287.0 / 61.25 = 4.69 to 8.5% at full
+  load and 10.6% at 1.25 times full load, and the tile's 0.81% brings the sum to about 11.5% against 3%. The
+  run's second reading (1.58% on VSS) comes to about 9.3% before the tile's share.
+- A run made while the tile's sign-off was being redone counted the tiles at 0 mW (8.79 mW in all, 1.00% on VSS).
+  The check refuses such a report, because its drop leaves the tiles' current out.
+
+The top's own limit of 1.6% in its sign-off configuration is held at the workload's mean power, not at full
+load, so a top that passes it can still miss the specification's 3% by a factor of three or more.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +329,8 @@ rounded it up, and ``check-utilization`` missed it before the top's floorplan wa
 Open points
 -----------
 
-- The top's sign-off IR check ended in error on a feed point off the grid, so the IR check cannot run.
+- The IR check has not run on a top report with tile power and its own power figure. By hand it misses 3% by
+  a wide margin, because the sign-off drops are taken at about a fifth of full load.
 - Flat timing misses shift-mode hold by up to 39.7 ps between the tiles' core and ring trees.
 - Power rests on two simulated tiles. A tile of a group whose data or position differs from its group's
   simulated tile is not weighed on its own.
