@@ -206,9 +206,11 @@ VSS above. A strap therefore passes under its own rail's bumps only. The grid sc
 against the bumps. Every strap runs the whole core: trimmed at its last via, an M9 strap ended inside the pads of
 the outermost bump rows.
 
-The right leg's upper bump row would stand across the notch, so one more M8 pair, VDD 8 um and VSS 4 um under the
+A second pair on each layer, halfway between the bump rows and the bump columns, taps no bump and doubles the
+mesh. The right leg's upper bump row would stand across the notch, so one more M8 pair, VDD 8 um and VSS 4 um under the
 notch edge, ties the M9 straps together along the top of the leg. It taps no bump. Without it the leg's top 40 um
-were fed over M7 alone, and VSS dropped 1.82% there against the top's 1.6%.
+were fed over M7 alone, and VSS dropped 1.82% there against the top's 1.6%, and 1.58% with the notch pair
+alone.
 
 Vias above M6 get their own cut pitch (0.078 um on V6, 0.08 um on V7 and 0.114 um on V8), because the default via
 arrays break the spacing rules there. The sign-off drop analysis is fed at the bumps, never over the top layer: the
@@ -329,7 +331,8 @@ Results
 -------
 
 The figures below are from ``make gds-top`` with the tile's routed views, at the slow corner with 5% derates and
-36 ps of setup uncertainty, and hold at the fast corner. Run records are in ``runs/``.
+36 ps of setup uncertainty, and hold at the fast corner. The extracted figures are the flow's own reading, and
+sign-off's follow them. Run records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -337,19 +340,21 @@ The figures below are from ``make gds-top`` with the tile's routed views, at the
    * - figure
      - value
    * - synthesized cells, tiles aside
-     - 23,639, of them 7,644 flops
+     - 23,631, of them 7,644 flops
    * - cells after routing, taps and fill aside
-     - 38,862, of them 8,694 delay cells (about 7,000 for hold) and 6,138 buffers
-   * - worst setup slack, placed / after global routing / extracted
-     - +152.9 ps / +135.2 ps / +141.8 ps
-   * - worst hold slack, extracted
-     - +3.7 ps
+     - 39,974, of them 9,983 delay cells (about 7,000 for hold) and 6,143 buffers, 5,912 um2
+   * - worst setup slack, placed / after global routing / extracted / sign-off
+     - +156.4 / +125.5 / +116.1 / +123.3 ps
+   * - worst hold slack, extracted / sign-off
+     - +3.9 / +1.6 ps
    * - clock latency of the core tree at the slow corner
-     - 681 ps at the registers, 436 ps at the tiles' clock pins
+     - 702 ps at the registers, 446 ps at the tiles' clock pins
    * - global route overflow
-     - 0 gcell edges
+     - 0 gcell edges, 957 mm of wire
    * - detailed route markers
      - 0
+   * - fill
+     - 188,746 decap and filler cells
 
 Open points
 -----------
