@@ -4,29 +4,41 @@ Anapaest-MLSE is a soft-output MLSE symbol detector for one 224G PAM4 receiver l
 core cycle it takes 128 eight-bit samples from the lane's equalizer, decides the 128 PAM4 symbols with eight
 reduced-state Viterbi tiles over overlapping 24-symbol windows, gives every decided bit a 4-bit reliability, and
 hands 25 or 26 ten-bit RS symbols a cycle to the FEC decoder. A daisy-chained register ring configures it. The
-block is eight identical hardened tiles (`mlse_tile`) in an L-shaped top (`mlse_top`).
+block is eight identical hardened tiles (`mlse_tile`) in an L-shaped top (`mlse_top`), 410,000 placed cells in all.
 
-![Top level after placement: eight tiles in the L-shaped die](runs/images/003_top_groute.png)
+![The routed top: eight tiles in the L-shaped die, with the results of the upper row dropping over the lower row on M7 and the gearbox below the inner corner](runs/images/top_004_route.png)
 
-**Status: not signed off.** The RTL, the reference model, the testbench and both levels through placement exist at
-full size. The back end (clock trees, routing, GDS) and the sign-off runs are in progress; `signoff/pending` lists
-every open item with its figure.
+**Status: not signed off.** The tile is signed off: its whole sign-off run gives SIGNOFF PASS (run tile_003). The
+top is routed to GDS and passed every check of its first whole sign-off run but the drop (feed points off the
+straps, since mended) and `levels` (the tile had not passed yet); its next whole run is recorded in `runs/`. Two
+of the project's own checks miss: the static drop summed over both levels at 1.25 times full load, and hold in
+shift mode in flat timing. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
+Figures at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics and 5% derates unless stated. The runs
+are described in `runs/`, and the own checks in `doc/targets.rst` and `doc/verification.rst`.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.205 ns at SS, 0.63 V, 100 C | tile +105 ps placed, top +181 ps after global route, ideal clocks | runs 002, 003 |
+| core clock, tile | 1.205 ns, hold also at FF | setup +133.4 ps, hold +7.8 ps | tile_003 (sign-off) |
+| core clock, top | 1.205 ns, hold also at FF | setup +148.3 ps, hold +6.8 ps | top_005 (sign-off) |
+| flat timing across both levels | no negative slack | setup +131.9 ps; hold -39.7 ps in shift mode at FF (core-tree flop to ring-side synchronizer) | `check-flat-timing`, top_005 layout |
 | throughput | 128 symbols a cycle | 128.00 | bench `workload` |
 | latency | at most WINDOW + 14 = 38 cycles | 37 | bench `workload` |
-| tile utilization | 58% | outline at 58% of the final area; 54.5% placed | run 002 |
-| channels between tiles | at most 12 um | 8 um channels, 12 um spine | run 003 |
-| routing layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as set in the flow | runs 002, 003 |
-| Vt mix | SLVT at most 32% of instances | 7.4% in the tile's synthesis | run 001 |
-| static IR drop | 3% at 1.25 times full load | not measured yet | |
-| power | idle at most 15%, half rate at most 60% of full load | not measured yet | |
-| clock gating | at least 95% of flops behind gates | not measured yet | |
-| size | tile 25,000, top 13,000 cells | tile 48,323, top 23,613 synthesized | runs 001, 003 |
+| tile utilization | 58% | 57.4% | tile_003 |
+| channels between tiles | at most 12 um | 12.00 um (spine), 7.7 to 8.2 um between columns | `check-utilization` |
+| routing layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as set; no signal above M6 in the tile or M7 in the top | tile_003, top_005 |
+| Vt mix | SLVT at most 32% of instances | 0.14% | `check-vt` |
+| clock gating | at least 95% of flops behind gates | 99.2% of 75,380 | `check-clock-gating` |
+| power, idle with the ring alive | at most 15% of full load | 1.8% (5.2 of 286.7 mW at TT) | `check-power-states` |
+| power, half rate | at most 60% of full load | 51.4% (147.3 mW) | `check-power-states` |
+| static IR drop | 3% per rail at 1.25 times full load, both levels added | tile 0.81%; top about 9 to 11% by hand, **missed** | `doc/targets.rst`, top_006 |
+| scan | full scan, both modes | 11 chains, 75,380 flops, every chain shifts | `scan_shift.sh` |
+| size | tile 25,000, top 13,000 cells | tile 48,323 and top 23,631 synthesized; 409,860 placed in all | tile_003, top_005 |
+
+The sizes are far above the statement of work's estimates. `doc/plan.rst` (Size) gives the reason and the
+corrected plan: the window trial of run 001, and a window of 24 because 22 decides noiseless channels wrongly.
 
 ## Using it
 
@@ -36,9 +48,11 @@ command `signoff`, which judges every level. The ASAP7 platform is read from `/o
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the testbench in both simulators, the sign-off function checks, the tile's flow through placement with its checks and equivalence, and the early constraint checks of both levels |
+| `make ci` | the test command: model tests, unit benches, the testbench in both simulators, the sign-off function checks with mutants at both levels, the tile's flow through placement with its checks and equivalence, and the early constraint checks of both levels |
+| `make signoff` | both levels to GDS, the sign-off command on each, then every own check |
 | `make bench` | every testbench run in Verilator and in the four-state simulator |
-| `make place-tile`, `make groute-top` | the flow of each level up to that stage, one script and one database a stage |
+| `make gds-tile`, `make gds-top` | each level's flow to GDS, one script and one database a stage |
+| `make check-targets` | the own checks of the targets that the sign-off command does not measure |
 | `make synth-trials-tile` | the tile at every allowed window (run 001) |
 | `make images` | layout pictures of each level's newest DEF |
 
@@ -51,11 +65,12 @@ command `signoff`, which judges every level. The ASAP7 platform is read from `/o
 | `doc/plan.rst` | the specification: arithmetic, pipeline, clocks, resets, scan, floorplan, power grid, budgets and sizes |
 | `doc/interface.rst` | ports, the register ring and its registers, and the outcome wherever requests meet |
 | `doc/design_review.rst` | the review of the plan, with the run that covers each finding |
-| `doc/floorplan_tile.rst`, `doc/floorplan_top.rst` | the derivation of both outlines, bands and pins |
+| `doc/floorplan_tile.rst`, `doc/floorplan_top.rst` | the derivation of both outlines, bands, pins and grids |
+| `doc/verification.rst`, `doc/targets.rst` | the testbench, coverage, mutants and the own checks, with their figures |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the Python reference model, the case generator and the tap range study |
 | `tb/`, `tests/cases/` | the top-level testbench and its generated runs |
-| `tests/unit/`, `tests/model/` | unit benches and model tests |
+| `tests/tile_bench/`, `tests/unit/`, `tests/model/` | the tile's own bench, unit benches and model tests |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the stage scripts of each level |
 | `tools/` | everything that names the synthesis, router, simulator and equivalence tools |
