@@ -87,16 +87,17 @@ test-units:
 	tests/unit/ring/run.sh
 	tests/unit/top/run.sh
 	tests/unit/tile/run.sh
+	scripts/check_unknown_outputs.sh
 
 bench:
 	scripts/run_bench.sh
 
 # Each sign-off run gets its own folder, because a run empties the folder it writes.
 function-top:
-	signoff run signoff/mlse_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/mlse_top.function
+	signoff run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/mlse_top.function
 
 function-tile:
-	signoff run signoff/mlse_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/mlse_tile.function
+	signoff run signoff/mlse_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/mlse_tile.function
 
 signoff-early: early-tile ci-top-early
 
