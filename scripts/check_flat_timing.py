@@ -43,6 +43,12 @@ def run_session(arguments, mode, corner, netlists, spefs):
         found[kind] = min(found.get(kind, float(value)), float(value))
         found.setdefault("groups", []).append((group, side, float(value)))
     errors = re.findall(r"^\[ERROR.*$|^Error.*$", text, re.M)
+    clocks = {}
+    for clock, low, high, skew in re.findall(
+            r"^Clock (\S+)\s*\nrise -> rise\n.*?^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+) latency\s*\n\s*(-?\d+\.\d+) skew",
+            text, re.M | re.S):
+        clocks[clock] = (float(low), float(high), float(skew))
+    found["clocks"] = clocks
     return mode, corner, status, found, errors, log
 
 
@@ -141,6 +147,16 @@ def main():
                                    if value < 0 and group not in PORT_GROUPS and (kind == "max") == (side == "setup"))
                 print("MISS  %s slack %.1f ps in %s at %s (%s), see %s" % (side, found[side], mode, corner, groups, log))
                 misses += 1
+    # clock insertion and skew across both levels, recorded with no limit of its own
+    for mode, corner in sessions:
+        status, found, errors, log = results[(mode, corner)]
+        clocks = found.get("clocks", {})
+        if not clocks:
+            print("MISS  %s at %s reported no clock insertion, see %s" % (mode, corner, log))
+            misses += 1
+        for clock, (low, high, skew) in sorted(clocks.items()):
+            print("FIGURE clock_%s_%s_%s_insertion_ps %.1f %.1f" % (mode, corner, clock, low, high))
+            print("FIGURE clock_%s_%s_%s_skew_ps %.1f" % (mode, corner, clock, skew))
     if arguments.no_parasitics:
         print("MISS  timed without parasitics, so this run can only inform")
         misses += 1

@@ -64,3 +64,8 @@ report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# report the insertion delay and skew of each clock at the registers of both levels
+# The range runs over every register clock pin, the tiles' included, rising and falling edges apart.
+puts "flat_timing: clock insertion of $mode at $corner"
+report_clock_latency -digits 1
