@@ -3,7 +3,8 @@ Run flat_001: flat timing and clock trees across both levels
 
 ``make check-flat-timing`` (``scripts/check_flat_timing.py`` and ``scripts/flat_timing.tcl``, at commit
 ``4fb0390``) links the top's final netlist with the tile's in all eight instances, reads each level's extracted
-parasitics from its sign-off run (the tile's of run tile_003, the top's of run top_005), sources the top's
+parasitics from its sign-off run (the tile's of run tile_003, the top's from the whole run of its layout of commit
+``e10f599``, which was still in progress), sources the top's
 constraints of each mode, and times every mode at SS, TT and FF. Port paths are shown apart and not judged, since
 each level's own sign-off judges its ports against the mean clock arrival.
 
