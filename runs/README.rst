@@ -1,6 +1,10 @@
 Runs
 ====
 
+The RTL is frozen at commit ``cc130ea``, the last change that the runs called for (the gearbox's delay-line
+assertion, which fired on random starts). Every later run uses that RTL, and a change to ``rtl/`` now needs an
+ECO with its own sign-off configuration.
+
 Every flow run that decided something has a record beside this page. Slack is at the slow corner (SS, 0.63 V,
 100 C) with 5% derates and 36 ps of setup uncertainty, hold at the fast corner, in ps. Overflow counts global
 route gcell edges over capacity, and DRC the router's markers. A dash marks a figure that the stage does not give.
