@@ -19,25 +19,26 @@ shift mode in flat timing. `signoff/pending` lists every open item with its figu
 Figures at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics and 5% derates unless stated. The runs
 are described in `runs/`, and the own checks in `doc/targets.rst` and `doc/verification.rst`.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, tile | 1.205 ns, hold also at FF | setup +133.4 ps, hold +7.8 ps | tile_003 (sign-off) |
-| core clock, top | 1.205 ns, hold also at FF | setup +148.3 ps, hold +6.8 ps | top_005 (sign-off) |
-| flat timing across both levels | no negative slack | setup +131.9 ps; hold -39.7 ps in shift mode at FF (core-tree flop to ring-side synchronizer) | `check-flat-timing`, top_005 layout |
-| throughput | 128 symbols a cycle | 128.00 | bench `workload` |
-| latency | at most WINDOW + 14 = 38 cycles | 37 | bench `workload` |
-| tile utilization | 58% | 57.4% | tile_003 |
-| channels between tiles | at most 12 um | 12.00 um (spine), 7.7 to 8.2 um between columns | `check-utilization` |
-| routing layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | as set; no signal above M6 in the tile or M7 in the top | tile_003, top_005 |
-| Vt mix | SLVT at most 32% of instances | 0.14% | `check-vt` |
-| clock gating | at least 95% of flops behind gates | 99.2% of 75,380 | `check-clock-gating` |
-| power, idle with the ring alive | at most 15% of full load | 1.8% (5.2 of 286.7 mW at TT) | `check-power-states` |
-| power, half rate | at most 60% of full load | 51.4% (147.3 mW) | `check-power-states` |
-| static IR drop | 3% per rail at 1.25 times full load, both levels added | tile 0.81%; top about 9 to 11% by hand, **missed** | `doc/targets.rst`, top_006 |
-| scan | full scan, both modes | 11 chains, 75,380 flops, every chain shifts | `scan_shift.sh` |
-| size | tile 25,000, top 13,000 cells | tile 48,323 and top 23,631 synthesized; 409,860 placed in all | tile_003, top_005 |
+| core clock, tile | 1.205 ns, hold also at FF | setup +133.4 ps, hold +7.8 ps | tile_003, `8a256c3` |
+| core clock, top | 1.205 ns, hold also at FF | setup +148.3 ps, hold +6.8 ps | top_005, `d02665f` |
+| flat timing across both levels | no negative slack | setup +131.9 ps; hold -72.3 ps in shift mode at FF (core-tree flop to ring-side synchronizer), **missed** | flat_001, `4fb0390` |
+| throughput | 128 symbols a cycle | 128.00 | bench `workload`, `cc130ea` |
+| latency | at most WINDOW + 14 = 38 cycles | 37 | bench `workload`, `cc130ea` |
+| tile utilization | 58% | 57.4% | tile_003, `8a256c3` |
+| channels between tiles | at most 12 um | 12.00 um (spine), 7.7 to 8.2 um between columns | `check-utilization`, `2660e66` |
+| routing layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | no signal above M6 in the tile or M7 in the top | tile_003, top_005 |
+| Vt mix | SLVT at most 32% of instances | 0.14% | `check-vt`, `2660e66` |
+| clock gating | at least 95% of flops behind gates | 99.2% of 75,380 | `check-clock-gating`, `2660e66` |
+| power, idle with the ring alive | at most 15% of full load | 1.8% (5.2 of 286.7 mW at TT) | `check-power-states`, `2660e66` |
+| power, half rate | at most 60% of full load | 51.4% (147.3 mW) | `check-power-states`, `2660e66` |
+| static IR drop | 3% per rail at 1.25 times full load, both levels added | tile 0.81%; top about 9 to 11% by hand, **missed** | top_006, `d2026cc` |
+| scan | full scan, both modes | 11 chains, 75,380 flops, every chain shifts | `scan_shift.sh`, `142a521` |
+| coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100% at the top; tile 30 of 30 and 20 of 20 | tile_003, top_005 |
+| size | tile 25,000, top 13,000 cells | tile 48,323 and top 23,631 synthesized; 409,860 placed in all | run 001, top_005 |
 
-The sizes are far above the statement of work's estimates. `doc/plan.rst` (Size) gives the reason and the
+The RTL is frozen at commit `cc130ea`. The sizes are far above the statement of work's estimates. `doc/plan.rst` (Size) gives the reason and the
 corrected plan: the window trial of run 001, and a window of 24 because 22 decides noiseless channels wrongly.
 
 ## Using it
