@@ -1,0 +1,40 @@
+Run top_007: whole sign-off run of the doubled bump mesh
+========================================================
+
+Once the tile's whole run passed (run tile_003), the top's layout of commit ``e10f599`` (a second M8 and M9 pair
+halfway between the bump rows and columns, record top_006 for the drop before it) went through a whole sign-off run
+(``signoff run signoff/mlse_top.toml -j 6 --out build/signoff/mlse_top.final``, started at commit ``8a256c3``).
+The session ended while the DRC deck was still running, so the run has no verdict. Every check that had finished
+passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 416 s
+   PASS  power        5 of 5 items passed, 652 s
+   PASS  lvs          7 of 7 items passed, 725 s
+   PASS  coverage     4 of 4 items passed, 817 s
+   PASS  ir           2 of 2 items passed, 1140 s
+   PASS  routing      6 of 6 items passed, 1149 s
+   PASS  gatesim      24 of 24 items passed, 1254 s
+   PASS  mutants      2 of 2 items passed, 2181 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_005 (first whole run)
+     - this run
+   * - checks passed
+     - 27, with ir in error and levels failed
+     - 29 of the 33 that apply, with drc, levels, goals and record not finished
+   * - static drop at the workload's mean power, VDD / VSS (limit 1.6%)
+     - not run (feed points off the straps)
+     - 1.10% / 1.43%
+   * - levels
+     - failed: the tile's run had failed
+     - the tile's run now passes
+
+Not known from this run: the DRC markers, whether ``levels`` passes on the tile's new report, and whether the
+recorded figures in ``runs/signoff.csv`` (from run top_005) still lie within 2% of the new layout's, which
+``record`` compares. A drop within 1.6% at the workload's mean power does not meet the specification at 1.25 times
+full load, which ``scripts/check_ir_drop.py`` judges and which stays open in ``signoff/pending``.
