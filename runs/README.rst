@@ -221,6 +221,17 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
      - 0
      - 8057.5
      - ``tile_003_signoff_pass.rst``
+   * - top_007
+     - top
+     - ``e10f599``
+     - whole sign-off run, unfinished
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``top_007_whole_run.rst``
 
 The rows ``tile_*`` and ``top_*`` come from ``tile_runs.csv`` and ``top_runs.csv``, which also hold the cell counts
 and a note on each run. The area of a top row is the top's own cells, the tiles aside.

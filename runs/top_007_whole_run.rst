@@ -26,7 +26,7 @@ passed:
      - this run
    * - checks passed
      - 27, with ir in error and levels failed
-     - 29 of the 33 that apply, with drc, levels, goals and record not finished
+     - 26, with drc, levels, goals and record not finished
    * - static drop at the workload's mean power, VDD / VSS (limit 1.6%)
      - not run (feed points off the straps)
      - 1.10% / 1.43%
