@@ -9,10 +9,11 @@ block is eight identical hardened tiles (`mlse_tile`) in an L-shaped top (`mlse_
 ![The routed top: eight tiles in the L-shaped die, with the results of the upper row dropping over the lower row on M7 and the gearbox below the inner corner](runs/images/top_004_route.png)
 
 **Status: not signed off.** The tile is signed off: its whole sign-off run gives SIGNOFF PASS (run tile_003). The
-top is routed to GDS and passed every check of its first whole sign-off run but the drop (feed points off the
-straps, since mended) and `levels` (the tile had not passed yet); its next whole run is recorded in `runs/`. Two
-of the project's own checks miss: the static drop summed over both levels at 1.25 times full load, and hold in
-shift mode in flat timing. `signoff/pending` lists every open item with its figure.
+top is routed to GDS. Its first whole run (top_005) passed every check but the drop, whose feed points lay off the
+straps, and `levels`, because the tile had not passed yet; its whole run on the current layout (top_007) had
+passed all 26 checks that finished, the drop and mutants among them, when the session ended with DRC, `levels`,
+`goals` and `record` still running. Two of the project's own checks miss: the static drop summed over both levels
+at 1.25 times full load, and hold in shift mode in flat timing. `signoff/pending` lists both with their figures.
 
 ## Targets and results
 
