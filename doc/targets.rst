@@ -144,10 +144,10 @@ slack from its ``report.json``.
 Results
 -------
 
-The tile is the routed tile of commit ``6d7b244`` with its second whole sign-off run, and the top the routed top
-of commit ``d02665f`` with its first whole sign-off run (``build/signoff/mlse_top``, which used the same netlist
-as the partial run in ``build/signoff/mlse_top.layout``). The RTL is that of commit ``cc130ea``. ``make
-check-targets`` on these gave ``5 passed, 2 failed``.
+The tile is the routed tile of commit ``6d7b244`` with its third whole sign-off run, which passes, and the top the
+routed top of commit ``e10f599`` with its whole sign-off run top_007 (``runs/top_007_whole_run.rst``), in which
+only the record check failed. The RTL is that of commit ``cc130ea``. ``make check-targets`` on copies of both
+runs gave ``5 passed, 2 failed``.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,7 @@ check-targets`` on these gave ``5 passed, 2 failed``.
      - 12.00 um (the spine), vertical channels 7.72 to 8.15 um
      - pass
    * - SLVT share
-     - 0.14% (tile 0.1%, top 0.3%)
+     - 0.15% (tile 0.1%, top 0.5%)
      - pass
    * - flops behind clock gates
      - 99.20% of 75,380 (98.99% with each level's own gates, tile 99.11%, top 97.91%)
@@ -171,19 +171,19 @@ check-targets`` on these gave ``5 passed, 2 failed``.
      - 37 cycles against 38
      - pass
    * - full load
-     - 286.7 mW (tiles 254.0, top 32.7), in a window of 284 cycles
+     - 287.6 mW (tiles 254.0, top 33.5), in a window of 284 cycles
      - \-
    * - half rate
-     - 147.3 mW, 51.4% of full load, in a window of 84 cycles
+     - 148.0 mW, 51.5% of full load, in a window of 84 cycles
      - pass
    * - idle with the ring alive
-     - 5.21 mW, 1.8% of full load, in a window of 6,777 cycles
+     - 5.19 mW, 1.8% of full load, in a window of 6,777 cycles
      - pass
-   * - static IR drop
-     - tile 0.133% (VSS) at 6.59 mW, 0.81% at 1.25 times full load; top about 10.6% by hand (below)
-     - cannot run
+   * - static IR drop at 1.25 times full load
+     - 7.16% on VDD and 9.15% on VSS, tile and top added
+     - fail
    * - flat timing, inside the block
-     - setup +131.9 ps (SS), hold -39.7 ps (shift, FF); functional hold +4.6 ps (FF)
+     - setup +131.9 ps (SS), hold -72.3 ps (shift, FF); functional hold +1.6 ps (FF)
      - fail
 
 All 1,900,070 pins of the block, and all 220,744 of each tile alone, had activity from the dumps in each
@@ -194,20 +194,25 @@ that the specification names, and also flops that it does not list: the ring nod
 configuration control flops in each tile, and in the top 31 flops of the side delay line, 29 of the gearbox and
 11 of the input stage.
 
-The top's first whole sign-off run ended its IR check in error, because its first feed point (M9 at 21, 19 um)
-lay below the end of its strap. The partial runs since then give the top's drop, but none with both a tile
-power and its own ``power_mw``, so the check has not run on them. Two of them show what it will find:
+Drop at full load
+~~~~~~~~~~~~~~~~~
 
-- In the first reading of run top_006 (``runs/top_006_drop_hold.rst``), with each tile counted at its own run's
-  6.59 mW, the top drew 61.25 mW and dropped 1.40% on VDD and 1.82% on VSS. The power states on the same netlist
-  gave 287.0 mW at full load, so by the check's rule the VSS drop scales by 287.0 / 61.25 = 4.69 to 8.5% at full
-  load and 10.6% at 1.25 times full load, and the tile's 0.81% brings the sum to about 11.5% against 3%. The
-  run's second reading (1.58% on VSS) comes to about 9.3% before the tile's share.
-- A run made while the tile's sign-off was being redone counted the tiles at 0 mW (8.79 mW in all, 1.00% on VSS).
-  The check refuses such a report, because its drop leaves the tiles' current out.
+.. code-block:: text
 
-The top's own limit of 1.6% in its sign-off configuration is held at the workload's mean power, not at full
-load, so a top that passes it can still miss the specification's 3% by a factor of three or more.
+   full load: tile 31.765 mW (4.82 times its sign-off power), block 287.564 mW (4.67 times the top's)
+   rail   tile %   top %   at 1.25x full load: tile %   top %   sum %   limit %
+   VDD     0.125   1.098                     0.751   6.413   7.164       3.0
+   VSS     0.133   1.429                     0.804   8.347   9.151       3.0
+
+Both levels pass their own limits in sign-off (0.8% and 1.6%), but those are held at the mean power of each
+level's workload run, about a fifth of full load. At full load the top alone drops 6.7% on VSS. The worst place
+is the top of the right leg, as in run top_006. The earlier runs failed the check in two other ways: the first
+whole top run ended its IR check in error on a feed point below the end of its M9 strap, and a partial run made
+while the tile's own run was being redone counted the tiles at 0 mW, which the check refuses because its drop
+leaves the tiles' current out.
+
+Flat timing figures
+~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -224,65 +229,62 @@ load, so a top that passes it can still miss the specification's 3% by a factor 
      - SS
      - +131.9
      - +133.4
-     - +148.3
-     - +14.4
+     - +123.3
+     - +24.0
      - +27.1
-     - +14.3
+     - +26.3
    * - func
      - TT
-     - +438.3
+     - +435.5
      - +272.3
-     - +300.4
-     - +13.8
+     - +290.6
+     - +13.9
      - +14.3
-     - +13.8
+     - +13.9
    * - func
      - FF
-     - +605.8
+     - +538.2
      - +311.1
-     - +372.1
-     - +4.6
+     - +365.6
+     - +1.6
      - +7.8
-     - +6.8
+     - +1.6
    * - shift
      - SS
-     - +8745.9
+     - +8773.0
      - +3259.4
-     - +4260.0
-     - -4.7
+     - +4288.5
+     - -39.1
      - +27.1
-     - +14.3
+     - +26.3
    * - shift
      - TT
-     - +9085.6
+     - +9101.3
      - +3464.7
-     - +4583.0
-     - -26.2
+     - +4658.6
+     - -59.4
      - +14.3
-     - +13.8
+     - +13.4
    * - shift
      - FF
-     - +9274.0
+     - +9290.4
      - +3577.8
-     - +4741.8
-     - -39.7
+     - +4840.2
+     - -72.3
      - +7.8
-     - +6.8
+     - +1.6
 
 The table gives worst slack in ps, flat on the paths inside the block and each level's own from its sign-off run.
-Flat setup at SS lies 1.5 ps below the tile's own, and functional hold at FF 3.2 ps below it.
+The top's own setup figure is a port path, which the flat figure leaves out. In the functional mode, setup and
+hold are met across both levels.
 
-Flat timing misses hold only in shift mode, at SS (-4.7 ps), TT (-26.2 ps) and FF (-39.7 ps), all in
-``scan_clk``. The worst paths run from a flop on a tile's core tree to the first stage of a synchronizer on its
-ring tree, such as ``u_tile5/u_config.commit_ack`` to ``u_tile5/u_config.u_ack_sync.stage1``. In shift mode both
-trees carry ``scan_clk``. At FF the top's ring tree reaches tile 5's ring root at 553 ps and its core tree
-reaches the core root at 438 ps, so the synchronizer's clock (626 ps) comes 80 ps after the launching flop's
-(546 ps). The tile's own run, with both clock pins in step, passes shift hold with +7.8 ps. While ``scan_en`` is
-high the flop loads its scan input, not this data input, but the same path is captured in any cycle that clocks
-``scan_clk`` with ``scan_en`` low.
-
-Port paths, not judged here, read -2.1 ps of hold at the ``fec_*`` outputs in ``func`` at FF, against the
-flat mean arrival.
+Flat timing misses hold only in shift mode, all in ``scan_clk``. The worst paths run from a flop on a tile's core
+tree to the first stage of a synchronizer on its ring tree, such as ``u_tile3/u_config.commit_ack`` to
+``u_tile3/u_config.u_ack_sync.stage1``. In shift mode both trees carry ``scan_clk``. At FF the top's ring tree
+reaches tile 3's ring root at 592 ps and its core tree reaches the core root at 444 ps, so the synchronizer's
+clock (664 ps) comes 112 ps after the launching flop's (552 ps). The tile's own run, with both clock pins in step,
+passes shift hold with +7.8 ps. While ``scan_en`` is high the flop loads its scan input, not this data input,
+but the same path is captured in any cycle that clocks ``scan_clk`` with ``scan_en`` low.
 
 Seen to fail
 ------------
@@ -329,9 +331,8 @@ rounded it up, and ``check-utilization`` missed it before the top's floorplan wa
 Open points
 -----------
 
-- The IR check has not run on a top report with tile power and its own power figure. By hand it misses 3% by
-  a wide margin, because the sign-off drops are taken at about a fifth of full load.
-- Flat timing misses shift-mode hold by up to 39.7 ps between the tiles' core and ring trees.
+- The drop at 1.25 times full load misses 3% by a factor of three. The top's grid carries most of it.
+- Flat timing misses shift-mode hold by up to 72.3 ps between the tiles' core and ring trees.
 - Power rests on two simulated tiles. A tile of a group whose data or position differs from its group's
   simulated tile is not weighed on its own.
 - The half-rate window is short (84 cycles), because the case sends 120 words in its longest burst.
