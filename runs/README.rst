@@ -224,7 +224,7 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
    * - top_007
      - top
      - ``e10f599``
-     - whole sign-off run, unfinished
+     - whole sign-off run, FAIL on record only
      - \-
      - \-
      - \-

@@ -4,8 +4,10 @@ Run top_007: whole sign-off run of the doubled bump mesh
 Once the tile's whole run passed (run tile_003), the top's layout of commit ``e10f599`` (a second M8 and M9 pair
 halfway between the bump rows and columns, record top_006 for the drop before it) went through a whole sign-off run
 (``signoff run signoff/mlse_top.toml -j 6 --out build/signoff/mlse_top.final``, started at commit ``8a256c3``).
-The session ended while the DRC deck was still running, so the run has no verdict. Every check that had finished
-passed:
+It ended with ``SIGNOFF FAIL mlse_top: 29 passed; failed: record``. DRC, ``levels`` (on the tile's passing run) and
+``goals`` passed. ``record`` failed because the new layout's figures moved from those recorded for top_005: cell area
+5,912.2 against 5,790.5 um2, setup slack 0.123 against 0.148 ns; hold is +1.6 ps. A run with ``--record`` renews
+them. Excerpts:
 
 .. code-block:: text
 
@@ -26,7 +28,7 @@ passed:
      - this run
    * - checks passed
      - 27, with ir in error and levels failed
-     - 26, with drc, levels, goals and record not finished
+     - 29, with record failed
    * - static drop at the workload's mean power, VDD / VSS (limit 1.6%)
      - not run (feed points off the straps)
      - 1.10% / 1.43%
@@ -34,7 +36,5 @@ passed:
      - failed: the tile's run had failed
      - the tile's run now passes
 
-Not known from this run: the DRC markers, whether ``levels`` passes on the tile's new report, and whether the
-recorded figures in ``runs/signoff.csv`` (from run top_005) still lie within 2% of the new layout's, which
-``record`` compares. A drop within 1.6% at the workload's mean power does not meet the specification at 1.25 times
+A drop within 1.6% at the workload's mean power does not meet the specification at 1.25 times
 full load, which ``scripts/check_ir_drop.py`` judges and which stays open in ``signoff/pending``.

@@ -10,9 +10,9 @@ block is eight identical hardened tiles (`mlse_tile`) in an L-shaped top (`mlse_
 
 **Status: not signed off.** The tile is signed off: its whole sign-off run gives SIGNOFF PASS (run tile_003). The
 top is routed to GDS. Its first whole run (top_005) passed every check but the drop, whose feed points lay off the
-straps, and `levels`, because the tile had not passed yet; its whole run on the current layout (top_007) had
-passed all 26 checks that finished, the drop and mutants among them, when the session ended with DRC, `levels`,
-`goals` and `record` still running. Two of the project's own checks miss: the static drop summed over both levels
+straps, and `levels`, because the tile had not passed yet; its whole run on the current layout (top_007) passed
+29 checks, DRC, `levels` and the drop among them, and failed only `record`, because the new layout's figures
+moved from the recorded ones (a `--record` run renews them). Two of the project's own checks miss: the static drop summed over both levels
 at 1.25 times full load, and hold in shift mode in flat timing. `signoff/pending` lists both with their figures.
 
 ## Targets and results
