@@ -1,8 +1,8 @@
 Run top_006: static drop and the ports' hold
 =============================================
 
-With the straps kept whole (run top_005), the drop analysis ran and failed on VSS, and a rebuild of the layout
-with eight threads missed hold by 3.7 ps in the shift mode
+With the straps kept whole (run top_005), the drop analysis ran and failed on VSS, and the rebuilt layout missed
+hold by 3.7 ps in the shift mode
 (``signoff run ... --only ir,grid,lvs,routing,parasitics,slack,power``):
 
 ::

@@ -9,7 +9,7 @@ top_004a,2026-12-20,c711c36,detailed route,,,,0,,,,"3065 tile pins off the top's
 top_004b,2026-12-20,e810371,detailed route,,,,0,2064,,,"tiles on the track grid; 2064 markers between notch pins and the notch; then 1032 with a 48 nm inset"
 top_004c,2026-12-20,d02665f,final,141.8,0,3.7,0,0,5790.5,38862,"notch pins 96 nm inside, split gate nets renamed, delay cells at inputs and for hold, crosstalk cures off, decaps before routing; tile's routed views; flow's own extraction"
 top_005,2026-12-20,d02665f,signoff,148.3,0,6.8,0,0,5790.5,38862,"first whole sign-off run: 27 checks passed; ir could not run (feed points beyond trimmed M9 straps); levels failed on the tile's own run"
-top_006a,2026-12-20,222f393,signoff (ir and timing only),149.3,0,-3.7,0,0,,,"straps kept whole; VSS drop 1.82% at the top of the right leg; hold -3.7 ps in shift mode at FF on eq_sample[60]; eight-thread build"
+top_006a,2026-12-20,222f393,signoff (ir and timing only),149.3,0,-3.7,0,0,,,"straps kept whole; VSS drop 1.82% at the top of the right leg; hold -3.7 ps in shift mode at FF on eq_sample[60]"
 top_006b,2026-12-20,d2026cc,signoff (ir and timing only),103.4,0,6.6,0,0,5825.5,38964,"M8 pair under the notch: VSS drop 1.58%; constraints read again on each stage's parasitics: hold met"
 top_007,2026-12-20,e10f599,signoff,123.3,0,1.6,0,0,5912.2,,"whole run on the doubled bump mesh: 29 checks passed, record failed, drop 1.10% VDD and 1.43% VSS at the workload's mean power"
 top_007,2026-12-20,e10f599,signoff,123.3,0,1.6,0,0,5912.2,39974,"whole run: SIGNOFF PASS, 29 checks; drop VDD 1.10% and VSS 1.43%; DRC on 463 of 2312 windows; the tile's run passed"
