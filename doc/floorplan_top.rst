@@ -363,3 +363,14 @@ Open points
   latency of the core tree. A tree with less latency would need fewer.
 - The M7 straps next to a tile's left edge overlap the ends of the tile's M6 straps by 2 nm, where the grid gets
   no via and warns. It does no harm to the grid, and sign-off's decks judge it.
+- In shift mode both trees carry ``scan_clk`` from the left edge, and inside each tile they meet at the
+  synchronizers between its core and ring registers. The two trees share only the scan_clk trunk, some 85 ps, so the
+  5% derates on the rest of about 550 ps at FF cost some 55 ps of hold in each direction. At the tile pins the ring
+  tree now arrives 24 to 68 ps after the core tree (middle of early and late, FF), and flat timing misses hold by up
+  to 72 ps from a tile's core registers to its ring-side synchronizers. Balancing the trees at the top would move the
+  miss to the other direction, because the ring-to-core synchronizers have the same short data paths. Hold delay on
+  those paths inside the tile, or a written hold exception on the synchronizers' first stages in shift mode, where
+  no flop takes its functional input, is left to decide.
+- The static drop passes sign-off at the workload's mean power (1.10% VDD, 1.43% VSS), but scaled to 1.25 times
+  full load it is several times the top's 1.6%. The bump pitch is fixed, so the cure is more metal on M8 and M9
+  (today two 1.6 um pairs every 50 um on each, about 13% of the layer per rail pair) and more vias down to M7.
