@@ -373,4 +373,4 @@ Open points
   no flop takes its functional input, is left to decide.
 - The static drop passes sign-off at the workload's mean power (1.10% VDD, 1.43% VSS), but scaled to 1.25 times
   full load it is several times the top's 1.6%. The bump pitch is fixed, so the cure is more metal on M8 and M9
-  (today two 1.6 um pairs every 50 um on each, about 13% of the layer per rail pair) and more vias down to M7.
+  (today two 1.6 um pairs every 50 um on each, about 13% of each layer for both rails) and more vias down to M7.
