@@ -372,5 +372,5 @@ Open points
   those paths inside the tile, or a written hold exception on the synchronizers' first stages in shift mode, where
   no flop takes its functional input, is left to decide.
 - The static drop passes sign-off at the workload's mean power (1.10% VDD, 1.43% VSS), but scaled to 1.25 times
-  full load it is several times the top's 1.6%. Twice the metal on M8 and M9 took only about a quarter off the drop
-  (run top_008), so the cure lies in M7 and below, where the top's M7 straps feed the tiles' M6 straps and the rows.
+  full load it is several times the top's 1.6%. Twice the metal on M8 and M9, or twice the M7 straps, each took only
+  a fifth to a quarter off the drop (run top_008), so no single layer holds the cut that full load asks for.

@@ -1,5 +1,5 @@
-Run top_008: a denser bump mesh, tried and not kept
-====================================================
+Run top_008: denser supply straps, tried and not kept
+=====================================================
 
 The static drop passes sign-off at the workload's mean power (run top_007: 1.10% on VDD, 1.43% on VSS, against the
 top's 1.6%), but the project's own check scales it to 1.25 times full load, where it is several times too high. A
@@ -30,5 +30,9 @@ place of two, each 2.0 um wide (the widest that M8 allows) in place of 1.6 um, w
      - 0
 
 More than twice the metal on M8 and M9 took about a quarter off the drop, so these layers carry only a small part
-of it. The rest lies in M7 and below, where the top's M7 straps (0.544 um every 10.8 um per rail pair) feed the
-tiles' M6 straps and the standard-cell rows. The trial was not kept, and DRC, LVS and timing were not run on it.
+of it. A second trial doubled the M7 straps instead (0.544 um every 5.4 um per rail pair in place of 10.8 um), with
+M8 and M9 as in run top_007: the drop fell to 0.88% on VDD and 1.17% on VSS, at (481.9, 162.8) and (634.2, 168.5) um,
+with setup at +80.7 ps and hold at +1.9 ps in the flow's own reading and 0 router markers.
+
+Each layer takes a fifth to a quarter of the drop, so no single layer holds the several-fold cut that 1.25 times
+full load asks for. Neither trial was kept, and DRC, LVS and sign-off timing were not run on them.
