@@ -12,6 +12,6 @@ top_005,2026-12-20,d02665f,signoff,148.3,0,6.8,0,0,5790.5,38862,"first whole sig
 top_006a,2026-12-20,222f393,signoff (ir and timing only),149.3,0,-3.7,0,0,,,"straps kept whole; VSS drop 1.82% at the top of the right leg; hold -3.7 ps in shift mode at FF on eq_sample[60]"
 top_006b,2026-12-20,d2026cc,signoff (ir and timing only),103.4,0,6.6,0,0,5825.5,38964,"M8 pair under the notch: VSS drop 1.58%; constraints read again on each stage's parasitics: hold met"
 top_007,2026-12-20,e10f599,signoff,123.3,0,1.6,0,0,5912.2,,"whole run on the doubled bump mesh: 29 checks passed, record failed, drop 1.10% VDD and 1.43% VSS at the workload's mean power"
-top_007,2026-12-20,e10f599,signoff,123.3,0,1.6,0,0,5912.2,39974,"whole run: SIGNOFF PASS, 29 checks; drop VDD 1.10% and VSS 1.43%; DRC on 463 of 2312 windows; the tile's run passed"
+top_009,2026-12-20,e10f599,signoff,123.3,0,1.6,0,0,5912.2,39974,"whole run with --record: SIGNOFF PASS, 29 checks; drop VDD 1.10% and VSS 1.43%; DRC on 463 of 2312 windows; the tile's run passed"
 top_008a,2026-12-20,e10f599,signoff (ir and grid only),,,,0,0,,,"trial: four M8 and M9 pairs every 50 um at 2.0 um; drop VDD 0.82% and VSS 1.15% against 1.10% and 1.43%; not kept"
 top_008b,2026-12-20,e10f599,signoff (ir and grid only),80.7,0,1.9,0,0,,,"trial: M7 straps every 5.4 um; drop VDD 0.88% and VSS 1.17%; not kept"

@@ -1,11 +1,11 @@
-Run top_007: the top's second whole sign-off run
+Run top_009: the top's second whole sign-off run
 =================================================
 
 The layout of ``e10f599``, with the doubled bump mesh, the notch straps and the constraints read again on each
 stage's parasitics, went through a whole sign-off run (``signoff run signoff/mlse_top.toml -j 8 --record``), with
 the tile's own whole run passed on the same GDS and views.
 
-.. image:: images/top_007_signoff.png
+.. image:: images/top_009_signoff.png
    :width: 480
 
 The run took 54 minutes and passed every check that applies:
@@ -19,8 +19,8 @@ The run took 54 minutes and passed every check that applies:
 
 A first attempt at this run was killed by the kernel ten minutes in, out of memory, while two other sign-off runs
 and two mutant syntheses held the rest of the machine. A run of the same layout by another session
-(``--out build/signoff/mlse_top.final``) then failed only on ``record``, because the committed figures were those
-of run top_005.
+(``--out build/signoff/mlse_top.final``, run top_007) then failed only on ``record``, because the committed figures
+were those of run top_005.
 
 .. list-table::
    :header-rows: 1
