@@ -18,7 +18,7 @@ The run took 54 minutes and passed every check that applies:
    SIGNOFF PASS mlse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 A first attempt at this run was killed by the kernel ten minutes in, out of memory, while two other sign-off runs
-and two mutant syntheses held the rest of the machine. A run of the same layout by another session
+and two mutant syntheses held the rest of the machine. A run of the same layout without ``--record``
 (``--out build/signoff/mlse_top.final``, run top_007) then failed only on ``record``, because the committed figures
 were those of run top_005.
 
