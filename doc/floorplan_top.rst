@@ -342,7 +342,7 @@ sign-off's follow them. Run records are in ``runs/``.
    * - synthesized cells, tiles aside
      - 23,631, of them 7,644 flops
    * - cells after routing, taps and fill aside
-     - 39,974, of them 9,983 delay cells (about 7,000 for hold) and 6,143 buffers, 5,912 um2
+     - 39,974, of them 9,983 delay cells (about 8,200 for hold) and 6,143 buffers, 5,912 um2
    * - worst setup slack, placed / after global routing / extracted / sign-off
      - +156.4 / +125.5 / +116.1 / +123.3 ps
    * - worst hold slack, extracted / sign-off
@@ -359,7 +359,7 @@ sign-off's follow them. Run records are in ``runs/``.
 Open points
 -----------
 
-- The hold cells on the input ports, some 3,000 of the top's delay cells, follow from the derates on the whole
+- The hold cells on the input ports, some 4,000 of the top's delay cells, follow from the derates on the whole
   latency of the core tree. A tree with less latency would need fewer.
 - The M7 straps next to a tile's left edge overlap the ends of the tile's M6 straps by 2 nm, where the grid gets
   no via and warns. It does no harm to the grid, and sign-off's decks judge it.
