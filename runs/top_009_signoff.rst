@@ -62,9 +62,9 @@ were those of run top_005.
 What is weak or unchecked
 -------------------------
 
-Hold at the fast corner passes by 1.6 ps, from a pin register to its word register
-(``u_input.pin_lower[427]`` to ``u_input.word_lower[427]``), and the VSS drop by 0.17 points, at the top of the right
-leg. About 8,200 of the top's cells are delay cells
-for hold, 4,000 of them on the input ports. DRC ran on a fifth of the windows, which the sign-off command drew. LVS took each tile as its GDS and traced
-the metal to its pins, and the tile's own run checked its inside. The drop and the power come from the bench's
-workload, and the drop at 1.25 times full load is left to the project's own check.
+Hold at the fast corner passes by 1.6 ps, from a pin register to its word register (``u_input.pin_lower[427]`` to
+``u_input.word_lower[427]``), and the VSS drop by 0.17 points, at the top of the right leg. About 8,200 of the top's
+cells are delay cells for hold, 4,000 of them on the input ports. DRC ran on a fifth of the windows, which the
+sign-off command drew. LVS took each tile as its GDS and traced the metal to its pins, and the tile's own run
+checked its inside. The drop and the power come from the bench's workload, and the drop at 1.25 times full load is
+left to the project's own check.
