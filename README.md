@@ -8,12 +8,11 @@ block is eight identical hardened tiles (`mlse_tile`) in an L-shaped top (`mlse_
 
 ![The routed top: eight tiles in the L-shaped die, with the results of the upper row dropping over the lower row on M7 and the gearbox below the inner corner](runs/images/top_004_route.png)
 
-**Status: not signed off.** The tile is signed off: its whole sign-off run gives SIGNOFF PASS (run tile_003). The
-top is routed to GDS. Its first whole run (top_005) passed every check but the drop, whose feed points lay off the
-straps, and `levels`, because the tile had not passed yet; its whole run on the current layout (top_007) passed
-29 checks, DRC, `levels` and the drop among them, and failed only `record`, because the new layout's figures
-moved from the recorded ones (a `--record` run renews them). Two of the project's own checks miss: the static drop summed over both levels
-at 1.25 times full load, and hold in shift mode in flat timing. `signoff/pending` lists both with their figures.
+**Status: not signed off as a block.** Each level passes its own sign-off run: the tile gives SIGNOFF PASS (run
+tile_003) and the top, with the tile's run as its `levels` input, gives SIGNOFF PASS on the layout of commit
+`e10f599` (run top_009, recorded in `runs/signoff.csv`). Two of the project's own checks still miss: the static
+drop summed over both levels at 1.25 times full load (9.15% against 3%), and hold in shift mode across both levels
+in flat timing (-72.3 ps). `signoff/pending` lists both with their figures.
 
 ## Targets and results
 
@@ -23,7 +22,7 @@ are described in `runs/`, and the own checks in `doc/targets.rst` and `doc/verif
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, tile | 1.205 ns, hold also at FF | setup +133.4 ps, hold +7.8 ps | tile_003, `8a256c3` |
-| core clock, top | 1.205 ns, hold also at FF | setup +148.3 ps, hold +6.8 ps | top_005, `d02665f` |
+| core clock, top | 1.205 ns, hold also at FF | setup +123.3 ps, hold +1.6 ps | top_009, `e10f599` |
 | flat timing across both levels | no negative slack | setup +131.9 ps; hold -72.3 ps in shift mode at FF (core-tree flop to ring-side synchronizer), **missed** | flat_001, `4fb0390` |
 | throughput | 128 symbols a cycle | 128.00 | bench `workload`, `cc130ea` |
 | latency | at most WINDOW + 14 = 38 cycles | 37 | bench `workload`, `cc130ea` |
