@@ -27,3 +27,7 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.036]
+
+[[goal]]
+figure = "die_area_um2"
+max = 14666                        # outline at RTL freeze: 99.846 by 146.88 um, from 58% utilization of the final cells

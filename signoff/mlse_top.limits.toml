@@ -65,3 +65,7 @@ min = 127.5
 figure = "latency_margin_cycles"
 value = "bench_window_symbols + 14 - bench_latency_cycles"
 min = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 230005                       # outline at RTL freeze: a 678.24 by 339.12 um box, from tiles at 58% utilization, 12 um channels and the bands
