@@ -6,6 +6,12 @@ create_clock -name scan_clk -period 10000 [get_ports {core_clk ring_clk}]
 set_clock_uncertainty -setup 36 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# ring tree offset
+# In shift mode the top's ring tree reaches the ring_clk pin 80 to 115 ps after its core tree reaches core_clk.
+# The ring side is timed 150 ps late, so hold repair covers the synchronizer paths from the core side into the
+# ring side. The other direction gains that much here, and flat timing across both levels judges it.
+set_clock_latency -source 150 [get_ports ring_clk]
+
 # Hold the flops in shift and every clock gate open through its test enable.
 set_case_analysis 1 [get_ports scan_en]
 
