@@ -1,0 +1,392 @@
+Integration notes
+=================
+
+``mlse_top`` is the soft-output MLSE detector of one 224G PAM4 receiver lane, hardened in ASAP7 for a core clock
+of 830 MHz. You place it once for each lane, with the lane's equalizer and timing-recovery block in the notch of
+its L-shaped outline. It takes one word of 128 samples a cycle from the equalizer and hands 25 or 26
+ten-bit RS symbols a cycle to the FEC decoder. A register ring from the host configures it. It has one supply, three
+clocks, two asynchronous resets and full scan, and holds no macros. The eight detector tiles (``mlse_tile``) are
+placed inside it, so you see only ``mlse_top``.
+
+The block is not signed off as a whole. Each level passes its own sign-off run (runs tile_003 and top_009), and two
+of the project's own checks miss, the static drop at 1.25 times full load and hold in shift mode across both levels
+(see `Open items`_). Figures below name the run they come from. Power and sign-off figures are the latest recorded
+ones and will change with the final runs.
+
+Outline
+-------
+
+The die is an L inside a box twice as wide as high. The equalizer's quarter at the upper right is not part of the
+die, so the notch edges face the equalizer and the bottom edge faces the FEC decoder. Coordinates on this page are
+in um from the lower left corner of the box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - bounding box
+     - 678.24 by 339.12 um
+   * - die area
+     - 230,005 um2 (run top_009)
+   * - notch (equalizer's quarter)
+     - x from 339.12 to 678.24, y from 169.56 to 339.12
+   * - inner corner of the notch
+     - (339.12, 169.56)
+   * - tile outline, eight times inside the die
+     - 99.846 by 146.88 um (run tile_003)
+   * - signal layers
+     - M1 to M7, with only M7 over the tiles
+   * - supply layers
+     - M1 and M2 rails, M5 to M9 straps, the M8 and M9 mesh under the bumps
+
+The block uses every layer from M1 to M9 over its whole die, so your routes must stay off it. Nothing of the block
+lies in the notch. The left half holds tiles 0 to 4 in two rows with the input staging in the bands between them,
+and the right leg holds tiles 5 to 7. The gearbox and the output stage sit in the lower row of the left half, right
+below the inner corner, which is where the FEC pins are. The Top floorplan page derives the bands and the box from
+the tile's size.
+
+Pins
+----
+
+Every pin is 0.024 um wide and 0.5 um deep, centred on a track of its layer. Pins on the left and bottom edges
+touch the die's edge. Pins on the two notch edges stop 0.096 um inside it, because the router treats the space
+beyond a notch edge as a wide obstruction that a pin must clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position and order
+   * - ``eq_sample[639:0]``
+     - vertical notch edge (x = 339.12)
+     - M4
+     - sample bits from the top (y = 336.12) down to 12 um above the inner corner, bit 0 first
+   * - ``eq_valid``, ``eq_align_lock``, ``eq_align_phase[3:0]``
+     - vertical notch edge
+     - M4
+     - 2 to 10 um above the inner corner
+   * - ``eq_sample[1023:640]``
+     - horizontal notch edge (y = 169.56)
+     - M5
+     - from 12 um right of the inner corner to 3 um short of the right edge, bit 640 first
+   * - ``core_clk``, ``core_rst_n``
+     - horizontal notch edge
+     - M5
+     - 2 to 6 um right of the inner corner
+   * - ``fec_*``
+     - bottom edge, under the gearbox
+     - M5
+     - lane by lane from the left, each lane's valid, data, minimum and index bits together
+   * - ``ring_*``, ``test_mode``, ``scan_*``
+     - left edge
+     - M4
+     - from the top: ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``test_mode``, ``scan_en``, ``scan_clk``,
+       ``scan_in``, ``scan_out``, then ``ring_out_*`` at the bottom
+
+Samples 0 to 79 (tiles 0 to 4) enter on the vertical notch edge and samples 80 to 127 (tiles 5 to 7) on the
+horizontal one, so the equalizer should drive each sample from the side of the notch where it enters. Every input
+is buffered at its pin by a delay cell, and every output by a buffer, so the pin loads are those of the Liberty
+views. The ports themselves are described in the Anapaest-MLSE interface, section Top ports.
+
+Supply and bumps
+----------------
+
+The block has one supply, ``VDD`` and ``VSS``, and takes it only from the package bumps above it. It has no
+supply pins on its edges. The bumps stand at a 50 um pitch from (25, 25) over the whole outline, VDD where the
+column and row numbers add up to an even number, so the bump at (25, 25) is VDD. You must place the block with its
+origin on your bump grid at that offset, because the block's straps are drawn under these positions.
+
+Each bump column has two 1.6 um M9 straps, VDD 4 um left of the bump centres and VSS 4 um right, and each bump row
+the same on M8, VDD below and VSS above. A strap passes under its own rail's bumps only, so a bump's via from the
+pad lands on the strap of its rail. A second pair on each layer runs halfway between the bump rows and columns, and
+one more M8 pair runs under the notch edge. The drop analysis takes a bump pad as 16 um. With it, 67 bumps lie
+wholly inside the outline, 34 on VDD and 33 on VSS. Bumps whose pad reaches into the notch belong to your plan for
+the equalizer.
+
+The specification's limit on static drop is 3% per rail at 1.25 times full load, measured from the bumps. That is
+2.4% at full load, shared as 0.8% in each tile and 1.6% in the top, because the two drops add. The drop of your
+package and bumps comes on top of the block's and is not part of that limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power at full load, typical corner
+     - 287.6 mW (tiles 254.0, top 33.5)
+     - ``check-power-states`` on the layouts of tile_003 and top_007
+   * - power at half rate
+     - 148.0 mW (51.5% of full load)
+     - same
+   * - power when idle with the ring alive
+     - 5.19 mW (1.8% of full load)
+     - same
+   * - supply current at 1.25 times full load, 0.7 V
+     - about 0.51 A, some 15 mA a bump on each rail
+     - derived from full load
+   * - drop in sign-off, at the workload's mean power
+     - top 1.10% VDD and 1.43% VSS (limit 1.6%), tile 0.13% (limit 0.8%)
+     - top_009, tile_003
+   * - drop at 1.25 times full load, both levels added
+     - 7.16% VDD, 9.15% VSS (limit 3%)
+     - ``check-ir-drop`` on tile_003 and top_007
+
+Sign-off measures the drop at the mean power of the bench's workload run, about a fifth of full load. The
+project's own check scales each level's drop to full load and adds them, which misses the limit by a factor of
+three (see `Open items`_).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - relation
+   * - ``core_clk``
+     - horizontal notch edge
+     - 1.205 ns (830 MHz)
+     - the datapath, shared with the equalizer and the FEC decoder
+   * - ``ring_clk``
+     - left edge
+     - 10 ns
+     - asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - left edge
+     - 10 ns
+     - asynchronous, used only while ``test_mode`` is 1
+
+Two modes are specified and timed. In the functional mode ``test_mode`` and ``scan_en`` are 0. In the shift mode
+both are 1, two clock muxes inside the block put ``scan_clk`` on the core and ring trees, and every clock gate is
+held open. The clock muxes are plain logic gates, not glitch-free muxes, so change ``test_mode`` only while the
+clocks are stopped, or reset the block after the change. ``scan_en`` is changed between ``scan_clk`` edges.
+
+The block builds its own clock trees from its pins. Their insertion delay counts as part of your clock network,
+because the port budgets below count from the mean arrival of the clock at the block's registers, not from the
+pin. The Liberty views give the delay from each clock pin to the registers as clock tree paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion at SS, both levels
+     - at FF
+     - run
+   * - ``core_clk``, functional mode
+     - 586 to 725 ps
+     - 361 to 452 ps
+     - flat_001
+   * - ``ring_clk``, functional mode
+     - 644 to 795 ps
+     - 410 to 528 ps
+     - flat_001
+   * - ``scan_clk``, shift mode
+     - 818 to 1,032 ps
+     - 530 to 664 ps
+     - flat_001
+
+Sign-off reads a core clock latency of 656 ps at SS and 402 ps at FF, with 86 ps of clock skew and 54 ps of skew at
+the port registers (run top_009). Tiles 4 to 7 sit behind their own clock gates, which stop them at half rate.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes a two-flop synchronizer and a
+register pipeline in the block and resets the flops synchronously, so each reset acts only while its clock runs.
+Keep ``core_clk`` running while ``core_rst_n`` is low and ``ring_clk`` while ``ring_rst_n`` is low, and hold each low
+for at least two periods of its clock so that its synchronizer samples it. The testbench holds both low for 100 core
+cycles at start-up and also applies a ring reset that lasts one rising ring edge. Each reset may be asserted and
+released alone, in any order and during traffic. What each one clears is given in the Anapaest-MLSE interface,
+section Where requests meet.
+
+You bring the block up in this order:
+
+#. Start ``core_clk`` and ``ring_clk`` with both resets low, ``test_mode`` and ``scan_en`` low and ``eq_valid`` low.
+#. Release both resets. The ring takes a frame header from the fifth ring edge at which ``ring_rst_n`` is sampled
+   high, and ``STATUS.core_in_reset`` reads 1 until the core reset has passed its synchronizers.
+#. Write every tile's registers over the ring (a broadcast write reaches all eight), and ``RATE`` in the top node.
+#. Commit every node. There is no automatic commit after a reset, so words are dropped until every running node
+   is loaded.
+#. Read the top's ``STATUS`` until ``ready`` is 1, then start sending words.
+
+A core reset on its own clears the loaded configuration, so you must commit again after it. A ring reset on its own
+leaves traffic running on the active registers.
+
+Scan
+----
+
+Every flop is a scan flop, stitched into eleven chains that never mix the core and ring trees. ASAP7's scan flops
+drive only an inverted output, so a chain inverts at every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - tree
+     - contents
+     - flops
+   * - 0 to 7
+     - core
+     - the core chain of tiles 0 to 7
+     - 8,264 each
+   * - 8
+     - core
+     - the top's own core-tree flops
+     - 7,573
+   * - 9
+     - ring
+     - the top's own ring-tree flops
+     - 71
+   * - 10
+     - ring
+     - the ring chains of tiles 0 to 7, in that order
+     - 1,624 (8 times 203)
+
+The flop counts come from the scan shift run on the final netlists at commit ``142a521``, 75,380 flops in all.
+
+To shift, you set ``test_mode`` and ``scan_en`` to 1 and clock ``scan_clk`` at up to 100 MHz. ``core_clk`` and
+``ring_clk`` may keep running, because the clock muxes block them, and the shift run holds both resets low. A bit
+on ``scan_in[n]`` leaves ``scan_out[n]`` after exactly as many rising edges of ``scan_clk`` as the chain has
+flops, inverted when that number is odd (chains 8 and 9). Loading the longest chains takes 8,264 edges, 82.6 us at
+100 MHz. The scan pins have 4.5 ns of input and output delay from the mean arrival of ``scan_clk``. Only shifting is
+timed. A capture cycle (``test_mode`` 1 with ``scan_en`` 0) belongs to neither mode of the specification and is not
+timed.
+
+Rate change and alignment
+-------------------------
+
+The host selects the rate by writing ``RATE`` in the top node and committing it. At half rate only
+``eq_sample[511:0]`` (samples 0 to 63) is read, tiles 4 to 7 are stopped, and 12 or 13 symbols leave a word.
+``ready`` falls when the commit reaches the core side and rises once the new rate is in effect. The host must hold
+``eq_valid`` low from before the commit until the top's ``STATUS`` shows the new ``half_rate`` and ``ready``,
+because the equalizer has no other way to learn which word is the first at the new rate. The full sequence is in
+the Anapaest-MLSE specification, section Rate, and the outcome of a rate change with traffic in the Anapaest-MLSE
+interface, section Where requests meet.
+
+The equalizer's alignment lock gives the block the position of the first RS symbol boundary of each word on
+``eq_align_lock`` and ``eq_align_phase``. The gearbox aligns on the first locked word, follows the phase from word to
+word, and realigns on a word whose phase differs from its prediction. The Anapaest-MLSE specification, section
+Gearbox, gives the rules, and the interface page gives the outcome of a phase slip and of lock falling.
+
+Port timing
+-----------
+
+Each budget is the external delay on the port, counted from the mean arrival of its clock at the block's registers,
+at SS with 5% derates on cells and nets, 36 ps of setup and 8 ps of hold uncertainty. Hold is met at FF with a
+minimum external delay of 0. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay, maximum
+     - left to the block at SS, before derates
+   * - ``eq_*``
+     - ``core_clk``
+     - 480 ps input
+     - 689 ps from pin to register
+   * - ``fec_*``
+     - ``core_clk``
+     - 600 ps output
+     - 569 ps from register to pin
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4.5 ns
+     - 5.46 ns
+   * - ``scan_in``, ``scan_out``, shift mode
+     - ``scan_clk``
+     - 4.5 ns
+     - 5.46 ns
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``, functional mode
+     - ``core_clk``
+     - 480 ps input, 600 ps output
+     - unused, cut by a false path
+   * - ``scan_in[10:9]``, ``scan_out[10:9]``, functional mode
+     - ``ring_clk``
+     - 4.5 ns
+     - unused, cut by a false path
+   * - ``core_rst_n``, ``ring_rst_n``
+     - none
+     - 1.205 ns and 10 ns to the synchronizer's first stage
+     - no hold check
+
+For the equalizer this means that its launching registers should be clocked at the block's mean arrival, and that
+clock-to-output, wire and any logic up to the ``eq_*`` pins must fit in 480 ps. On the FEC side, the wire from the
+``fec_*`` pins and the capturing register's setup must fit in 600 ps. If your tree reaches those registers earlier
+or later than the block's mean arrival, the difference comes off the budget on one side. Sign-off closes the top
+with +123.3 ps of setup at SS and +1.6 ps of hold at FF (run top_009), the hold on a path inside the input stage.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final databases into ``build/handoff/``, one folder
+a level, with ``MANIFEST.json`` beside them. It runs in about a minute and a half on four threads when the final
+databases, the tile's views and both GDS files exist, and make rebuilds only what a changed database or script
+touches. Nothing it writes is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``mlse_top/mlse_top.gds``
+     - the top's layout with every cell's and every tile's own layout merged in
+   * - ``mlse_top/mlse_top.lef``
+     - the top's abstract, written from its final database
+   * - ``mlse_top/mlse_top_{SS,TT,FF}.lib``
+     - the top's timing model of the functional mode, one corner a session
+   * - ``mlse_top/mlse_top.v``
+     - the scan-inserted final netlist, with the tiles as instances of ``mlse_tile``
+   * - ``mlse_top/mlse_top_{SS,TT,FF}.spef``
+     - parasitics of the top's own nets, with the tiles as macros
+   * - ``mlse_top/mlse_top.{func,shift}.sdc``
+     - the constraints of each mode as the layout was signed off with
+   * - ``mlse_tile/...``
+     - the same set for the tile, for flat analyses of the block
+
+The top's abstract has the bounding box as its size and blocks every layer from the wells to M9 over the L only,
+so the notch is free. The ASAP7 technology file has no overlap layer, so a tool that reads only the size sees the
+whole box, and you must let the equalizer overlap it. The abstract's supply pins are the M9 straps, 27 for VDD and
+26 for VSS in the layout of run top_007 (counted in run top_008). The pad layer above them is left open for your
+bumps.
+
+The top's timing models are written, like the tile's, from the functional constraints without the
+``set_driving_cell`` lines, with the tile's view of the same corner and that corner's parasitics. The tile's
+models are handed over unchanged, as the top was built and signed off with them, and the manifest checks their
+checksums against those that the top's stages recorded. A model leaves out exceptions given with ``-to``, so the
+top's models carry arcs to ``scan_out``, which the functional constraints cut.
+
+The parasitics are extracted with the platform's rules, which hold a single model, so the three corners of a level
+carry the same values. The constraints are written back from the final database after the committed constraints
+are read on the slow and fast parasitics. Each port delay then names the register closest to the mean clock
+arrival, so the files need no script of the project to be read. The top's netlist also holds the decap cells of
+the fill stage, which have no timing view.
+
+The manifest lists every file with its level, kind, corner or mode, what it is, where it comes from, its size and
+its sha256, together with the checksums of both final databases, the commit (``git rev-parse HEAD``) and whether the
+tree was clean. It fails, and is not written, when a view is missing or the tile's views differ from those the top
+was built with.
+
+Open items
+----------
+
+- The static drop at 1.25 times full load is 7.16% on VDD and 9.15% on VSS with both levels added, against 3%
+  (``check-ir-drop`` on runs tile_003 and top_007). Doubling the M8 and M9 metal or the M7 straps took only a fifth
+  to a quarter off the drop (run top_008), so the grid needs more than one layer changed.
+- Hold in shift mode across both levels misses by 72.3 ps at FF and 39.1 ps at SS, from a tile's core-tree flops to
+  its ring-side synchronizers, because the top's ring tree reaches the tiles 80 to 115 ps after its core tree when
+  both carry ``scan_clk`` (run flat_001). It matters only in a capture cycle. The tile's shift constraints now time
+  its ring side 150 ps late so that hold repair covers these paths, and no run of that layout is recorded yet.
+- Hold at FF passes by 1.6 ps at the top (run top_009).
+- DRC ran on 463 of the top's 2,312 windows (run top_009) and 36 of the tile's 150 (run tile_003).
+- Power rests on two simulated tiles and leaves out glitches (``check-power-states`` on the layouts of tile_003
+  and top_007).
+- The figures on this page come from the runs named. The databases are being rebuilt, and the final sign-off and
+  power figures will replace them.
