@@ -17,9 +17,25 @@ global_route -congestion_report_file $build/6_2_congestion.rpt -verbose
 # repair on routed wires
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+
+# Repair leaves a net under case analysis alone, and the timing repairs can split the scan enable's tree, so slew
+# and load are repaired with the enable set free in both modes, before and after the timing repairs.
+proc repair_design_with_scan_enable {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    repair_design
+    foreach mode {func shift} value {0 1} {
+        set_mode $mode
+        set_case_analysis $value [get_ports scan_en]
+    }
+    set_mode func
+}
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design_with_scan_enable
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/6_2_congestion_repaired.rpt
