@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements alone, by working concrete cases through it. Each row gives the
 failing case, its severity, the fix that the specification now holds, and the bench run (``tb/``, by its
-``+test`` name) or flow run (``runs/``) that covers it. A second reading of the plan added the rows S1 to S5.
+``+test`` name) or flow run (``runs/``) that covers it. A second reading of the plan added the rows S1 to S5, and a
+review of the power grid that was redesigned for full load added the rows G1 to G7.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +146,50 @@ failing case, its severity, the fix that the specification now holds, and the be
      - The host holds ``eq_valid`` low from before the rate commit until ``STATUS`` shows the new rate and
        ``ready``. Words in between are dropped.
      - ``rate_change``
+   * - G1
+     - The top's 1.6% and the tile's 0.8% at full load sum to exactly 3% at 1.25 times full load, so the margin
+       that the plan claimed does not exist, and the plan did not say at which supply the shares are taken.
+     - moderate
+     - The plan states the shares at both loads, that drops are taken at the typical corner's 0.7 V, and that
+       neither level may spend all of its share.
+     - ``scripts/check_ir_drop.py`` (``make check-ir-drop``), which sums both levels at 1.25 times full load
+   * - G2
+     - M8 runs only across and M9 only up, so the mesh is 1.25 ohm a square in each direction, not 0.63; with
+       the tiles' 3.1 uA per um2 and the real feed, an interior bump drops 5.2 mV, not 1.3 mV.
+     - serious
+     - The estimate was corrected, and the grid is judged by the sign-off analysis at full load, not by the
+       estimate.
+     - ``top_012`` (grid trials at full load)
+   * - G3
+     - The bump column at x = 675 um overhangs the die edge and is left out, so a VSS bump near the right end of
+       the right leg serves about twice the usual area, and the mesh there drops about 12 mV.
+     - serious
+     - No bump is assumed beyond the die edge. The corner is carried by the dense mesh and the tiles' own M7
+       straps; its drop is the worst VSS point in the trials and is listed in the run record.
+     - ``top_012``
+   * - G4
+     - The tile's 0.13% drop was taken at a fifth of full load and fed along whole M6 straps, while the top feeds
+       them only at M7 crossings.
+     - moderate
+     - The tile is signed off at its full-load window, and the top's analysis carries the step from its M7 straps
+       into the tile's M6 straps, which the M7 straps every 2.7 um over the tiles shorten.
+     - ``tile`` sign-off ``ir`` at full load; ``top_010`` (breakdown by layer)
+   * - G5
+     - An M9 strap at x = 339.06 um and M8 straps at y = 170.31 um and 339.06 um would cross the notch or the die
+       edge if the straps ran the whole box.
+     - moderate
+     - The grid generator keeps straps within the L-shaped core: the M9 strap at 339.06 um stops below the notch,
+       and the M8 straps above it stop at the notch edge; sign-off's DRC judges the result.
+     - ``drc`` of the top's sign-off run
+   * - G6
+     - In an 8 um channel the M5 straps of one rail, 10.8 um apart, can miss the channel, leaving that rail's rows
+       there unconnected.
+     - serious
+     - The grid stage runs ``check_power_grid`` on both rails and stops on an unconnected rail, and sign-off's
+       ``grid`` check judges every supply pin. Both passed on every grid trial.
+     - ``grid`` of the top's sign-off run
+   * - G7
+     - The plan gave no estimate for the top cells' own path from M6 down to the M1 and M2 rails.
+     - minor
+     - The sign-off analysis includes every top cell; the breakdown by layer gives that step.
+     - ``top_010``

@@ -195,30 +195,94 @@ touch the die's edge. With the notch pins on the edge, 2,064 spacing markers wer
 Power grid
 ----------
 
-Standard-cell rows carry M1 and M2 rails, joined to M5 and M6 straps at a 10.8 um pitch. M7 straps at the same
-pitch run over the whole die, tiles included, and join the tiles' M6 supply straps. Above them lies the mesh under
-the package bumps.
+The grid is sized for full load, 287.6 mW over the L-shaped die of 172,500 um2 (run top_009), which is 0.41 A a
+rail and 2.4 uA per um2 at the 0.7 V of the typical corner, where power and drop are analysed. Drops are given as a
+share of that supply. The specification allows 3% on each rail at 1.25 times full load, shared between the levels:
+1.6% (11.2 mV) in the top's grid and 0.8% (5.6 mV) inside a tile, both at full load. At 1.25 times full load the
+shares add up to exactly 3%, so neither level may spend all of its share. The sign-off analysis gives M7, M8 and
+M9 0.40 ohm a square, a V6 or V7 cut 8.2 ohm and a V8 cut 6.3 ohm, so the upper layers are thin and a few narrow
+straps cannot carry a bump's current.
 
-The bumps sit at a 50 um pitch from (25, 25) um over the whole outline, VDD where the column and row numbers add up
-to an even number, so each rail's bumps are 100 um apart along a row or column. Each bump column gets two 1.6 um
-M9 straps, VDD 4 um left of the bump centres and VSS 4 um right, and each bump row the same on M8, VDD below and
-VSS above. A strap therefore passes under its own rail's bumps only. The grid script checks the straps' positions
-against the bumps. Every strap runs the whole core: trimmed at its last via, an M9 strap ended inside the pads of
-the outermost bump rows.
+Current path
+~~~~~~~~~~~~
 
-A second pair on each layer, halfway between the bump rows and the bump columns, taps no bump and doubles the
-mesh. The right leg's upper bump row would stand across the notch, so one more M8 pair, VDD 8 um and VSS 4 um under the
-notch edge, ties the M9 straps together along the top of the leg. It taps no bump. Without it the leg's top 40 um
-were fed over M7 alone, and VSS dropped 1.82% there against the top's 1.6%, and 1.58% with the notch pair
-alone.
+A bump's current enters its rail's M9 straps under the pad, spreads over the M9 and M8 meshes, drops through V7
+arrays into the M7 straps, and reaches the cells through M6 and M5 straps and the M1 and M2 rails, or a tile through
+V6 arrays onto the tile's M6 supply straps. The grid keeps each of these steps small against the top's 11.2 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - share of the layer
+   * - M1, M2
+     - rails on every row, 0.018 um
+     - \-
+   * - M5
+     - 0.12 um, one of each rail every 10.8 um
+     - 2%
+   * - M6
+     - 0.288 um, one of each rail every 10.8 um
+     - 5%
+   * - M7, bands
+     - 0.544 um, one of each rail every 10.8 um
+     - 10%
+   * - M7, tiles 3 and 4
+     - 0.544 um, one of each rail every 5.4 um
+     - 20%
+   * - M7, other tiles
+     - 0.544 um, one of each rail every 2.7 um
+     - 40%
+   * - M8
+     - 2.0 um, alternating VDD and VSS at 3.125 um
+     - 64%
+   * - M9
+     - 2.0 um, alternating VDD and VSS at 3.125 um
+     - 64%
+
+M8 and M9 carry nothing but power. Their straps are 2 um wide, the widest that the design rules allow, with the
+1.125 um gap that the 1 um spacing of wide lines needs, and eight pairs fit one bump pitch exactly. Each rail then
+has 32% of each layer, 1.25 ohm a square along its straps. M8 runs only across and M9 only up, so the mesh acts as
+1.25 ohm a square in each direction, not half of it. Every crossing of two straps of one rail gets a full V8
+array (2 by 2 um at a 0.114 um cut pitch), and every crossing of an M7 strap and an M8 strap of one rail a full V7
+array.
+
+The M7 straps over a tile come from a grid of the tile's own, which replaces the core grid's straps there. Their
+density follows the top's own M7 wires: tiles 3 and 4 carry the upper row's results down to the bottom strip on
+about 12% of their M7 tracks, and no other tile carries any top wire (run top_012). A tile's current leaves its
+M6 supply straps at their crossings with these straps, so the denser they are, the shorter the M6 path.
+
+Bumps and feed
+~~~~~~~~~~~~~~
+
+The bumps sit at a 50 um pitch from (25, 25) um over the whole outline, VDD where the column and row numbers add
+up to an even number. Of them, 67 lie wholly inside the outline, 34 on VDD and 33 on VSS, so a bump carries about
+12 mA at full load. The M9 straps lie a quarter pair pitch either side of the bump centres, so every 16 um pad has
+two straps of each rail wholly under it, 4 um of its own rail's metal, in the same place at every bump. The grid
+stage checks that, and writes ten feed points a bump for the sign-off analysis, five 3 um apart along each of its
+rail's two straps, as the bump's via array would feed them. ``make signoff/mlse_top.bumps.toml`` copies them to the
+file that ``signoff/mlse_top.toml`` includes.
+
+Estimates
+~~~~~~~~~
+
+A tile draws 45 mA at full load over 14,666 um2, 3.1 uA per um2 against the top bands' 0.9, so an interior bump
+among tiles carries about 16 mA. Its two straps under the pad feed like a disc of about 4.6 um radius, and a bump
+serves a disc of about 40 um radius, so spreading in the 1.25 ohm a square mesh drops
+1.25 x 16 mA / 2 pi x (ln(40 / 4.6) - 0.5) = 5.2 mV, or 0.74%, at full load. The M8 straps of a rail lie 6.25 um
+apart, so M7 carries current at most 3.1 um to a V7 array, about 0.1 mV. The right end of the right leg lies 53 um
+beyond the last bump column, whose next column, at x = 675 um, would overhang the die edge, so a VSS bump there
+serves about twice the area of an interior one: the mesh alone drops some 12 mV at that corner.
+
+The sign-off analysis puts a tile's current onto the middle of each of its M6 supply straps, from where it runs
+along the 0.288 um strap to the nearest M7 crossing of its rail. With the core grid's straps every 10.8 um that
+path was up to 5.4 um long and dropped about 6.7 mV (run top_010). Straps every 2.7 um shorten it to 1.35 um.
 
 Vias above M6 get their own cut pitch (0.078 um on V6, 0.08 um on V7 and 0.114 um on V8), because the default via
-arrays break the spacing rules there. The sign-off drop analysis is fed at the bumps, never over the top layer: the
-grid stage writes three points a bump on its own rail's M9 strap, 6 um apart within the bump's pad (taken as
-16 um), stops if any of them lies on no strap of its rail, and ``make signoff/mlse_top.bumps.toml`` copies them
-to the file that ``signoff/mlse_top.toml`` includes.
-Of the bumps, 67 lie wholly inside the outline, 34 on VDD and 33 on VSS. The stages that time wires give M8 and M9
-the resistance of the extraction rules (8.4 and 8.9 mohm a square), which the platform leaves out.
+arrays break the spacing rules there. Every M8 and M9 strap runs the whole core: trimmed at its last via, a strap
+ended inside the pads of the outermost bump rows. The stages that time wires give M8 and M9 the resistance per length of the
+extraction rules, which the platform leaves out.
 
 Stages
 ------
