@@ -328,6 +328,182 @@ Top registers
      - 0x0
      - bit 0: 1 selects half rate
 
+Register map
+~~~~~~~~~~~~
+
+The two tables below list every field that the host can reach, one row a field, with its bits in the data word.
+You address the top's node with ``hops`` 0 and tile ``k`` with ``hops`` ``k+1``. The access codes are RW (read
+and write), RO (writes are ignored), W1 (writing 1 starts an action, and the bit reads 0) and W1C (writing 1
+clears the bit, and writing 0 leaves it). The reset values are read once both resets have been released and the
+synchronizers have settled. Every address that a table does not list reads 0 and ignores writes, and so does
+every bit above the fields of a listed address.
+
+Top node:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 8 9 9 43
+
+   * - address
+     - field (bits)
+     - width
+     - reset
+     - access
+     - effect
+   * - 0x00
+     - ``NODE_ID`` (15:0)
+     - 16
+     - 0xA500
+     - RO
+     - node type, top
+   * - 0x01
+     - ``COMMIT`` (0)
+     - 1
+     - 0
+     - W1
+     - requests a commit of ``RATE``. Refused, with ``write_error`` set, while a commit is pending or the core
+       reset is asserted
+   * - 0x02
+     - ``commit_pending`` (0)
+     - 1
+     - 0
+     - RO
+     - set by a taken commit, cleared when the core side acknowledges the copy
+   * - 0x02
+     - ``cfg_loaded`` (1)
+     - 1
+     - 0
+     - RO
+     - the rate in effect has been loaded by a commit since the last core reset
+   * - 0x02
+     - ``write_error`` (2)
+     - 1
+     - 0
+     - W1C
+     - set by a refused commit or by a ``RATE`` write while a commit is pending, cleared by a ring reset
+   * - 0x02
+     - ``core_in_reset`` (3)
+     - 1
+     - 0
+     - RO
+     - the core reset is asserted, up to three ring cycles late
+   * - 0x02
+     - ``half_rate`` (4)
+     - 1
+     - 0
+     - RO
+     - the rate in effect, 1 for half rate
+   * - 0x02
+     - ``ready`` (5)
+     - 1
+     - 0
+     - RO
+     - words are accepted
+   * - 0x03
+     - ``LOADED`` (7:0)
+     - 8
+     - 0x00
+     - RO
+     - bit ``k`` is tile ``k``'s ``cfg_loaded``
+   * - 0x04
+     - ``RATE`` (0)
+     - 1
+     - 0
+     - RW
+     - shadow of the rate, 1 for half rate, taken into effect by the next commit. A write while a commit is pending
+       is dropped
+
+Tile node:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 8 9 9 43
+
+   * - address
+     - field (bits)
+     - width
+     - reset
+     - access
+     - effect
+   * - 0x00
+     - ``NODE_ID`` (15:0)
+     - 16
+     - 0xA501
+     - RO
+     - node type, tile
+   * - 0x01
+     - ``COMMIT`` (0)
+     - 1
+     - 0
+     - W1
+     - requests a commit of the shadows. Refused, with ``write_error`` set, while a commit is pending or the core
+       reset is asserted
+   * - 0x02
+     - ``commit_pending`` (0)
+     - 1
+     - 0
+     - RO
+     - set by a taken commit, cleared when the core side acknowledges the copy
+   * - 0x02
+     - ``cfg_loaded`` (1)
+     - 1
+     - 0
+     - RO
+     - the active registers have been loaded by a commit since the last core reset
+   * - 0x02
+     - ``write_error`` (2)
+     - 1
+     - 0
+     - W1C
+     - set by a refused commit or by a shadow write while a commit is pending, cleared by a ring reset
+   * - 0x02
+     - ``core_in_reset`` (3)
+     - 1
+     - 0
+     - RO
+     - the core reset is asserted, up to three ring cycles late
+   * - 0x04
+     - ``h0`` (7:0)
+     - 8
+     - 0x20
+     - RW
+     - cursor tap, two's complement
+   * - 0x05
+     - ``h1`` (7:0)
+     - 8
+     - 0x00
+     - RW
+     - first post-cursor tap, two's complement
+   * - 0x06
+     - ``h2`` (7:0)
+     - 8
+     - 0x00
+     - RW
+     - second post-cursor tap, two's complement
+   * - 0x07
+     - ``noise_scale`` (7:0)
+     - 8
+     - 0x10
+     - RW
+     - reliability per unit of path metric difference, in units of 1/128
+   * - 0x08
+     - ``offset`` (3:0)
+     - 4
+     - 0x0
+     - RW
+     - shift of each reliability toward the traced-back decision
+   * - 0x10 + ``i``
+     - ``nl[i]`` (7:0)
+     - 8
+     - 0x00
+     - RW
+     - nonlinear correction for current level index ``a`` and previous level index ``b``, where ``i = 4a + b``,
+       two's complement
+
+Every RW field of a tile is a shadow. The datapath uses it from the commit after the write, and a shadow write
+while a commit is pending is dropped. A ring reset returns every shadow and ``RATE`` to its reset value, and a
+core reset returns the active registers and the rate in effect to theirs.
+
 Commit
 ~~~~~~
 
