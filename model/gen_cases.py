@@ -4,6 +4,7 @@
 import argparse
 import contextlib
 import dataclasses
+import importlib.util
 import pathlib
 import sys
 
@@ -13,8 +14,9 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import mlse_model  # noqa: E402
 from channel import Channel  # noqa: E402
-from mlse_model import (HALF_TILES, LEVELS, TILES, WORD_SAMPLES, Clear, TileConfig, Word, lead_of,  # noqa: E402
-                        run_stream, trace_window)
+from mlse_model import (HALF_TILES, LEVELS, TILES, WORD_SAMPLES, Clear, TileConfig, Word, decide_window,  # noqa: E402
+                        lead_of, run_stream, trace_window)
+
 
 FORMAT_VERSION = 1
 CORE_PERIOD_NS = 1.205
@@ -22,19 +24,44 @@ RING_PERIOD_NS = 10.0
 CORE_PER_RING = RING_PERIOD_NS / CORE_PERIOD_NS
 
 ACCEPT, DROP, IDLE = 0x01, 0x02, 0x03
-WRITE, READ, POLL, RAW = 0x10, 0x11, 0x12, 0x13
+WRITE, READ, POLL, RAW, SENT = 0x10, 0x11, 0x12, 0x13, 0x14
 CORE_RESET, RING_RESET = 0x20, 0x21
 DRAIN, MEASURE, END = 0x30, 0x31, 0xFF
 
 NODE_ID, COMMIT, STATUS, LOADED, RATE = 0x00, 0x01, 0x02, 0x03, 0x04
 PENDING, CFG_LOADED, WRITE_ERROR, IN_RESET, HALF_RATE, READY = 0x01, 0x02, 0x04, 0x08, 0x10, 0x20
-TILE_MASKS = {0x04: 0xFF, 0x05: 0xFF, 0x06: 0xFF, 0x07: 0xFF, 0x08: 0x0F, **{0x10 + i: 0xFF for i in range(16)}}
+
+# ring register map: address, name, width, reset value, access
+TOP_MAP = (
+    (0x00, "NODE_ID", 16, 0xA500, "RO"),
+    (0x01, "COMMIT", 1, 0x0000, "W1"),
+    (0x02, "STATUS", 6, 0x0000, "RO, W1C"),
+    (0x03, "LOADED", 8, 0x0000, "RO"),
+    (0x04, "RATE", 1, 0x0000, "RW"),
+)
+TILE_MAP = (
+    (0x00, "NODE_ID", 16, 0xA501, "RO"),
+    (0x01, "COMMIT", 1, 0x0000, "W1"),
+    (0x02, "STATUS", 4, 0x0000, "RO, W1C"),
+    (0x04, "H0", 8, 0x20, "RW"),
+    (0x05, "H1", 8, 0x00, "RW"),
+    (0x06, "H2", 8, 0x00, "RW"),
+    (0x07, "NOISE_SCALE", 8, 0x10, "RW"),
+    (0x08, "OFFSET", 4, 0x0, "RW"),
+    *((0x10 + entry, f"NL{entry}", 8, 0x00, "RW") for entry in range(16)),
+)
+UNLISTED = (0x03, 0x05, 0x09, 0x0F, 0x20, 0x80, 0xFF)
+TILE_MASKS = {addr: (1 << width) - 1 for addr, _, width, _, access in TILE_MAP if access == "RW"}
 TILE_RESET = TileConfig().registers()
 
 # Every bit of noise_scale and offset is set in some tile. A zero noise scale makes every reliability equal to the
 # offset, so that the weakest bit index is decided by its tie rule.
 WIDE_NOISE_SCALES = (0, 16, 40, 100, 255, 7, 64, 130)
 WIDE_OFFSETS = (4, 8, 13, 2, 7, 12, 0, 15)
+
+# The steady full-load window opens when the first word's symbols leave, about 37 cycles after it enters, and
+# closes with the last word.
+FULL_LOAD_WORDS = 1100
 
 TOP_HOPS = 0
 LAST_TILE_HOPS = TILES
@@ -197,17 +224,24 @@ class Run:
         for index in targets:
             self.nodes[index].write(addr, data, self.in_reset)
 
-    def read(self, hops, addr, mask=0xFFFF, value=None, sent=0, bcast=False):
+    def read(self, hops, addr, mask=0xFFFF, value=None, sent=0, bcast=False, wait=True):
         expected = value
         if expected is None:
             expected = sent if bcast else self.register(hops, addr)
             expected = sent if expected is None else expected
-        self.emit(READ, flags=int(bcast), hops=hops, addr=addr, data=sent, value=expected & mask, mask=mask)
-        self.ring_time(1, True)
+        self.emit(READ, flags=int(bcast) | (0 if wait else 2), hops=hops, addr=addr, data=sent,
+                  value=expected & mask, mask=mask)
+        self.ring_time(1, wait)
 
     def poll(self, hops, addr, mask, value, reads=64):
         self.emit(POLL, hops=hops, addr=addr, value=value, mask=mask, count=reads)
         self.ring_time(1, True)
+
+    def sent(self):
+        """Idle core cycles until every queued ring word has entered the top's node."""
+        self.emit(SENT)
+        self.cycle = int(max(self.cycle, self.ring_free)) + 1
+        self.idle_mark()
 
     def raw(self, data=0, sof=False, idle=False):
         self.emit(RAW, flags=(4 if sof else 0) | (8 if idle else 0), data=data)
@@ -310,10 +344,11 @@ class Run:
         self.stream_bits += 128 if self.half_rate else 256
         self.cycle += 1
 
-    def drop(self, lock=True):
+    def drop(self, lock=True, free=False):
+        """A valid word that the design must drop, or with free set one that it may take or drop."""
         symbols, samples = self.word_samples()
         self.words.append(samples)
-        self.emit(DROP, flags=int(bool(lock)), hops=int(self.rng.integers(10)))
+        self.emit(DROP, flags=int(bool(lock)) | (2 if free else 0), hops=int(self.rng.integers(10)))
         self.timeline.append(Word(False))
         self.cycle += 1
 
@@ -349,6 +384,13 @@ class Run:
             for node in self.nodes:
                 node.ring_reset()
 
+    def ring_pulse(self):
+        """A ring reset of one ring cycle, while the operations after it go on."""
+        self.emit(RING_RESET, flags=3)
+        for node in self.nodes:
+            node.ring_reset()
+        self.ring_free = max(self.ring_free, self.cycle) + 6 * CORE_PER_RING
+
     def commit_in_traffic(self, hops_list, bcast=False):
         """A commit that lands while words are accepted: words from here to a safe bound are "don't care"."""
         start = self.cycle
@@ -357,6 +399,25 @@ class Run:
         self.write(0 if bcast else hops_list[0], COMMIT, 1, bcast=bcast, wait=False)
         self.dont_care_until = int(start + 2 * latest) + 1
         self.switch_at = (self.dont_care_until, hops_list)
+
+    def rate_change_in_traffic(self, locked=16, free=48):
+        """A commit of RATE while the host goes on sending valid words until it has read the new rate.
+
+        The locked words start a few cycles after the commit's data word enters the top's node, once ready has
+        fallen, and end well inside the drain of TILE_LATENCY + 4 cycles, so every one of them must be dropped,
+        and one that was taken would give symbols. The unlocked words after them may meet ready again, and the
+        gearbox, which the change has cleared, then drops their bits. An idle poll separates them from the
+        traffic at the new rate.
+        """
+        self.write(TOP_HOPS, COMMIT, 1, wait=False)
+        self.sent()
+        self.idle(3)
+        for _ in range(locked):
+            self.drop(lock=True)
+        for _ in range(free):
+            self.drop(lock=False, free=True)
+        self.settle_commits([TOP_HOPS])
+        self.wait_ready()
 
     def drain(self, timeout=2000):
         self.emit(DRAIN, data=self.segment, count=timeout)
@@ -388,7 +449,7 @@ class Run:
                               if not dont_care and symbol.data != symbol.sent)
         if self.flags & 1 and decision_errors:
             raise AssertionError(f"{self.name}: {decision_errors} symbols differ from the data sent")
-        assert len(self.ops) + 1 <= 4096 and len(self.words) <= 1024 and len(expect) <= 16384
+        assert len(self.ops) + 1 <= 4096 and len(self.words) <= 2048 and len(expect) <= 32768
 
         info = [FORMAT_VERSION, self.window, len(self.ops), len(self.words), len(expect), self.flags, accepted,
                 symbol_count]
@@ -416,7 +477,8 @@ class Run:
 
 @dataclasses.dataclass(frozen=True)
 class Fault:
-    """One wrong value inside the tile model: a lead-in range test, the last slicer, or a last-step branch."""
+    """One wrong value inside the tile model: a lead-in range test, the last slicer, a last-step branch, or one
+    factor of a branch metric's square."""
     kind: str
     step: int = 0
     chain: int = 0
@@ -468,6 +530,11 @@ def injected(fault, window, pairs):
         last = 2 + 4 * (window - 2) + 2 * fault.state + fault.source
         if fault.kind == "last_branch" and index == last and s - pairs[window - 3] == fault.option:
             metric = metric | 128 if fault.value else metric & 127
+        chosen = 2 + 4 * (fault.step - 1) + 2 * fault.state + fault.source
+        if fault.kind == "square_factor" and index == chosen and s - pairs[fault.step - 2] == fault.option:
+            error = sample - table[a][b] - h2 * LEVELS[s]
+            if abs(error) <= 31:
+                metric = (((error & ~1) * error) >> 2) & 0xFF
         return metric
 
     mlse_model.slicer_step = faulty_slicer
@@ -479,12 +546,12 @@ def injected(fault, window, pairs):
         mlse_model.branch_metric = branch_metric
 
 
-def sensitive(samples, cfg, fault, window):
-    """Whether the fault changes any decided bit or reliability of the window."""
+def sensitive(samples, cfg, fault, window, decisions=False):
+    """Whether the fault changes any decided bit or reliability of the window, or with decisions set any bit."""
     good = trace_window(samples, cfg, window)
 
     # A fault in the last step can only matter where the two survivors before it still differ in a decided step.
-    if fault.kind != "leadin":
+    if fault.kind in ("last_slicer", "last_branch"):
         states = [0, 1]
         for step in range(window - 2, lead_of(window) + 15, -1):
             states = [good["decisions"][step][state] for state in states]
@@ -493,7 +560,7 @@ def sensitive(samples, cfg, fault, window):
 
     with injected(fault, window, good["pairs"]):
         bad = trace_window(samples, cfg, window)
-    return bad["bits"] != good["bits"] or bad["rels"] != good["rels"]
+    return bad["bits"] != good["bits"] or (not decisions and bad["rels"] != good["rels"])
 
 
 # runs
@@ -505,7 +572,7 @@ def workload(window):
     run.drop()
     run.load(run.tile_configs())
     run.measure(True)
-    run.traffic(320)
+    run.traffic(FULL_LOAD_WORDS)
     run.measure(False)
     run.drain()
     return run
@@ -541,39 +608,58 @@ def idle_ring(window):
     return run
 
 
+def unlisted(register_map):
+    listed = [addr for addr, _, _, _, _ in register_map]
+    return [addr for addr in UNLISTED if addr not in listed]
+
+
 def ring_access(window):
     run = Run("ring_access", 104, window)
     last = LAST_TILE_HOPS
+    nodes = ((TOP_HOPS, TOP_MAP), (tile_hops(0), TILE_MAP), (last, TILE_MAP))
 
-    # identity and reset values
-    run.read(TOP_HOPS, NODE_ID)
-    run.read(tile_hops(0), NODE_ID)
-    run.read(last, NODE_ID)
-    run.read(TOP_HOPS, STATUS)
-    run.read(TOP_HOPS, LOADED)
-    run.read(TOP_HOPS, RATE)
-    run.read(TOP_HOPS, COMMIT)
-    for addr in (0x04, 0x05, 0x06, 0x07, 0x08, 0x10, 0x1F):
-        run.read(tile_hops(0), addr)
-    for addr in (0x01, 0x03, 0x09, 0x0F, 0x20, 0xFF):
-        run.read(last, addr)
-    run.read(TOP_HOPS, 0x05)
+    # every register's reset value, and unlisted addresses
+    for hops, register_map in nodes:
+        for addr, _, _, reset, _ in register_map:
+            assert run.register(hops, addr) == reset, f"ring_access: node {hops} address {addr:02x}"
+            run.read(hops, addr, wait=False)
+        for addr in unlisted(register_map):
+            run.read(hops, addr, wait=False)
 
-    # unused bits and read-only registers
+    # Every writable field at both extremes, then under two patterns written in opposite address orders, so
+    # that a write landing on a second register shows in one of them
+    for hops, register_map in nodes:
+        writable = [addr for addr, _, _, _, access in register_map if access == "RW"]
+        pattern = [(0x25 * (index + 1)) & 0xFF for index in range(len(writable))]
+        passes = ((writable, [0xFFFF] * len(writable)),
+                  (writable[::-1], pattern),
+                  (writable, [value ^ 0xFF for value in pattern]),
+                  (writable, [0x0000] * len(writable)))
+        for order, values in passes:
+            for addr, value in zip(order, values):
+                run.write(hops, addr, value, wait=False)
+            for addr in writable:
+                run.read(hops, addr, wait=False)
+
+    # read-only registers and unlisted addresses ignore writes of all ones
+    for hops, register_map in nodes:
+        for addr, _, _, _, access in register_map:
+            if access == "W1":
+                run.write(hops, addr, 0xFFFE, wait=False)
+            elif access != "RW":
+                run.write(hops, addr, 0xFFFF, wait=False)
+        for addr in unlisted(register_map):
+            run.write(hops, addr, 0xFFFF, wait=False)
+        for addr, _, _, _, _ in register_map:
+            run.read(hops, addr, wait=False)
+        for addr in unlisted(register_map):
+            run.read(hops, addr, wait=False)
+
+    # data bits above a field's width
     run.write(tile_hops(0), 0x04, 0xAB37)
     run.read(tile_hops(0), 0x04)
     run.write(last, 0x08, 0xFFF9)
     run.read(last, 0x08)
-    run.write(last, 0x1F, 0x1280)
-    run.read(last, 0x1F)
-    run.write(tile_hops(0), NODE_ID, 0x1234)
-    run.read(tile_hops(0), NODE_ID)
-    run.write(TOP_HOPS, LOADED, 0x00FF)
-    run.read(TOP_HOPS, LOADED)
-    run.write(TOP_HOPS, RATE, 0xFFFE)
-    run.read(TOP_HOPS, RATE)
-    run.write(last, 0x0C, 0x5555)
-    run.read(last, 0x0C)
 
     # broadcast write and read
     run.write(0, 0x05, 0x0035, bcast=True)
@@ -709,11 +795,19 @@ def ring_reset(window):
     run.read(TOP_HOPS, RATE)
     run.traffic(40)
 
-    # the ring works again
-    run.write_config([dataclasses.replace(third[0], h1=11)] + [TileConfig()] * (TILES - 1))
-    run.write(tile_hops(0), COMMIT, 1)
-    run.settle_commits([tile_hops(0)])
+    # the ring works again, and every tile's commit toggle is left set
+    fourth = run.tile_configs(h0=26, h1=11, h2=3, nl=[2, -2] * 8)
+    run.write_config(fourth)
+    run.commit_tiles()
     run.traffic(24)
+
+    # A ring reset of one ring cycle clears the toggle on the edge at which the reset ends, so each core side
+    # sees both fall in one cycle. Traffic must go on in the committed settings, not in the cleared shadows.
+    run.ring_pulse()
+    run.traffic(60)
+    run.read(tile_hops(0), 0x05)
+    run.read(LAST_TILE_HOPS, STATUS)
+    run.traffic(10)
     run.drain()
     return run
 
@@ -723,11 +817,10 @@ def rate_change(window):
     run.load(run.tile_configs())
     run.traffic(30)
 
-    # to half rate
-    run.idle(4)
+    # to half rate, with words sent through the change
     run.write(TOP_HOPS, RATE, 1)
-    run.commit_top()
-    run.wait_ready()
+    run.traffic(10)
+    run.rate_change_in_traffic()
     run.traffic(30)
 
     # ring reset at half rate, then a commit to a stopped tile
@@ -743,11 +836,10 @@ def rate_change(window):
     run.read(tile_hops(5), STATUS)
     run.traffic(20)
 
-    # back to full rate
-    run.idle(4)
+    # back to full rate, the same way
     run.write(TOP_HOPS, RATE, 0)
-    run.commit_top()
-    run.wait_ready()
+    run.traffic(10)
+    run.rate_change_in_traffic()
     run.poll(tile_hops(5), STATUS, PENDING, 0)
     run.read(tile_hops(5), STATUS)
     run.traffic(40)
@@ -839,8 +931,136 @@ def burst_edges(window):
     for _ in range(12):
         run.idle(int(run.rng.integers(1, 5)))
         run.traffic(int(run.rng.integers(1, 7)))
+    run.idle(2)
+    if window == TILE_BENCH_WINDOW:
+        tile_faults(run, window)
     run.drain()
     return run
+
+
+# The tile's own bench found windows for single faults inside a tile, mostly under register values outside the
+# supported range, at places that random traffic never reaches. Its datapath run holds them, each segment with
+# its settings, and its fault model tells which window meets which fault. Both are written for WINDOW 24. Its
+# branch fault squares the error with bit 0 cleared, where the place it stands for clears the bit in one factor
+# of the square alone. Those windows change no output of the top, so that fault is searched for here instead,
+# with the factor cleared, in held-symbol windows like those of window_edges.
+TILE_BENCH = pathlib.Path(__file__).resolve().parent.parent / "tests" / "tile_bench"
+TILE_DATAPATH = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "tile" / "datapath"
+TILE_FAULTS = (
+    dict(kind="leadin_pair", step=3, chain=3),
+    dict(kind="leadin_pair_low", step=0, chain=0),
+    dict(kind="leadin_sign_bit", step=0, chain=3),
+    dict(kind="leadin_product", step=2, chain=0),
+    dict(kind="leadin_range", step=2, chain=1),
+    dict(kind="compare_bit", step=3, state=1, variant=0),
+    dict(kind="pair_bit", step=22),
+)
+SQUARE_FAULT = Fault("square_factor", step=21, state=1, source=0, option=0)
+SQUARE_SETTINGS = TileConfig(h0=24, h1=-24, h2=4, noise_scale=40, offset=4)
+FAULT_WINDOWS = 2
+TILE_BENCH_WINDOW = 24
+
+
+def tile_bench_segments(window):
+    """Settings and windows of the tile bench's datapath run, with the faults that each window meets."""
+    spec = importlib.util.spec_from_file_location("tile_bench_cases", TILE_BENCH / "gen_cases.py")
+    tile_bench = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(tile_bench)
+    faults = [tile_bench.Fault(**settings) for settings in TILE_FAULTS]
+
+    def values(name):
+        return [int(line, 16) for line in (TILE_DATAPATH / name).read_text().splitlines()[1:]]
+
+    def signed_bytes(value, count):
+        return [mlse_model.to_signed(value >> (8 * index)) for index in range(count)]
+
+    windows = values("window.hex")
+    segments = []
+    for packed, plan in zip(values("config.hex"), values("plan.hex")):
+        registers = signed_bytes(packed, 21)
+        cfg = TileConfig(h0=registers[0], h1=registers[1], h2=registers[2], noise_scale=registers[3] & 0xFF,
+                         offset=registers[4] & 0xF, nl=registers[5:])
+        count = plan & 0xFFFF
+        chosen = []
+        for value in windows[:count]:
+            samples = signed_bytes(value, window)
+            expected = decide_window(samples, cfg, window)
+            met = {index for index, fault in enumerate(faults)
+                   if tile_bench.faulty_trace(samples, cfg, fault) != expected}
+            if met:
+                chosen.append((samples, met))
+        windows = windows[count:]
+        if chosen:
+            segments.append((cfg, chosen[:FAULT_WINDOWS]))
+    return segments
+
+
+def square_windows(run, window):
+    """Held-symbol windows in which one factor of a step's square with bit 0 cleared changes a decided bit."""
+    channel = Channel(SQUARE_SETTINGS.h0, SQUARE_SETTINGS.h1, SQUARE_SETTINGS.h2, list(SQUARE_SETTINGS.nl),
+                      sigma=1.0, seed=int(run.rng.integers(1 << 31)))
+    chosen = []
+    for _ in range(40000):
+        samples = [int(value) for value in equal_runs(run.rng, channel, window)[1]]
+        if sensitive(samples, SQUARE_SETTINGS, SQUARE_FAULT, window, decisions=True):
+            chosen.append((samples, {len(TILE_FAULTS)}))
+            if len(chosen) == FAULT_WINDOWS:
+                return SQUARE_SETTINGS, chosen
+    raise RuntimeError(f"burst_edges: no window found for {SQUARE_FAULT}")
+
+
+def tile_faults(run, window):
+    """The tile bench faults and the square fault, each in two windows, every tile with its own settings."""
+    segments = tile_bench_segments(window)
+    met = [0] * len(TILE_FAULTS)
+    picked = []
+
+    # take the segment that adds most toward two windows of every fault, until none adds any
+    while True:
+        def gain(segment):
+            return sum(1 for index in range(len(TILE_FAULTS))
+                       if met[index] < FAULT_WINDOWS and any(index in faults for _, faults in segment[1]))
+        remaining = [segment for segment in segments if segment not in picked]
+        best = max(remaining, key=gain, default=None)
+        if best is None or gain(best) == 0:
+            break
+        picked.append(best)
+        for index in range(len(TILE_FAULTS)):
+            met[index] += sum(1 for _, faults in best[1] if index in faults)
+    assert all(met), f"burst_edges: faults {[index for index, count in enumerate(met) if not count]} have no window"
+    picked.append(square_windows(run, window))
+
+    # Neighbouring windows share samples, so the words take turns: odd tiles, then tiles 2, 4 and 6, then tile 0,
+    # whose lead-in lies in the word before.
+    lead = lead_of(window)
+    turns = ((1, 3, 5, 7), (2, 4, 6), (0,))
+    for first in range(0, len(picked), TILES):
+        group = picked[first:first + TILES]
+        configs = [cfg for cfg, _ in group] + [group[0][0]] * (TILES - len(group))
+        run.write_config(configs)
+        run.commit_tiles()
+        words = 3 * FAULT_WINDOWS
+        samples = [int(value) for value in run.rng.integers(-128, 128, size=WORD_SAMPLES * words)]
+        symbols = [int(value) for value in run.rng.integers(4, size=WORD_SAMPLES * words)]
+        for word in range(words):
+            for tile in turns[word % 3]:
+                chosen = group[tile][1] if tile < len(group) else []
+                if word // 3 < len(chosen):
+                    start = WORD_SAMPLES * word + 16 * tile - lead
+                    samples[start:start + window] = chosen[word // 3][0]
+        for word in range(words):
+            part = slice(WORD_SAMPLES * word, WORD_SAMPLES * (word + 1))
+            run.accept(word=(symbols[part], samples[part]))
+        run.idle(2)
+
+
+def equal_runs(generator, channel, window):
+    """One symbol held for all but the last six steps, which take random samples."""
+    held = int(generator.integers(4))
+    symbols = [held] * (window - 6) + [int(value) for value in generator.integers(4, size=6)]
+    samples = list(channel.samples(symbols))
+    samples[window - 6:] = [int(value) for value in generator.integers(-80, 81, size=6)]
+    return symbols, samples
 
 
 def window_edges(window):
@@ -856,15 +1076,11 @@ def window_edges(window):
     def channel_window(generator, channel):
         return channel.transmit(window)
 
-    def equal_runs(generator, channel):
-        held = int(generator.integers(4))
-        symbols = [held] * (window - 6) + [int(value) for value in generator.integers(4, size=6)]
-        samples = list(channel.samples(symbols))
-        samples[window - 6:] = [int(value) for value in generator.integers(-80, 81, size=6)]
-        return symbols, samples
+    def held_window(generator, channel):
+        return equal_runs(generator, channel, window)
 
     blocks = ((dict(h0=16, h1=8, h2=16, nl=[0] * 16), 6.0, leadin, channel_window),
-              (dict(h0=24, h1=-24, h2=4, nl=[0] * 16), 1.0, last, equal_runs))
+              (dict(h0=24, h1=-24, h2=4, nl=[0] * 16), 1.0, last, held_window))
     found = 0
     wanted = 0
     for taps, sigma, block_faults, draw in blocks:

@@ -8,8 +8,8 @@ module mlse_top_tb;
   localparam int RING_RESET_SETTLE = 6;
   localparam int RING_QUEUE = 4096;
   localparam int MAX_OPS = 4096;
-  localparam int MAX_WORDS = 1024;
-  localparam int MAX_EXPECT = 16384;
+  localparam int MAX_WORDS = 2048;
+  localparam int MAX_EXPECT = 32768;
   localparam int MAX_SEGMENTS = 256;
   localparam int MAX_REPORTS = 20;
   localparam int MAX_ERRORS = 200;
@@ -21,6 +21,7 @@ module mlse_top_tb;
   localparam logic [7:0] OP_READ = 8'h11;
   localparam logic [7:0] OP_POLL = 8'h12;
   localparam logic [7:0] OP_RAW = 8'h13;
+  localparam logic [7:0] OP_SENT = 8'h14;
   localparam logic [7:0] OP_CORE_RESET = 8'h20;
   localparam logic [7:0] OP_RING_RESET = 8'h21;
   localparam logic [7:0] OP_DRAIN = 8'h30;
@@ -345,14 +346,26 @@ module mlse_top_tb;
   bit read_pending;
   int ring_reset_edges;
 
+  // Reads that do not wait, checked when their data word comes back
+  bit queued_read [0:RING_QUEUE-1];
+  logic [3:0] queued_hops [0:RING_QUEUE-1];
+  logic [7:0] queued_addr [0:RING_QUEUE-1];
+  logic [15:0] queued_value [0:RING_QUEUE-1];
+  logic [15:0] queued_mask [0:RING_QUEUE-1];
+  int queued_checked;
+
   initial begin
     for (int i = 0; i < RING_DEPTH; i++) begin
       flight[i] = '0;
       flight[i].loose = 1'b1;
     end
+    for (int i = 0; i < RING_QUEUE; i++) begin
+      queued_read[i] = 1'b0;
+    end
     read_pending = 1'b0;
     ring_reset_edges = 0;
     ring_done = 0;
+    queued_checked = 0;
   end
 
   always @(posedge ring_clk) begin
@@ -448,8 +461,23 @@ module mlse_top_tb;
     if (slot.last) begin
       ring_result[slot.item % RING_QUEUE] = got;
       ring_done = slot.item + 1;
+      check_queued_read(slot.item % RING_QUEUE, got);
     end
   end
+
+  task automatic check_queued_read(input int slot, input ring_word_t got);
+    if (!queued_read[slot]) begin
+      return;
+    end
+    queued_read[slot] = 1'b0;
+    queued_checked++;
+    if (got.valid !== 1'b1 || got.sof !== 1'b0
+        || (got.data & queued_mask[slot]) !== (queued_value[slot] & queued_mask[slot])) begin
+      report($sformatf("read of node %0d address %02h: expected %04h under mask %04h, got valid %b sof %b data %04h",
+                       queued_hops[slot], queued_addr[slot], queued_value[slot], queued_mask[slot], got.valid,
+                       got.sof, got.data));
+    end
+  endtask
 
   // Wait for an item to come back; returns what came back in place of its last word
   task automatic ring_wait(input int item, output ring_word_t got, output bit timed_out);
@@ -585,6 +613,54 @@ module mlse_top_tb;
       lanes = $countones(fec_valid);
       for (int k = 0; k < lanes; k++) begin
         check_symbol(fec_data[10*k +: 10], fec_min_rel[4*k +: 4], fec_weak_idx[4*k +: 4], k, core_cycle + 1);
+      end
+    end
+  end
+
+  // Steady traffic window
+  // It opens at the first core edge that samples a word while symbols leave, so that every pipeline stage holds
+  // a valid word, and closes at the first edge after it that lacks either. The power harness takes the same
+  // two events, so its window and the figures printed here are one.
+  localparam int FULL_LOAD_CYCLES = 1000;
+
+  event traffic_window_opens;
+  event traffic_window_closes;
+  bit traffic_window_open;
+  bit traffic_window_done;
+  realtime traffic_from_ns;
+  realtime traffic_to_ns;
+  int traffic_cycles;
+
+  initial begin
+    traffic_window_open = 1'b0;
+    traffic_window_done = 1'b0;
+    traffic_cycles = 0;
+  end
+
+  always @(posedge core_clk) begin
+    bit busy;
+    busy = (eq_valid === 1'b1) && (fec_valid[0] === 1'b1);
+    if (core_checks_on && run_loaded && !traffic_window_done && core_rst_n === 1'b1) begin
+      if (!traffic_window_open && busy) begin
+        traffic_window_open = 1'b1;
+        traffic_from_ns = $realtime;
+        traffic_cycles = 1;
+        if (measure_run) begin
+          $display("FIGURE full_load_from_ns %0.3f", traffic_from_ns);
+        end
+        -> traffic_window_opens;
+      end else if (traffic_window_open && busy) begin
+        traffic_cycles++;
+      end else if (traffic_window_open) begin
+        traffic_window_done = 1'b1;
+        traffic_to_ns = $realtime;
+        $display("%s: steady traffic from %0.3f ns to %0.3f ns, %0d core cycles", run_name, traffic_from_ns,
+                 traffic_to_ns, traffic_cycles);
+        if (measure_run) begin
+          $display("FIGURE full_load_to_ns %0.3f", traffic_to_ns);
+          $display("FIGURE full_load_cycles %0d", traffic_cycles);
+        end
+        -> traffic_window_closes;
       end
     end
   end
@@ -819,6 +895,17 @@ module mlse_top_tb;
       end
       OP_READ: begin
         item = ring_push(ring_header(2'd2, flags[0], hops, addr), ring_data(data), 1'b1);
+        if (flags[1]) begin
+          if (op_index == 0 || op_mem[op_index - 1][95:88] != OP_READ || !op_mem[op_index - 1][81]) begin
+            $display("%s: reading registers without waiting, first node %0d address %02h", run_name, hops, addr);
+          end
+          queued_read[item % RING_QUEUE] = 1'b1;
+          queued_hops[item % RING_QUEUE] = hops;
+          queued_addr[item % RING_QUEUE] = addr;
+          queued_value[item % RING_QUEUE] = value;
+          queued_mask[item % RING_QUEUE] = mask;
+          return;
+        end
         drive_idle();
         ring_wait(item, got, timed_out);
         if (!timed_out && (got.valid !== 1'b1 || got.sof !== 1'b0 || (got.data & mask) !== (value & mask))) begin
@@ -909,6 +996,9 @@ module mlse_top_tb;
       report($sformatf("%0d words accepted and %0d lines taken, info.hex gives %0d and %0d", accepted_count,
                        word_next, accept_total, word_lines));
     end
+    if (queued_checked > 0) begin
+      $display("%s: %0d reads checked without waiting", run_name, queued_checked);
+    end
     if (!exact_decisions) begin
       $display("%s: %0d decision errors among the checked symbols", run_name, decision_errors);
     end
@@ -979,6 +1069,21 @@ module mlse_top_tb;
     if (worst > WINDOW + 14) begin
       report($sformatf("latency of %0d cycles is above WINDOW + 14 = %0d", worst, WINDOW + 14));
     end
+    if (!traffic_window_done) begin
+      report("the steady full-load window never closed");
+    end else if (traffic_cycles < FULL_LOAD_CYCLES) begin
+      report($sformatf("the steady full-load window lasts %0d core cycles, fewer than %0d", traffic_cycles,
+                       FULL_LOAD_CYCLES));
+    end
+  endtask
+
+  // A ring reset that the pin holds for exactly one rising ring edge, while the operations go on
+  task automatic ring_reset_pulse();
+    ring_rst_n = 1'b0;
+    $display("%s: ring reset pulse at ring cycle %0d", run_name, ring_cycle);
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
   endtask
 
   // Operation interpreter
@@ -1046,12 +1151,15 @@ module mlse_top_tb;
       flags = op[87:80];
       case (op_code)
         OP_ACCEPT, OP_DROP: begin
-          if (op_index == 0 || op_mem[op_index - 1][95:88] != op_code) begin
+          if (op_index == 0 || op_mem[op_index - 1][95:88] != op_code
+              || (op_code == OP_DROP && op_mem[op_index - 1][81] != flags[1])) begin
             if (op_code == OP_ACCEPT) begin
               $display("%s: driving words from word %0d, lock %b phase %0d", run_name, accepted_count, flags[0],
                        op[75:72]);
+            end else if (flags[1]) begin
+              $display("%s: driving words that may be accepted, lock %b", run_name, flags[0]);
             end else begin
-              $display("%s: driving words that must be dropped", run_name);
+              $display("%s: driving words that must be dropped, lock %b", run_name, flags[0]);
             end
           end
           if (word_next >= word_lines) begin
@@ -1081,12 +1189,23 @@ module mlse_top_tb;
           core_reset_level = !flags[0];
         end
         OP_RING_RESET: begin
-          ring_rst_n = !flags[0];
-          if (flags[0]) begin
-            $display("%s: ring reset asserted at ring cycle %0d", run_name, ring_cycle);
+          if (flags[1]) begin
+            fork
+              ring_reset_pulse();
+            join_none
           end else begin
-            $display("%s: ring reset released at ring cycle %0d", run_name, ring_cycle);
+            ring_rst_n = !flags[0];
+            if (flags[0]) begin
+              $display("%s: ring reset asserted at ring cycle %0d", run_name, ring_cycle);
+            end else begin
+              $display("%s: ring reset released at ring cycle %0d", run_name, ring_cycle);
+            end
           end
+        end
+        OP_SENT: begin
+          drive_idle();
+          wait (queue_head == queue_tail);
+          $display("%s: every ring word sent by ring cycle %0d, core cycle %0d", run_name, ring_cycle, core_cycle);
         end
         OP_DRAIN: do_drain(int'(op[63:48]), int'(op[15:0]));
         OP_MEASURE: begin
