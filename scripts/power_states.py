@@ -15,6 +15,7 @@ STATES = {
     "half_rate": "traffic",
     "idle_ring": "ring",
 }
+FULL_LOAD_STATE = "workload"
 PERIOD_NS = 1.205
 TILE_COUNT = 8
 # Two tiles run as netlists, and each stands for its group: tile 0 for tiles 0 to 3, which run at both
@@ -149,6 +150,18 @@ def simulate(arguments, file_list, state):
         fail("the %s run on the netlists reported an error before the window closed: %s" % (state, errors[0]))
     window = (float(opens.group(1)), float(closes.group(1)), int(closes.group(2)))
     say("%s: window %.3f to %.3f ns, %d core cycles" % (state, *window))
+
+    # hold the full-load window to the one that sign-off reads from the bench
+    if state == FULL_LOAD_STATE:
+        figures = dict(re.findall(r"^FIGURE (full_load_\w+) (\S+)$", text, re.M))
+        names = ("full_load_from_ns", "full_load_to_ns", "full_load_cycles")
+        if any(name not in figures for name in names):
+            fail("cannot run: the %s run printed no full-load figures, see %s" % (state, log))
+        bench = (float(figures[names[0]]), float(figures[names[1]]), int(figures[names[2]]))
+        if abs(bench[0] - window[0]) > 0.0005 or abs(bench[1] - window[1]) > 0.0005 or bench[2] != window[2]:
+            fail("the %s window differs from the bench's figures full_load_from_ns %s, full_load_to_ns %s and "
+                 "full_load_cycles %s" % (state, *bench))
+        say("%s: the window is the bench's full-load window" % state)
     return dump, window
 
 
