@@ -8,7 +8,7 @@ top=mlse_top_tb
 filelist=tb/mlse_top_tb.f
 period_ns=1.205
 seed=${SEED:-1}
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 logs=$out/logs
 mkdir -p "$logs"
 
