@@ -53,14 +53,15 @@ foreach mode {func shift} {
 set_mode func
 
 # repair setup, then hold at both corners and in both modes
-# Hold keeps 3 ps in hand for extraction, which read the worst hold within 1 ps of the global-route estimate.
+# Hold aims 10 ps past zero at the endpoints that miss, for extraction, which moved endpoints by up to 8 ps from
+# this stage's estimate, and leaves the endpoints that meet that alone.
 # The ports need the most: their delays count from the mean clock arrival, with no credit for the tree that
 # they share with the registers, so the 5% derates on some 500 ps of latency fall on them whole. Hold repair
 # gets the LVT delay cells, which the bar on xp cells keeps from every other step, so that each port takes one
 # or two cells rather than six buffers.
 repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 {*}$hold_repair_options
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # legalize

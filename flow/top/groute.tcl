@@ -40,7 +40,7 @@ global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 {*}$hold_repair_options
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 detailed_placement
 check_placement -verbose

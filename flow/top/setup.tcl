@@ -77,7 +77,9 @@ proc bar_cells {} {
 }
 
 # settings of the router in use
-# tools/ keeps what only one router understands, and the make include names the file.
+# tools/ keeps what only one router understands, and the make include names the file. Options that only one
+# router's hold repair takes reach the stages through hold_repair_options.
+set hold_repair_options {}
 proc router_settings {} {
     if {[info exists ::env(ROUTER_SETTINGS)]} { source $::env(ROUTER_SETTINGS) }
 }
