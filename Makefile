@@ -50,8 +50,10 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def flow/common/gds.py
 	    -rd lefs="$(TILE_LEFS)" -rd cells="$(TILE_CELL_GDS)" 2>&1 | tee $(TILE_BUILD)/6_final_gds.log
 
 # tile sign-off, the whole run
+# A whole run records its figures in runs/signoff.csv; add --release to SIGNOFF_FLAGS for the release bars.
+SIGNOFF_FLAGS ?= --record
 signoff-tile: $(TILE_BUILD)/6_final.gds
-	signoff run signoff/mlse_tile.toml -j $(THREADS) --out build/signoff/mlse_tile
+	signoff run signoff/mlse_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mlse_tile
 
 check-floorplan-tile: $(TILE_BUILD)/5_place.odb
 	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/5_place.def --settings flow/tile/settings.tcl
@@ -118,13 +120,15 @@ ci-flow:
 
 # the whole sign-off
 # Both levels from the sources to GDS, the sign-off command on each, the tile first because the top's levels
-# check reads the tile's report, then the project's own checks of what the command does not judge.
+# check reads the tile's report, then the project's own checks of what the command does not judge. The top's flow
+# needs only the tile's views, so it runs beside the tile's sign-off.
 .PHONY: signoff signoff-top
 signoff-top: build/mlse_top/6_final.gds
-	signoff run signoff/mlse_top.toml -j $(THREADS) --out build/signoff/mlse_top
+	signoff run signoff/mlse_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mlse_top
 
 signoff:
-	$(MAKE) --no-print-directory views-tile signoff-tile
+	$(MAKE) --no-print-directory views-tile gds-tile
+	$(MAKE) --no-print-directory -j2 signoff-tile gds-top TOP_THREADS=6
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory check-targets
 	scripts/check_unknown_outputs.sh
