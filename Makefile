@@ -25,7 +25,7 @@ include tools/flow.mk
 
 .PHONY: synth-trials-tile synth-tile floorplan-tile pdn-tile scan-tile place-tile
 .PHONY: cts-tile groute-tile route-tile gds-tile views-tile signoff-tile
-.PHONY: check-floorplan-tile check-constraints-tile early-tile equivalence-tile ci-tile
+.PHONY: check-floorplan-tile check-constraints-tile early-tile equivalence-tile check-crossing-ends-tile ci-tile
 
 synth-tile: $(TILE_BUILD)/1_synth.v
 synth-trials-tile: $(TRIAL_NETLISTS)
@@ -65,7 +65,13 @@ early-tile: $(TILE_BUILD)/5_place.odb
 
 equivalence-tile: $(TILE_BUILD)/equivalence/pass
 
-ci-tile: place-tile check-constraints-tile check-floorplan-tile early-tile equivalence-tile
+# The shift constraints lift hold on the registers that end a path between the trees, which holds only while each
+# of them is a scan flop that scan_en switches to its scan input.
+CROSSING_NETLIST ?= $(TILE_BUILD)/5_place.v
+check-crossing-ends-tile: $(CROSSING_NETLIST)
+	python3 scripts/check_crossing_ends.py --netlist $(CROSSING_NETLIST)
+
+ci-tile: place-tile check-constraints-tile check-floorplan-tile check-crossing-ends-tile early-tile equivalence-tile
 
 # layout pictures
 # Each picture is drawn from the newest DEF of its level; run records keep copies of the ones they discuss.
@@ -84,7 +90,7 @@ images:
 # checks that need only the sources
 .PHONY: test-model test-units bench function-top function-tile ci signoff-early
 test-model:
-	python3 -m pytest -q tests/model
+	python3 -m pytest -q tests/model tests/crossings
 
 test-units:
 	tests/unit/ring/run.sh
@@ -131,6 +137,7 @@ signoff:
 	$(MAKE) --no-print-directory -j2 signoff-tile gds-top TOP_THREADS=6
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory check-targets
+	$(MAKE) --no-print-directory check-crossing-ends-tile CROSSING_NETLIST=$(TILE_BUILD)/6_final.v
 	scripts/check_unknown_outputs.sh
 	scripts/scan_shift.sh mlse_tile
 	scripts/scan_shift.sh mlse_top

@@ -6,12 +6,6 @@ create_clock -name scan_clk -period 10000 [get_ports {core_clk ring_clk}]
 set_clock_uncertainty -setup 36 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# ring tree offset
-# In shift mode the top's ring tree reaches the ring_clk pin 80 to 115 ps after its core tree reaches core_clk.
-# The ring side is timed 150 ps late, so hold repair covers the synchronizer paths from the core side into the
-# ring side. The other direction gains that much here, and flat timing across both levels judges it.
-set_clock_latency -source 150 [get_ports ring_clk]
-
 # Hold the flops in shift and every clock gate open through its test enable.
 set_case_analysis 1 [get_ports scan_en]
 
@@ -36,3 +30,12 @@ set_input_delay {*}$scan -max 6000 $inputs
 set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max 6000 $outputs
 set_output_delay {*}$scan -min 0 $outputs
+
+# crossings between the trees
+source constraints/mlse_tile.crossings.tcl
+
+# The top delivers scan_clk to core_clk and ring_clk up to about 120 ps apart, in either direction from one tile
+# to the next. Every register that ends a path between the two trees is a scan flop, which takes its scan input
+# while scan_en is high, so in this mode no such register captures its functional input and the hold check on
+# that input does not apply. scripts/check_crossing_ends.py proves each one a scan flop enabled by scan_en.
+set_false_path -hold -to [get_pins [lmap register $tile_crossing_ends { string cat $register /D }]]

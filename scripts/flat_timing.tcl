@@ -54,6 +54,16 @@ foreach sdc $::env(FLAT_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# apply each tile's own shift-mode exception, which its constraints state relative to the tile
+if {$mode eq "shift"} {
+    source constraints/mlse_tile.crossings.tcl
+    foreach tile $tiles {
+        set ends [get_pins [lmap register $tile_crossing_ends { string cat $tile / $register /D }]]
+        puts "flat_timing: $tile has [llength $ends] registers that end a path between its trees"
+        set_false_path -hold -to $ends
+    }
+}
+
 # report the worst path of each group
 # Port paths get groups of their own, because their budgets count from the mean clock arrival, which moves
 # when the tiles' registers join the top's. Each level's own sign-off judges its ports.
