@@ -423,18 +423,15 @@ sign-off's follow them. Run records are in ``runs/``.
 Open points
 -----------
 
-- The hold cells on the input ports, some 4,000 of the top's delay cells, follow from the derates on the whole
-  latency of the core tree. A tree with less latency would need fewer.
+- The input ports need most of the top's delay cells: their budgets count from the mean clock arrival, with no
+  credit for the tree that the reference register shares with the capturing one (run top_011). Hold repair now
+  mends only the endpoints that miss, where it had also padded those that met its margin.
 - The M7 straps next to a tile's left edge overlap the ends of the tile's M6 straps by 2 nm, where the grid gets
   no via and warns. It does no harm to the grid, and sign-off's decks judge it.
-- In shift mode both trees carry ``scan_clk`` from the left edge, and inside each tile they meet at the
-  synchronizers between its core and ring registers. The two trees share only the scan_clk trunk, some 85 ps, so the
-  5% derates on the rest of about 550 ps at FF cost some 55 ps of hold in each direction. At the tile pins the ring
-  tree now arrives 24 to 68 ps after the core tree (middle of early and late, FF), and flat timing misses hold by up
-  to 72 ps from a tile's core registers to its ring-side synchronizers. Balancing the trees at the top would move the
-  miss to the other direction, because the ring-to-core synchronizers have the same short data paths. Hold delay on
-  those paths inside the tile, or a written hold exception on the synchronizers' first stages in shift mode, where
-  no flop takes its functional input, is left to decide.
-- The static drop passes sign-off at the workload's mean power (1.10% VDD, 1.43% VSS), but scaled to 1.25 times
-  full load it is several times the top's 1.6%. Twice the metal on M8 and M9, or twice the M7 straps, each took only
-  a fifth to a quarter off the drop (run top_008), so no single layer holds the cut that full load asks for.
+- In shift mode both trees carry ``scan_clk`` from the left edge and meet inside each tile. The offset between them
+  at a tile's pins changes sign from tile to tile (the core tree reaches tile 7 behind its clock gate about 60 ps
+  after the ring tree, while tiles 0 to 3 see the ring tree later), so no single budget in the tile covers it. The
+  tile's shift constraints lift hold on the functional inputs of the registers that end those paths, which are scan
+  flops on ``scan_en`` (``doc/plan.rst``, Clocks, resets and modes).
+- The grid is sized for full load (run top_012). The right end of the right leg lies 53 um beyond the last bump
+  column, so the top's cells at the top of that leg see the top's worst VSS drop.

@@ -330,6 +330,15 @@ The modes are ``func`` (``test_mode`` 0, ``scan_en`` 0) and ``shift`` (``test_mo
 two clock muxes in the top put ``scan_clk`` on the core and ring trees, and every clock gate's test enable is
 ``scan_en``. The tile has no clock mux, so its ``core_clk`` and ``ring_clk`` pins carry ``scan_clk`` in shift mode.
 
+In shift mode the two trees reach a tile from separate muxes and meet inside it at the registers that end a
+crossing: the synchronizers' first stages and the active configuration registers that copy the shadows. The top
+delivers the two trees to a tile up to about 120 ps apart, in either direction from one tile to the next (runs
+flat_001 and flat_002). Every such register is a scan flop, and with ``scan_en`` high it takes its scan input, so no
+register captures its functional input in shift mode. The tile's shift constraints therefore lift the hold check on
+the functional input of exactly those registers (``constraints/mlse_tile.crossings.tcl``), and
+``make check-crossing-ends-tile`` proves on the netlist that each of them is a scan flop whose enable is
+``scan_en``. Only the shift itself is timed in that mode, and capture cycles are not specified.
+
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low. Each passes a two-flop synchronizer in the top and
 reaches the flops as a synchronous reset through a register pipeline to the tiles, because ASAP7's scan flops have
 no asynchronous reset. Only control state is reset, and datapath flops have no reset. What each reset does alone is
