@@ -53,7 +53,7 @@ def level_drops(path, name):
     if not power:
         raise ValueError("%s gives no power_mw, so its drop cannot be scaled" % path)
     macros = figure(report.get("figures", {}), "macro_power_mw") or 0.0
-    print("  at %.3f mW, the sign-off workload's mean power, %.3f mW of it in macros" % (power, macros))
+    print("  at %.3f mW, the power of the sign-off window, %.3f mW of it in macros" % (power, macros))
     return drops, power, macros
 
 
@@ -91,8 +91,9 @@ def main():
         sys.exit(1)
 
     # scale each level to full load
-    # Sign-off takes the mean power of its whole workload run, configuration included, and a resistive grid's
-    # drop grows in proportion to its current. The top's run counts each tile at the tile's own run's power.
+    # Sign-off judges the workload's full-load window, so the scale comes out near 1; it corrects the small
+    # difference from the power states' own reading, since a resistive grid's drop grows with its current. The top's
+    # run counts each tile at the tile's own run's power.
     tile_scale = tile_full / tile_power
     top_scale = block_full / top_power
     print("full load: tile %.3f mW (%.2f times its sign-off power), block %.3f mW (%.2f times the top's)" % (

@@ -101,3 +101,10 @@ reason = "the active registers copy the shadows only after the commit toggle has
 top = "mlse_tile_tb"
 files = ["tb/models/ICGx1_ASAP7_75t_L.v", "tests/tile_bench/mlse_tile_tb.sv"]
 plusargs = ["+test=datapath", "+test=resets", "+test=traffic"]
+
+[power]
+mode = "func"
+# Power and drop are judged over the workload run's steady full load, every tile deciding at full rate, which the
+# bench marks with these two figures.
+from_ns = "full_load_from_ns"
+to_ns = "full_load_to_ns"

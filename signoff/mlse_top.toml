@@ -106,6 +106,10 @@ reason = "the flow swaps in scan flops and stitches the chains after the floorpl
 
 [power]
 mode = "func"
+# Power and drop are judged over the workload run's steady full load, every tile deciding at full rate, which the
+# bench marks with these two figures.
+from_ns = "full_load_from_ns"
+to_ns = "full_load_to_ns"
 
 # coverage exclusions, each for code that no input reaches
 [[coverage.exclude]]
