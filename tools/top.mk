@@ -36,5 +36,8 @@ $(TOP_BUILD)/6_3_fill.odb: $(TOP_BUILD)/6_2_groute.odb flow/top/fill.tcl $(TOP_S
 $(TOP_BUILD)/6_4_route.odb: $(TOP_BUILD)/6_3_fill.odb flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_SDC)
 	$(TOP_ENV_CORNERS) $(ROUTER) -exit flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/6_4_route.log
 
-$(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_4_route.odb flow/top/final.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+$(TOP_BUILD)/6_5_eco.odb: $(TOP_BUILD)/6_4_route.odb flow/top/eco.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(TOP_ENV_CORNERS) $(ROUTER) -exit flow/top/eco.tcl 2>&1 | tee $(TOP_BUILD)/6_5_eco.log
+
+$(TOP_BUILD)/6_final.def: $(TOP_BUILD)/6_5_eco.odb flow/top/final.tcl $(TOP_SCRIPTS) $(TOP_SDC)
 	$(TOP_ENV_CORNERS) $(ROUTER) -exit flow/top/final.tcl 2>&1 | tee $(TOP_BUILD)/6_final.log
