@@ -331,6 +331,10 @@ with the same content reruns nothing.
      - ``route.tcl``
      - ``6_4_route``
      - detailed route and the antenna check
+   * - ``eco-top``
+     - ``eco.tcl``
+     - ``6_5_eco``
+     - hold repair on the extracted wires, with every other cell locked, and the changed nets routed again
    * - ``final-top``
      - ``final.tcl``
      - ``6_final``

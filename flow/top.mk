@@ -42,7 +42,7 @@ TOP_ENV_CORNERS := $(TOP_ENV) TOP_CORNERS="SS FF"
 
 include tools/top.mk
 
-.PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top groute-top fill-top route-top final-top gds-top
+.PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top groute-top fill-top route-top eco-top final-top gds-top
 .PHONY: ci-top-early
 
 synth-top: $(TOP_BUILD)/1_synth.v
@@ -54,6 +54,7 @@ cts-top: $(TOP_BUILD)/6_1_cts.odb
 groute-top: $(TOP_BUILD)/6_2_groute.odb
 fill-top: $(TOP_BUILD)/6_3_fill.odb
 route-top: $(TOP_BUILD)/6_4_route.odb
+eco-top: $(TOP_BUILD)/6_5_eco.odb
 final-top: $(TOP_BUILD)/6_final.def
 gds-top: $(TOP_BUILD)/6_final.gds
 

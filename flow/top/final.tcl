@@ -1,7 +1,7 @@
 # Top final views and reports
 
 source [file dirname [info script]]/setup.tcl
-read_db $build/6_4_route.odb
+read_db $build/6_5_eco.odb
 
 # views for sign-off and hand-off
 # The database and DEF are written before extraction, which drops the router's patches.
