@@ -17,7 +17,6 @@ from channel import Channel  # noqa: E402
 from mlse_model import (HALF_TILES, LEVELS, TILES, WORD_SAMPLES, Clear, TileConfig, Word, decide_window,  # noqa: E402
                         lead_of, run_stream, trace_window)
 
-
 FORMAT_VERSION = 1
 CORE_PERIOD_NS = 1.205
 RING_PERIOD_NS = 10.0
@@ -59,8 +58,8 @@ TILE_RESET = TileConfig().registers()
 WIDE_NOISE_SCALES = (0, 16, 40, 100, 255, 7, 64, 130)
 WIDE_OFFSETS = (4, 8, 13, 2, 7, 12, 0, 15)
 
-# The steady full-load window opens when the first word's symbols leave, about 37 cycles after it enters, and
-# closes with the last word.
+# The steady full-load window opens when the first word's symbols leave, 36 cycles after it enters, and closes
+# with the last word.
 FULL_LOAD_WORDS = 1100
 
 TOP_HOPS = 0
