@@ -47,7 +47,8 @@ of the path metrics. The bench checks these in every run:
   unknown after reset, and that ``fec_valid`` is low from eight cycles into a core reset,
 - that every ring word comes back on ``ring_out`` nine ring cycles later, a header with ``hops`` less nine, the data
   word of a taken read as a known value, and an idle word as zero,
-- the expected value of every ``READ`` and ``POLL``, and the number of accepted words,
+- the expected value of every ``READ`` and ``POLL``, and the number of accepted words. A read that does not wait
+  is checked when its data word comes back,
 - a watchdog sized from the run's operations.
 
 .. list-table::
@@ -57,8 +58,9 @@ of the path metrics. The bench checks these in every run:
    * - run
      - what it drives and checks beyond the above
    * - ``workload``
-     - 320 back-to-back words at full rate with noise (sigma 3). Measures throughput over whole five-word periods and the worst latency in continuous traffic, and gives the
-       activity for power. Two words before the first commit must be dropped.
+     - 1,100 back-to-back words at full rate with noise (sigma 3). Measures throughput over whole five-word
+       periods, the worst latency in continuous traffic and the full-load window (below), which must last at least
+       1,000 core cycles, and gives the activity for power. Two words before the first commit must be dropped.
    * - ``half_rate``
      - Half rate from the first commit: 64-sample words, gaps of one to three cycles, a one-word burst and a phase
        slip of seven bits.
@@ -66,7 +68,7 @@ of the path metrics. The bench checks these in every run:
      - No traffic. 48 writes of random values to random registers of random tiles, each read back through the
        masks of the register map, with the top's ``STATUS`` and ``LOADED`` between them.
    * - ``ring_access``
-     - The register map: node identities, reset values, unused bits and unlisted addresses, read-only registers,
+     - The register map of ``interface.rst`` at the top, tile 0 and tile 7 (see `Register map`_), then unused bits,
        broadcast writes and reads, hop counts past the last node, a commit of one tile, a shadow write and a commit
        while a commit is pending (``write_error``, then write 1 to clear), the top's commit, idle words between a
        header and its data word, a header in place of a data word, and a data word without a header.
@@ -75,10 +77,13 @@ of the path metrics. The bench checks these in every run:
        after the release, words dropped until the reload, then traffic again from the untouched shadows.
    * - ``ring_reset``
      - Three commits, then a ring reset in traffic that cuts a frame after its header. Traffic goes on with the
-       active registers through the reset, the shadows read their reset values after it, and a new commit works.
+       active registers through the reset, the shadows read their reset values after it, and a broadcast commit
+       works. Then a ring reset of one ring cycle in traffic, with every tile's commit toggle set, so that each
+       core side sees the toggle and the reset fall in one cycle. Traffic must go on in the committed settings.
    * - ``rate_change``
-     - Full to half rate and back with traffic before and after, a ring reset at half rate, and a commit to a
-       stopped tile that stays pending until the tile's clock returns.
+     - Full to half rate and back with traffic before and after, and valid words sent through each change (see
+       `Rate changes in traffic`_), a ring reset at half rate, and a commit to a stopped tile that stays pending
+       until the tile's clock returns.
    * - ``align``
      - Lock rising late, phases 10 to 15 taken as no lock, a phase slip while locked, lock low while aligned, gaps
        in traffic, and a new phase in every word.
@@ -90,13 +95,15 @@ of the path metrics. The bench checks these in every run:
        "don't care", every other word must match the model with the old or the new settings.
    * - ``burst_edges``
      - The first word after the load alone, then bursts of one to six words with gaps, so that lead-ins and tails
-       come from words that were not valid and must be zero samples.
+       come from words that were not valid and must be zero samples. Then two rounds of windows chosen for faults
+       inside a tile, each tile with settings of its own (see `Faults inside a tile`_).
    * - ``window_edges``
      - Windows chosen so that their decisions depend on the edges of the trellis (see below): 192 words for the
        lead-in and 54 for the last step, 656 chosen windows in all.
 
-The twelve runs took about 6 seconds of simulation together in the sign-off run ``verif_bench``, against the
-command's budget of 40. The figures come from ``workload``:
+The twelve runs took 12.5 seconds of simulation together in the sign-off run ``bench_top``, against the
+command's budget of 40. ``ring_access`` (2.6 s), ``burst_edges`` (1.8 s) and ``idle_ring`` (1.5 s) take longest,
+because every ring cycle costs eight core cycles of the whole design. The figures come from ``workload``:
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +120,69 @@ command's budget of 40. The figures come from ``workload``:
    * - ``window_symbols``
      - 24
      - \-
+   * - ``full_load_from_ns``
+     - 1603.252
+     - \-
+   * - ``full_load_to_ns``
+     - 2885.372
+     - \-
+   * - ``full_load_cycles``
+     - 1,064
+     - at least 1,000
+
+Full-load window
+----------------
+
+The power at full load is measured over a window of steady traffic in ``workload``, in which every tile takes a
+window and the gearbox sends symbols in every cycle. The bench opens the window at the first core edge that
+samples a valid word while ``fec_valid[0]`` is 1, so that every pipeline stage holds a word, and closes it at the
+first edge after that which lacks either. It prints ``FIGURE full_load_from_ns`` at the opening and
+``FIGURE full_load_to_ns`` and ``FIGURE full_load_cycles`` at the close, as ``$realtime`` in the bench's
+timescale of 1 ns, so that the sign-off power check can name the first two as its window. The window opens 36
+cycles after the first of the 1,100 words and closes with the last, which gives 1,064 cycles (1282.1 ns). The
+other runs print their window as a plain line, and ``half_rate`` gives the half-rate power its window in the same
+way.
+
+``scripts/power_states.sv`` opens and closes its dump on the bench's own two events rather than on a condition of
+its own, so the power harness and sign-off weigh the same cycles. ``scripts/power_states.py`` fails when the
+window of its ``workload`` run differs from the three figures that the same run prints. Both simulators give the
+same figures on the RTL, and so did the harness's own run on the tile's routed netlist and the top's placed one
+(1603.252 to 2885.372 ns, 1,064 cycles). A copy of the harness that opened its dump one cycle late failed that
+check.
+
+Register map
+------------
+
+``ring_access`` checks every row of the register map in ``interface.rst`` at the top, tile 0 and tile 7. The
+generator holds the map as a table of its own (``TOP_MAP`` and ``TILE_MAP`` in ``model/gen_cases.py``), and
+``tests/model/test_cases.py`` compares it with the document's tables, address by address, in width, reset value
+and access. The run first reads every listed address and six unlisted ones after both resets, then writes every
+RW field in four passes and reads all of them after each pass: all ones in rising address order, a pattern of
+distinct values (``0x25`` times the field's place) in falling order, its complement in rising order, and all
+zeros. A write that lands on a second register shows in one of the two pattern passes, whichever order puts the
+second register first. It then writes all ones to the read-only registers, ``COMMIT`` with bit 0 clear and the
+unlisted addresses, and reads them all again. The 314 reads of these passes do not wait, so that every frame
+takes two ring cycles.
+
+Rate changes in traffic
+-----------------------
+
+``interface.rst`` asks the host to hold ``eq_valid`` low from the commit of ``RATE`` until ``STATUS`` shows the new
+rate. ``rate_change`` breaks that rule in both directions to show that the design drops what it must. The host
+writes ``RATE``, sends ten more words at the old rate, and writes ``COMMIT`` without waiting. The ``SENT``
+operation then drives idle cycles until the commit's data word has entered the top's node. Ready falls about four
+core cycles after that edge, when ``SENT`` returns. Three idle cycles later the host sends 16 locked words with
+random phases, which must all be dropped, and then 48 unlocked words. Any locked word that the design took would
+give symbols and fail the run. The unlocked words cover the moment at which ready rises again, so the design takes
+some of them at the new rate, but the gearbox, which the change cleared, drops their bits. The host then polls
+``STATUS`` with ``eq_valid`` low, and the traffic at the new rate must match the model, including tiles 4 to 7
+after the return to full rate and the commit to tile 5 that was pending while it was stopped.
+
+The locked words end 24 cycles after the data word entered. They rely on ready staying low at least that long,
+which the drain of ``TILE_LATENCY + 4`` = 33 cycles and the settle of four give in both directions. The
+specification fixes neither length, so a design with a shorter drain, which ``plan.rst`` would allow at half to
+full rate, could fail this run without breaking the interface. In the present RTL ready stays low for 40 cycles,
+and a trial run with the locked words moved 45 cycles later failed on their symbols.
 
 Windows at the edges of the trellis
 -----------------------------------
@@ -136,6 +206,24 @@ h0 24, h1 -24, h2 4, which keeps both survivors apart, and ends each window in s
 outside the supported range, where the decisions are still specified, so the run's decisions are compared with the
 model only. The decision errors that the bench reports for it against the sent symbols have no meaning.
 
+Faults inside a tile
+--------------------
+
+The tile's sign-off counts mutants with the top's bench alone at a release, where its own bench
+(`The tile's own testbench`_) does not count, and the tile's configuration (``designs/mlse_tile.json``) runs
+every top run but ``window_edges``. The second part of ``burst_edges`` therefore carries the tile bench's windows
+through the top. It reads the settings and windows of that bench's ``datapath`` run from ``tests/cases/tile/``,
+asks the tile bench's fault model which window changes a decision or a reliability under which fault, and picks
+segments until every fault has two windows. Each picked segment gives one tile its settings, mostly outside the
+supported range, and its windows go into the words in turns, as ``window_edges`` places its own. Twelve segments
+and the settings of the search below fill two rounds of eight tiles, each round with its own commit and six words.
+
+Note that the top sees a reliability only as the least of an RS symbol's ten, so a window that changes one
+reliability alone may leave every output as it was. The tile bench's branch fault also squares the error with bit 0
+cleared, while the mutant it stands for clears that bit in one factor of the square only, and none of its windows
+changed an output of the top. The generator therefore searches for that fault itself, with the factor cleared, in
+held-symbol windows as ``window_edges`` does, and keeps two windows in which a decided bit changes.
+
 Coverage
 --------
 
@@ -157,6 +245,14 @@ All runs together reach every line and every branch of the RTL but one, which no
      - 100 % (495 of 495)
      - 100 % (193 of 193)
      - \-
+   * - ``bench_top_coverage``, the present twelve runs, with the exclusion
+     - 100 % (495 of 495)
+     - 100 % (193 of 193)
+     - \-
+   * - ``bench_tile``, the tile with both benches, no exclusion
+     - 100 % (255 of 255)
+     - 99.1 % (106 of 107)
+     - the same saturation, which the tile's configuration does not exclude
 
 The lead-in adds at most four errors of 63 at ``WINDOW`` 24, so its sum stays at or below 252 and never
 saturates. The clamp acts only at ``WINDOW`` 28.
@@ -204,6 +300,10 @@ five survivors.
      - 18 of 20
      - 5, 24, 26, 100, 108
    * - ``verif_mutants`` (with ``window_edges``)
+     - 30 of 30
+     - 18 of 20
+     - 100, 108
+   * - ``bench_top_mutants`` (the present runs)
      - 30 of 30
      - 18 of 20
      - 100, 108
@@ -313,7 +413,17 @@ netlist)::
 Skipped and weak checks
 -----------------------
 
-- Mutants 100 and 108 change only clock power, which no bench run can observe at the ports.
+- Mutants 100 and 108 change only clock power, which no bench run can observe at the ports. Mutant 5 of the tile's
+  draw changes a register that every path to the ports overwrites first, so the top's bench cannot catch it.
+- ``rate_change`` assumes that ready stays low for at least 24 cycles after a commit of ``RATE`` reaches the core
+  side, which the specification does not state (see `Rate changes in traffic`_). Words that the host sends after
+  ready rises and before it reads ``STATUS`` are taken at the new rate, so the run sends only unlocked words there
+  and cannot tell whether they were taken.
+- The register map is swept at the top, tile 0 and tile 7. Tiles 1 to 6 are reached by broadcast writes and by the
+  random writes of ``idle_ring`` only.
+- ``burst_edges`` takes its windows from the tile bench's committed ``datapath`` run and its fault model. A new
+  run of ``tests/tile_bench/gen_cases.py`` changes the top's case files too, and ``tests/model`` fails until
+  ``model/gen_cases.py`` is run again.
 - ``window_edges`` finds its windows with faults modelled on the three survivors of the first draw. Another draw can
   land on a part of the trellis that only random traffic reaches, as mutants 3 and 27 of the second draw did.
 - The four-state simulation is optimistic where an unknown value selects a branch of an ``if``. A copy of the RTL
@@ -444,13 +554,43 @@ toggle without a copy, and traffic must go on in the committed settings, not in 
      - 30 of 30 (100 %)
      - 20 of 20 (100 %)
      - none
+   * - ``bench_tile_mutants``, the top's bench alone with the tile bench's windows in ``burst_edges``
+     - 29 of 30 (96.7 %)
+     - 20 of 20 (100 %)
+     - 5
 
 Mutant 97 (chain 0's middle pair at lead-in step 0 read as the lower pair) depends on the settings that the top's
 runs give tile 0, and survived the top's runs of the first trial. The ``datapath`` run now holds windows for it. No
 survivor was found equivalent, so none is argued here.
 
-Note that an extra bench does not count at a release. There the tile is still judged by the top's bench alone,
-which catches 23 of 30 (76.7 %) and 18 of 20 (90 %) in the last run, below the bar of 26 of 30.
+Note that an extra bench does not count at a release. There the tile is judged by the top's bench alone, which
+caught 23 of 30 before ``burst_edges`` carried the tile bench's windows and ``ring_reset`` its one-cycle ring
+reset. It now catches 29 of 30 (96.7 %) and 20 of 20. You measure it with a copy of ``signoff/mlse_tile.toml``
+without its ``[[extra_bench]]`` table, run with ``--only mutants``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - mutant
+     - change
+     - answer in the top's bench
+   * - 4, 9, 20, 21, 23
+     - lead-in faults at steps 0, 2 and 3, and bit 5 of a sum in the compare of step 3
+     - killed by ``burst_edges``, with the tile bench's windows and settings
+   * - 25
+     - step 21, bit 0 of one factor of a branch metric's square stuck at 0
+     - killed by ``burst_edges``, with windows that the generator searches for itself
+   * - 98
+     - step 22, bit 0 of the pair inverted
+     - killed by ``burst_edges``
+   * - 102
+     - ``ring_rst_tail`` left out of the copy condition
+     - killed by the one-cycle ring reset of ``ring_reset``
+   * - 5
+     - the core reset no longer returns the active ``noise_scale`` to its reset value
+     - no test at the top: a tile takes words only once a commit has loaded it after the core reset, and the copy
+       overwrites ``noise_scale`` either way, so no output can change. The tile bench's ``resets`` run catches it
 
 Weak points of the tile bench:
 
