@@ -313,7 +313,8 @@ design is too large for its proof, so they count as survivors.
 
 A second draw (``--seed 2``, sign-off run ``verif_mutants_seed2``) shows how the bench fares on mutants that it was
 not tuned to. It caught 27 of 30 and 18 of 20. Its first run, before ``window_edges`` took its wide settings, also
-left mutant 4 (an offset bit that no run set) alive, which led to those settings.
+left mutant 4 (an offset bit that no run set) alive, which led to those settings. The present runs
+(``bench_top_mutants_seed2``) leave the same five survivors.
 
 .. list-table::
    :header-rows: 1
