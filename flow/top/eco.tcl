@@ -24,7 +24,7 @@ set_mode func
 report_worst_slack -min -digits 1
 
 # mend the endpoints that miss hold on extracted wires
-# The margin covers sign-off's reading at FF, which came out up to 8 ps below this session's on the same layout,
+# The margin covers sign-off's reading at FF, which came out 7.6 to 8 ps below this session's on the same layout,
 # on endpoints between clock-gate branches of the input stage that sit some 75 ps apart.
 remove_fillers
 set block [ord::get_db_block]
@@ -32,7 +32,7 @@ set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5 {*}$hold_repair_options
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5 {*}$hold_repair_options
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # place the new and resized cells alone
