@@ -84,6 +84,28 @@ foreach {name instances pitch} [list crossed $crossed_tiles 5.4 free $free_tiles
 # rows, where sign-off's feed points then lay on no wire.
 pdngen -skip_trim
 
+# lowest row under the FEC pins
+# The M5 straps stop short of the M5 pins on the bottom edge, above the lowest row's VSS rail, so under the FEC
+# pins that rail meets no strap and carries its cells' current along M1 to the next strap. A trial put hold cells
+# there at 23 mV of drop, so no cell is placed in that row between the outer FEC pins.
+set fec_low {}
+set fec_high {}
+foreach bterm [$block getBTerms] {
+    if {![string match fec_* [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set x [ord::dbu_to_microns [$box xMin]]
+            if {$fec_low eq "" || $x < $fec_low} { set fec_low $x }
+            if {$fec_high eq "" || $x > $fec_high} { set fec_high $x }
+        }
+    }
+}
+if {$fec_low eq ""} { error "pdn: no fec_ pins found" }
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set fec_row [list [expr {$fec_low - 10.8}] $core_y [expr {$fec_high + 10.8}] [expr {$core_y + $row_height}]]
+create_blockage -region $fec_row
+puts [format "pdn: no cells in the lowest row from %.2f to %.2f um" [lindex $fec_row 0] [lindex $fec_row 2]]
+
 # mesh straps under a bump
 # Returns the M9 boxes of a net that lie wholly inside the pad at x, y, each as its x centre and y span.
 proc straps_under_pad {net_name x y} {
