@@ -50,7 +50,7 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def flow/common/gds.py
 	    -rd lefs="$(TILE_LEFS)" -rd cells="$(TILE_CELL_GDS)" 2>&1 | tee $(TILE_BUILD)/6_final_gds.log
 
 # tile sign-off, the whole run
-# A whole run records its figures in runs/signoff.csv; add --release to SIGNOFF_FLAGS for the release bars.
+# A whole run records its figures in runs/signoff.csv, which a release run then compares against.
 SIGNOFF_FLAGS ?= --record
 signoff-tile: $(TILE_BUILD)/6_final.gds
 	signoff run signoff/mlse_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mlse_tile
@@ -123,6 +123,14 @@ ci-function: function-top function-tile
 ci-flow:
 	$(MAKE) --no-print-directory ci-tile
 	$(MAKE) --no-print-directory ci-top-early
+
+# release runs
+# After make signoff, each level runs again under the release bars, into folders of their own, so that the
+# recorded runs stay for the top's levels check.
+.PHONY: release
+release:
+	signoff run signoff/mlse_tile.toml -j $(THREADS) --release --out build/signoff/mlse_tile.release
+	signoff run signoff/mlse_top.toml -j $(THREADS) --release --out build/signoff/mlse_top.release
 
 # the whole sign-off
 # Both levels from the sources to GDS, the sign-off command on each, the tile first because the top's levels
