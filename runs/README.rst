@@ -232,6 +232,116 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
      - \-
      - \-
      - ``top_007_whole_run.rst``
+   * - top_008a
+     - top
+     - ``e10f599``
+     - grid, power and ir trial
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - ``top_008_mesh_trial.rst``
+   * - top_008b
+     - top
+     - ``e10f599``
+     - grid, power and ir trial
+     - 80.7
+     - 0
+     - 1.9
+     - 0
+     - 0
+     - \-
+     - ``top_008_mesh_trial.rst``
+   * - top_009
+     - top
+     - ``e10f599``
+     - whole sign-off run, SIGNOFF PASS at the workload's mean power
+     - 123.3
+     - 0
+     - 1.6
+     - 0
+     - 0
+     - 5912.2
+     - ``top_009_signoff.rst``
+   * - flat_001
+     - both
+     - ``4fb0390``
+     - flat timing of tile_003 and top_009
+     - 131.9
+     - \-
+     - -72.3 (shift, FF)
+     - \-
+     - \-
+     - \-
+     - ``flat_001_timing.rst``
+   * - top_010
+     - top
+     - ``896aa6a``
+     - drop of trials g0 and g1 broken down by layer
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``top_010_drop_breakdown.rst``
+   * - top_011
+     - both
+     - ``1042b45``
+     - the delay cells traced to their paths
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``top_011_hold_cells.rst``
+   * - top_012g0
+     - top
+     - ``e10f599``
+     - grid, power and ir at full load
+     - 115.9
+     - 0
+     - 7.7
+     - 0
+     - 0
+     - \-
+     - ``top_012_grid_trials.rst``
+   * - top_012g1
+     - top
+     - ``c2a8cf3``
+     - grid, power and ir at full load
+     - 146.1
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - \-
+     - ``top_012_grid_trials.rst``
+   * - top_012g2
+     - top
+     - ``c2a8cf3``
+     - grid, power and ir at full load
+     - 65.8
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - \-
+     - ``top_012_grid_trials.rst``
+   * - tile_004
+     - tile
+     - ``a139fa7``
+     - whole sign-off run, FAIL on record only
+     - 132.5
+     - 0
+     - 7.0
+     - 0
+     - 0
+     - 7973.1
+     - ``tile_004_shift_crossings.rst``
 
 The rows ``tile_*`` and ``top_*`` come from ``tile_runs.csv`` and ``top_runs.csv``, which also hold the cell counts
 and a note on each run. The area of a top row is the top's own cells, the tiles aside.

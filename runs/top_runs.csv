@@ -15,3 +15,6 @@ top_007,2026-12-20,e10f599,signoff,123.3,0,1.6,0,0,5912.2,,"whole run on the dou
 top_009,2026-12-20,e10f599,signoff,123.3,0,1.6,0,0,5912.2,39974,"whole run with --record: SIGNOFF PASS, 29 checks; drop VDD 1.10% and VSS 1.43%; DRC on 463 of 2312 windows; the tile's run passed"
 top_008a,2026-12-20,e10f599,signoff (ir and grid only),,,,0,0,,,"trial: four M8 and M9 pairs every 50 um at 2.0 um; drop VDD 0.82% and VSS 1.15% against 1.10% and 1.43%; not kept"
 top_008b,2026-12-20,e10f599,signoff (ir and grid only),80.7,0,1.9,0,0,,,"trial: M7 straps every 5.4 um; drop VDD 0.88% and VSS 1.17%; not kept"
+top_012g0,2026-12-20,e10f599,"signoff (grid, power and ir at full load)",115.9,0,7.7,0,0,,,trial at full load: the grid of run top_009; drop VDD 4.09% and VSS 5.40% at the tiles
+top_012g1,2026-12-20,c2a8cf3,"signoff (grid, power and ir at full load)",146.1,0,8.5,0,0,,,"trial: M8 and M9 meshes of 2 um straps at 3.125 um, ten feed points a bump; drop VDD 1.59% and VSS 1.50%"
+top_012g2,2026-12-20,c2a8cf3,"signoff (grid, power and ir at full load)",65.8,0,8.2,0,0,,,trial: the mesh with M7 every 2.7 or 5.4 um over the tiles; drop VDD 1.12% and VSS 1.02%; kept
