@@ -68,7 +68,7 @@ equivalence-tile: $(TILE_BUILD)/equivalence/pass
 # The shift constraints lift hold on the registers that end a path between the trees, which holds only while each
 # of them is a scan flop that scan_en switches to its scan input.
 CROSSING_NETLIST ?= $(TILE_BUILD)/5_place.v
-check-crossing-ends-tile: $(CROSSING_NETLIST)
+check-crossing-ends-tile: $(TILE_BUILD)/5_place.odb
 	python3 scripts/check_crossing_ends.py --netlist $(CROSSING_NETLIST)
 
 ci-tile: place-tile check-constraints-tile check-floorplan-tile check-crossing-ends-tile early-tile equivalence-tile
