@@ -111,9 +111,10 @@ function-tile:
 signoff-early: early-tile ci-top-early
 
 # continuous integration
-# The order puts the quick checks first, so a broken source fails within minutes.
-ci: test-model test-units bench
-	$(MAKE) --no-print-directory -j3 --output-sync=line ci-function ci-flow
+# Every stage runs at once: the mutants of both levels take longest, and the quick checks and the tile's flow fit
+# beside them.
+ci:
+	$(MAKE) --no-print-directory -j6 --output-sync=line test-model test-units bench ci-function ci-flow
 	@echo "ci: every stage passed"
 
 # The mutants take longest, so each level's run goes beside the flow.
