@@ -56,8 +56,8 @@ for example a placed tile:
    make check-utilization TARGET_TILE_DEF=build/mlse_tile/5_place.def
    make check-flat-timing TARGET_TOP_SIGNOFF=build/signoff/mlse_top.layout
 
-The checks use at most three threads. Flat timing takes about two minutes for its six sessions, and the power
-states about five minutes for three bench runs and nine power sessions. Each check prints a ``pass`` or ``MISS``
+The checks use at most three threads. Flat timing takes about two and a half minutes for its six sessions, and the
+power states about 19 minutes for three bench runs and nine power sessions. Each check prints a ``pass`` or ``MISS``
 line for every rule it judges and ``FIGURE`` lines with its results. ``tools/README.rst`` names the tools that
 run the timing and power sessions and the bench runs.
 
@@ -102,8 +102,11 @@ The bench runs ``workload`` (full load), ``half_rate`` and ``idle_ring`` on the 
 simulator: the top's netlist, the tile's netlist in ``u_tile0`` and ``u_tile7``, and the RTL tile in the other
 six. A module bound into the bench (``scripts/power_states.sv``) dumps a steady window to VCD.
 
-- A traffic window opens at the first cycle in which words go in and symbols come out, so the pipeline is full,
-  and closes when either stops. The run ends there, so its bench verdict is not reached.
+- The traffic window is the bench's own. It opens at the first cycle in which words go in and symbols come out,
+  so the pipeline is full, and closes when either stops. In ``workload`` it is the full-load window that sign-off
+  weighs too, and ``power_states.py`` fails when the dump's window differs from the bench's figures
+  ``full_load_from_ns``, ``full_load_to_ns`` and ``full_load_cycles``. The run ends at the close, so its bench
+  verdict is not reached.
 - The idle window opens with the first ring frame after both resets and lasts to the end of the run, through the
   loading of the configuration and 48 ring writes and reads with the core idle.
 
@@ -121,13 +124,13 @@ tile of its group.
 Static IR drop
 --------------
 
-Sign-off gives each level's drop per rail at the mean power of its own workload run. That run includes the
-configuration over the ring, so its power is well below full load: the tile's 6.59 mW against 31.77 mW in the
-full-load window. The drop of a resistive grid grows with its current, so the check scales the tile's drop by
-the tile's full-load power over its sign-off power, and the top's drop by the block's full-load power over the
-top's sign-off power, which counts each tile at the tile's own run's power. It then multiplies both by 1.25, adds
-them per rail, and holds the sum to 3%. The scaling assumes that the current keeps its spread over the grid
-between the two activities.
+Sign-off gives each level's drop per rail over the workload's full-load window, the top with each tile drawing
+the tile's own sign-off power. The power states weigh the same window in sessions of their own, so their figures
+differ slightly (31.82 against 31.84 mW for a tile). The drop of a resistive grid grows with its current,
+so the check scales the tile's drop by the tile's full-load power over its sign-off power, and the top's drop by
+the block's full-load power over the top's sign-off power. It then multiplies both by 1.25, adds them per rail,
+and holds the sum to 3%. The sum is pessimistic, because the worst points of the two levels need not lie above
+each other.
 
 Flat timing
 -----------
@@ -138,16 +141,21 @@ sources the top's constraints with propagated clocks. One session runs for each 
 corner (SS, TT, FF). The check judges setup and hold on every path inside the block, tile boundaries included.
 Paths from input ports and to output ports form groups of their own and are printed but not judged, because
 their budgets count from the mean clock arrival at the registers, which moves when the tiles' registers join the
-top's. Each level's sign-off judges its own ports. The table beside the flat figures gives each level's own
-slack from its ``report.json``.
+top's. Each level's sign-off judges its own ports. The results give the tile's own slack from its ``report.json``
+beside the flat figures.
+
+In shift mode the session also lifts hold on the ``D`` pins of the registers that
+``constraints/mlse_tile.crossings.tcl`` names (169 in each tile), under each of the eight tiles, as the tile's own
+shift constraints do. These registers end the paths between a tile's core and ring trees, which the top delivers
+up to about 120 ps apart in either direction. ``make check-crossing-ends-tile`` proves on the netlist that each of
+them is a scan flop enabled by ``scan_en``, so in that mode it takes its scan input and not the path's data.
 
 Results
 -------
 
-The tile is the routed tile of commit ``6d7b244`` with its third whole sign-off run, which passes, and the top the
-routed top of commit ``e10f599`` with its whole sign-off run top_007 (``runs/top_007_whole_run.rst``), in which
-only the record check failed. The RTL is that of commit ``cc130ea``. ``make check-targets`` on copies of both
-runs gave ``5 passed, 2 failed``.
+The tile is run tile_005, the whole sign-off run of commit ``b3e716d`` from ``make signoff`` on a clean checkout,
+which passes. The top is run top_013, its final layout of commit ``75fb092``. The RTL is that of commit
+``cc130ea``. Every check passed on these runs.
 
 .. list-table::
    :header-rows: 1
@@ -156,38 +164,38 @@ runs gave ``5 passed, 2 failed``.
      - figure
      - result
    * - tile utilization
-     - 57.38%
+     - 56.8%
      - pass
    * - widest channel between tiles
-     - 12.00 um (the spine), vertical channels 7.72 to 8.15 um
+     - 12.00 um (the spine)
      - pass
    * - SLVT share
-     - 0.15% (tile 0.1%, top 0.5%)
+     - 0.22%
      - pass
    * - flops behind clock gates
-     - 99.20% of 75,380 (98.99% with each level's own gates, tile 99.11%, top 97.91%)
+     - 99.20% of 75,380
      - pass
    * - latency
      - 37 cycles against 38
      - pass
    * - full load
-     - 287.6 mW (tiles 254.0, top 33.5), in a window of 284 cycles
+     - 287.5 mW (tiles 254.5, top 33.0), in a window of 1,064 cycles
      - \-
    * - half rate
-     - 148.0 mW, 51.5% of full load, in a window of 84 cycles
+     - 147.5 mW, 51.3% of full load, in a window of 84 cycles
      - pass
    * - idle with the ring alive
-     - 5.19 mW, 1.8% of full load, in a window of 6,777 cycles
+     - 5.07 mW, 1.76% of full load, in a window of 6,777 cycles
      - pass
    * - static IR drop at 1.25 times full load
-     - 7.16% on VDD and 9.15% on VSS, tile and top added
-     - fail
+     - 2.06% on VDD and 2.05% on VSS, tile and top added
+     - pass
    * - flat timing, inside the block
-     - setup +131.9 ps (SS), hold -72.3 ps (shift, FF); functional hold +1.6 ps (FF)
-     - fail
+     - setup +132.0 ps (SS), hold +5.1 ps (functional, FF) and +7.0 ps (shift, FF)
+     - pass
 
-All 1,900,070 pins of the block, and all 220,744 of each tile alone, had activity from the dumps in each
-state.
+All 1,877,420 pins of the block, and all 218,680 of each tile alone, had activity from the dumps in each state.
+The power figures are at the typical corner with the bench's activity.
 
 The ungated flops, 75 in each tile and 160 in the top, are the valid chains, synchronizers and reset pipelines
 that the specification names, and also flops that it does not list: the ring node's 28 flops at each level, six
@@ -197,22 +205,38 @@ configuration control flops in each tile, and in the top 31 flops of the side de
 Drop at full load
 ~~~~~~~~~~~~~~~~~
 
-.. code-block:: text
+The table gives sign-off's drop of each level at full load and their sum at 1.25 times full load. The power states
+and sign-off read nearly the same full-load power (287.5 against 287.3 mW for the block), so the scaling does not
+change the sum in the digits shown.
 
-   full load: tile 31.765 mW (4.82 times its sign-off power), block 287.564 mW (4.67 times the top's)
-   rail   tile %   top %   at 1.25x full load: tile %   top %   sum %   limit %
-   VDD     0.125   1.098                     0.751   6.413   7.164       3.0
-   VSS     0.133   1.429                     0.804   8.347   9.151       3.0
+.. list-table::
+   :header-rows: 1
 
-Both levels pass their own limits in sign-off (0.8% and 1.6%), but those are held at the mean power of each
-level's workload run, about a fifth of full load. At full load the top alone drops 6.7% on VSS. The worst place
-is the top of the right leg, as in run top_006. The earlier runs failed the check in two other ways: the first
-whole top run ended its IR check in error on a feed point below the end of its M9 strap, and a partial run made
-while the tile's own run was being redone counted the tiles at 0 mW, which the check refuses because its drop
-leaves the tiles' current out.
+   * - rail
+     - tile (run tile_005)
+     - top (run top_013)
+     - 1.25 times the sum
+     - limit
+   * - VDD
+     - 0.48% (3.35 mV)
+     - 1.17% (8.22 mV)
+     - 1.25 x (0.48 + 1.17) = 2.06%
+     - 3%
+   * - VSS
+     - 0.31% (2.14 mV)
+     - 1.33% (9.32 mV)
+     - 1.25 x (0.31 + 1.33) = 2.05%
+     - 3%
+
+Each level also stays within its own share in sign-off, 0.8% in the tile and 1.6% in the top. The top's worst VSS
+drop lies at the right end of the right leg, 53 um beyond the last bump column.
 
 Flat timing figures
 ~~~~~~~~~~~~~~~~~~~
+
+The table gives worst slack in ps from run flat_002: flat on the paths inside the block, the tile's own from its
+sign-off run, and the port paths of the flat session, which are shown but not judged. The top's own sign-off gave
++167.3 ps of setup at SS and +10.2 ps of hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -221,70 +245,61 @@ Flat timing figures
      - corner
      - flat setup
      - tile
-     - top
      - flat hold
      - tile
-     - top
+     - port setup
+     - port hold
    * - func
      - SS
-     - +131.9
-     - +133.4
-     - +123.3
-     - +24.0
-     - +27.1
-     - +26.3
+     - +132.0
+     - +132.5
+     - +18.0
+     - +22.0
+     - +182.0
+     - +29.7
    * - func
      - TT
-     - +435.5
-     - +272.3
-     - +290.6
-     - +13.9
-     - +14.3
-     - +13.9
+     - +414.7
+     - +272.9
+     - +14.1
+     - +13.5
+     - +298.8
+     - +9.1
    * - func
      - FF
-     - +538.2
-     - +311.1
-     - +365.6
-     - +1.6
-     - +7.8
-     - +1.6
+     - +523.7
+     - +311.3
+     - +5.1
+     - +7.0
+     - +363.5
+     - +22.5
    * - shift
      - SS
-     - +8773.0
-     - +3259.4
-     - +4288.5
-     - -39.1
-     - +27.1
-     - +26.3
+     - +8741.6
+     - +3250.5
+     - +18.0
+     - +27.4
+     - +4426.6
+     - +21.7
    * - shift
      - TT
-     - +9101.3
-     - +3464.7
-     - +4658.6
-     - -59.4
-     - +14.3
-     - +13.4
+     - +9071.6
+     - +3458.6
+     - +14.1
+     - +14.1
+     - +4665.6
+     - +8.9
    * - shift
      - FF
-     - +9290.4
-     - +3577.8
-     - +4840.2
-     - -72.3
-     - +7.8
-     - +1.6
+     - +9256.7
+     - +3575.3
+     - +7.0
+     - +7.0
+     - +4789.7
+     - +2.4
 
-The table gives worst slack in ps, flat on the paths inside the block and each level's own from its sign-off run.
-The top's own setup figure is a port path, which the flat figure leaves out. In the functional mode, setup and
-hold are met across both levels.
-
-Flat timing misses hold only in shift mode, all in ``scan_clk``. The worst paths run from a flop on a tile's core
-tree to the first stage of a synchronizer on its ring tree, such as ``u_tile3/u_config.commit_ack`` to
-``u_tile3/u_config.u_ack_sync.stage1``. In shift mode both trees carry ``scan_clk``. At FF the top's ring tree
-reaches tile 3's ring root at 592 ps and its core tree reaches the core root at 444 ps, so the synchronizer's
-clock (664 ps) comes 112 ps after the launching flop's (552 ps). The tile's own run, with both clock pins in step,
-passes shift hold with +7.8 ps. While ``scan_en`` is high the flop loads its scan input, not this data input,
-but the same path is captured in any cycle that clocks ``scan_clk`` with ``scan_en`` low.
+Functional hold across both levels is 1.9 ps tighter than in the tile alone at FF. In shift mode the paths between
+a tile's trees no longer bind, and the worst hold is a path inside one tree, equal to the tile's own.
 
 Seen to fail
 ------------
@@ -325,15 +340,18 @@ line. The last run gave ``18 passed, 0 failed``.
      - ``MISS  setup slack -1474.8 ps in func at SS (core_clk -1474.8)``
 
 Every check also fails with ``cannot run`` on a missing input, and the IR check on a report without an IR
-check or on a tile's report given as the top's. Real data failed too: the placed top of commit ``03b4b11`` had a spine of 12.15 um, because the rows
-rounded it up, and ``check-utilization`` missed it before the top's floorplan was changed.
+check or on a tile's report given as the top's. Real data failed too. The placed top of commit ``03b4b11`` had a
+spine of 12.15 um, because the rows rounded it up, and ``check-utilization`` missed it before the top's floorplan
+was changed. Flat timing missed shift-mode hold by 72.3 ps in run flat_001, before the tile's exception on the
+registers between its trees, and the summed drop reached 9.15% on VSS with the top's earlier grid (runs tile_003
+and top_007).
 
 Open points
 -----------
 
-- The drop at 1.25 times full load misses 3% by a factor of three. The top's grid carries most of it.
-- Flat timing misses shift-mode hold by up to 72.3 ps between the tiles' core and ring trees.
-- Power rests on two simulated tiles. A tile of a group whose data or position differs from its group's
-  simulated tile is not weighed on its own.
+- Power rests on two simulated tiles and leaves out glitches. A tile of a group whose data or position differs
+  from its group's simulated tile is not weighed on its own.
 - The half-rate window is short (84 cycles), because the case sends 120 words in its longest burst.
 - Latency is read from the RTL run. The netlists' runs stop at the end of the power window and give no latency.
+- Flat timing judges each mode as the constraints state it. Capture cycles in shift mode are not specified, so no
+  session times a capture with ``scan_en`` low between shifts.
