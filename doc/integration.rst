@@ -8,10 +8,10 @@ ten-bit RS symbols a cycle to the FEC decoder. A register ring from the host con
 clocks, two asynchronous resets and full scan, and holds no macros. The eight detector tiles (``mlse_tile``) are
 placed inside it, so you see only ``mlse_top``.
 
-The block is not signed off as a whole. Each level passes its own sign-off run (runs tile_003 and top_009), and two
-of the project's own checks miss, the static drop at 1.25 times full load and hold in shift mode across both levels
-(see `Open items`_). Figures below name the run they come from. Power and sign-off figures are the latest recorded
-ones and will change with the final runs.
+The tile passed its whole sign-off run (run tile_005). The top's figures are those of its final layout (run
+top_013), and the project's own checks of both levels together pass, the static drop at 1.25 times full load and
+flat timing in both modes included. The README gives the block's sign-off status. Figures below name the run they
+come from, and what was left unchecked is listed under `Open items`_.
 
 Outline
 -------
@@ -28,13 +28,13 @@ in um from the lower left corner of the box.
    * - bounding box
      - 678.24 by 339.12 um
    * - die area
-     - 230,005 um2 (run top_009)
+     - 172,504 um2 in the L, 230,005 um2 in the box
    * - notch (equalizer's quarter)
      - x from 339.12 to 678.24, y from 169.56 to 339.12
    * - inner corner of the notch
      - (339.12, 169.56)
    * - tile outline, eight times inside the die
-     - 99.846 by 146.88 um (run tile_003)
+     - 99.846 by 146.88 um (run tile_005)
    * - signal layers
      - M1 to M7, with only M7 over the tiles
    * - supply layers
@@ -99,12 +99,16 @@ supply pins on its edges. The bumps stand at a 50 um pitch from (25, 25) over th
 column and row numbers add up to an even number, so the bump at (25, 25) is VDD. You must place the block with its
 origin on your bump grid at that offset, because the block's straps are drawn under these positions.
 
-Each bump column has two 1.6 um M9 straps, VDD 4 um left of the bump centres and VSS 4 um right, and each bump row
-the same on M8, VDD below and VSS above. A strap passes under its own rail's bumps only, so a bump's via from the
-pad lands on the strap of its rail. A second pair on each layer runs halfway between the bump rows and columns, and
-one more M8 pair runs under the notch edge. The drop analysis takes a bump pad as 16 um. With it, 67 bumps lie
-wholly inside the outline, 34 on VDD and 33 on VSS. Bumps whose pad reaches into the notch belong to your plan for
-the equalizer.
+M9 (vertical) and M8 (horizontal) are meshes of 2 um straps that alternate VDD and VSS at 3.125 um, eight pairs
+to a bump pitch, over the whole die. Under a bump at x, the M9 straps are centred at x - 4.6875 and x + 1.5625 um
+(VDD) and at x - 1.5625 and x + 4.6875 um (VSS), so a 16 um pad covers two straps of each rail wholly. The pad's
+via array must land on the two straps of its own rail. The drop analysis feeds each bump at ten points, five 3 um
+apart along each of those two straps. With a 16 um pad, 67 bumps lie wholly inside the outline, 34 on VDD and 33
+on VSS. Bumps whose pad reaches into the notch belong to your plan for the equalizer.
+
+Below the mesh, M7 straps join the tiles' M6 supply straps, one of each rail every 5.4 um over tiles 3 and 4, which
+carry top wires on M7, and every 2.7 um over the other tiles. The lowest row under the FEC pins holds no cells,
+because its VSS rail meets no M5 strap there.
 
 The specification's limit on static drop is 3% per rail at 1.25 times full load, measured from the bumps. That is
 2.4% at full load, shared as 0.8% in each tile and 1.6% in the top, because the two drops add. The drop of your
@@ -117,27 +121,33 @@ package and bumps comes on top of the block's and is not part of that limit.
      - value
      - run
    * - power at full load, typical corner
-     - 287.6 mW (tiles 254.0, top 33.5)
-     - ``check-power-states`` on the layouts of tile_003 and top_007
+     - 287.5 mW (tiles 254.5, top 33.0)
+     - ``check-power-states`` on tile_005 and top_013
    * - power at half rate
-     - 148.0 mW (51.5% of full load)
+     - 147.5 mW (51.3% of full load)
      - same
    * - power when idle with the ring alive
-     - 5.19 mW (1.8% of full load)
+     - 5.07 mW (1.76% of full load)
      - same
    * - supply current at 1.25 times full load, 0.7 V
      - about 0.51 A, some 15 mA a bump on each rail
      - derived from full load
-   * - drop in sign-off, at the workload's mean power
-     - top 1.10% VDD and 1.43% VSS (limit 1.6%), tile 0.13% (limit 0.8%)
-     - top_009, tile_003
-   * - drop at 1.25 times full load, both levels added
-     - 7.16% VDD, 9.15% VSS (limit 3%)
-     - ``check-ir-drop`` on tile_003 and top_007
+   * - power in sign-off's window, the workload's steady full load
+     - top 287.3 mW (tiles 254.7), tile 31.84 mW
+     - top_013, tile_005
+   * - drop in sign-off at full load, top (limit 1.6%)
+     - 1.17% VDD (8.22 mV), 1.33% VSS (9.32 mV)
+     - top_013
+   * - drop in sign-off at full load, tile (limit 0.8%)
+     - 0.48% VDD (3.35 mV), 0.31% VSS (2.14 mV)
+     - tile_005
+   * - drop at 1.25 times full load, both levels added (limit 3%)
+     - VDD 1.25 x (0.48 + 1.17) = 2.06% and VSS 1.25 x (0.31 + 1.33) = 2.05%, within 3%
+     - ``check-ir-drop`` on tile_005 and top_013
 
-Sign-off measures the drop at the mean power of the bench's workload run, about a fifth of full load. The
-project's own check scales each level's drop to full load and adds them, which misses the limit by a factor of
-three (see `Open items`_).
+Sign-off judges the drop of each level over the workload's steady full load, the 1,064 core cycles from 1,603.25 to
+2,885.37 ns in which every tile takes a window and symbols leave in every cycle. The top's analysis draws each
+tile's current at the tile's own sign-off power.
 
 Clocks and modes
 ----------------
@@ -179,20 +189,22 @@ pin. The Liberty views give the delay from each clock pin to the registers as cl
      - at FF
      - run
    * - ``core_clk``, functional mode
-     - 586 to 725 ps
-     - 361 to 452 ps
-     - flat_001
+     - 571 to 716 ps (skew 146)
+     - 353 to 437 ps (84)
+     - flat_002
    * - ``ring_clk``, functional mode
-     - 644 to 795 ps
-     - 410 to 528 ps
-     - flat_001
+     - 614 to 763 ps (149)
+     - 404 to 521 ps (117)
+     - flat_002
    * - ``scan_clk``, shift mode
-     - 818 to 1,032 ps
-     - 530 to 664 ps
-     - flat_001
+     - 776 to 1,027 ps (251)
+     - 517 to 647 ps (131)
+     - flat_002
 
-Sign-off reads a core clock latency of 656 ps at SS and 402 ps at FF, with 86 ps of clock skew and 54 ps of skew at
-the port registers (run top_009). Tiles 4 to 7 sit behind their own clock gates, which stop them at half rate.
+The ranges cover every register clock pin of both levels, with the early derate on the first figure and the late
+one on the second. Inside a tile, the tile's own tree reaches its registers 232 ps after its clock pin on average
+at SS, with 108 ps of clock skew (run tile_005). Tiles 4 to 7 sit behind their own clock gates, which stop them at
+half rate.
 
 Resets
 ------
@@ -258,6 +270,14 @@ flops, inverted when that number is odd (chains 8 and 9). Loading the longest ch
 timed. A capture cycle (``test_mode`` 1 with ``scan_en`` 0) belongs to neither mode of the specification and is not
 timed.
 
+In shift mode both trees carry ``scan_clk`` and reach each tile from separate muxes, up to about 120 ps apart in
+either direction from one tile to the next. The tile's shift constraints therefore lift hold on the functional
+inputs of the 169 registers in each tile that end a path between its trees (the synchronizers' first stages and the
+active configuration registers). ``make check-crossing-ends-tile`` proves on the netlist that each of them is a scan
+flop enabled by ``scan_en``, so it takes its scan input while shifting. Flat timing of both levels with that
+exception meets hold in shift mode with +7.0 ps at FF (run flat_002). Note that a capture cycle would clock those
+registers from their functional inputs, whose hold is not checked in that mode.
+
 Rate change and alignment
 -------------------------
 
@@ -321,7 +341,13 @@ For the equalizer this means that its launching registers should be clocked at t
 clock-to-output, wire and any logic up to the ``eq_*`` pins must fit in 480 ps. On the FEC side, the wire from the
 ``fec_*`` pins and the capturing register's setup must fit in 600 ps. If your tree reaches those registers earlier
 or later than the block's mean arrival, the difference comes off the budget on one side. Sign-off closes the top
-with +123.3 ps of setup at SS and +1.6 ps of hold at FF (run top_009), the hold on a path inside the input stage.
+with +167.3 ps of setup at SS and +10.2 ps of hold at FF (run top_013).
+
+Because the minimum input delay of 0 counts from the mean arrival, the timer gives an input path no credit for the
+tree that the reference register shares with the capturing one. Most of the top's 6,554 delay cells in run
+top_013 (5,619 hold cells and 935 HB port buffers, 544 um2) therefore serve the input ports, as run top_011 traced
+on an earlier layout. Trial g2 of run top_012, built while hold repair still padded endpoints that met its margin,
+held 10,070 (816 um2).
 
 Hand-off views
 --------------
@@ -353,9 +379,8 @@ touches. Nothing it writes is committed.
 
 The top's abstract has the bounding box as its size and blocks every layer from the wells to M9 over the L only,
 so the notch is free. The ASAP7 technology file has no overlap layer, so a tool that reads only the size sees the
-whole box, and you must let the equalizer overlap it. The abstract's supply pins are the M9 straps, 27 for VDD and
-26 for VSS in the layout of run top_007 (counted in run top_008). The pad layer above them is left open for your
-bumps.
+whole box, and you must let the equalizer overlap it. The abstract's supply pins are the M9 straps of the mesh
+described under `Supply and bumps`_. The pad layer above them is left open for your bumps.
 
 The top's timing models are written, like the tile's, from the functional constraints without the
 ``set_driving_cell`` lines, with the tile's view of the same corner and that corner's parasitics. The tile's
@@ -377,16 +402,8 @@ was built with.
 Open items
 ----------
 
-- The static drop at 1.25 times full load is 7.16% on VDD and 9.15% on VSS with both levels added, against 3%
-  (``check-ir-drop`` on runs tile_003 and top_007). Doubling the M8 and M9 metal or the M7 straps took only a fifth
-  to a quarter off the drop (run top_008), so the grid needs more than one layer changed.
-- Hold in shift mode across both levels misses by 72.3 ps at FF and 39.1 ps at SS, from a tile's core-tree flops to
-  its ring-side synchronizers, because the top's ring tree reaches the tiles 80 to 115 ps after its core tree when
-  both carry ``scan_clk`` (run flat_001). It matters only in a capture cycle. The tile's shift constraints now time
-  its ring side 150 ps late so that hold repair covers these paths, and no run of that layout is recorded yet.
-- Hold at FF passes by 1.6 ps at the top (run top_009).
-- DRC ran on 463 of the top's 2,312 windows (run top_009) and 36 of the tile's 150 (run tile_003).
-- Power rests on two simulated tiles and leaves out glitches (``check-power-states`` on the layouts of tile_003
-  and top_007).
-- The figures on this page come from the runs named. The databases are being rebuilt, and the final sign-off and
-  power figures will replace them.
+- DRC ran on a sample of windows at each level, 36 of the tile's 150 in run tile_005.
+- Power rests on two simulated tiles and leaves out glitches (``check-power-states`` on tile_005 and top_013).
+- The right end of the right leg lies 53 um beyond the last bump column, so the top's worst VSS drop is there.
+- Capture cycles in shift mode are not specified or timed.
+- The top's delay cells serve mostly input ports, whose budgets count from the mean clock arrival (run top_011).
