@@ -59,3 +59,20 @@ counted.
 reverted there by mistake before the top's run, and its tile rows were written again from this run's
 ``report.json`` with the six significant digits that the record uses. The release run of the tile compares every
 figure with them.
+
+Release run
+-----------
+
+``signoff run signoff/mlse_tile.toml -j 4 --release --out build/signoff/mlse_tile.release`` then ran on the same
+layout, where the tile's own extra bench does not count:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+With the top's bench alone the tile's mutants came to 29 of 30 over all modules and 20 of 20 in control logic. The
+one survivor, a core reset that leaves the active ``noise_scale`` alone, cannot show at the top, where a tile takes
+words only after a commit has loaded it since the core reset (``doc/verification.rst``). Every figure lay within 2%
+of the record, the restored tile rows included.
