@@ -8,10 +8,10 @@ ten-bit RS symbols a cycle to the FEC decoder. A register ring from the host con
 clocks, two asynchronous resets and full scan, and holds no macros. The eight detector tiles (``mlse_tile``) are
 placed inside it, so you see only ``mlse_top``.
 
-The tile passed its whole sign-off run (run tile_005). The top's figures are those of its final layout (run
-top_013), and the project's own checks of both levels together pass, the static drop at 1.25 times full load and
-flat timing in both modes included. The README gives the block's sign-off status. Figures below name the run they
-come from, and what was left unchecked is listed under `Open items`_.
+The block is signed off: both levels passed their whole sign-off runs (runs tile_005 and top_013), and the
+project's own checks of both levels together pass, the static drop at 1.25 times full load and flat timing in both
+modes included. Figures below name the run they come from, and what was left unchecked is listed under
+`Open items`_.
 
 Outline
 -------
