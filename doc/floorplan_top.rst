@@ -398,9 +398,9 @@ bar on xp cells keeps from every other step.
 Results
 -------
 
-The figures below are from ``make gds-top`` with the tile's routed views, at the slow corner with 5% derates and
-36 ps of setup uncertainty, and hold at the fast corner. The extracted figures are the flow's own reading, and
-sign-off's follow them. Run records are in ``runs/``.
+The figures below are from the top's layout that ``make signoff`` built and signed off (run top_013), at the slow
+corner with 5% derates and 36 ps of setup uncertainty, and hold at the fast corner. The extracted figures are the
+flow's own reading. Run records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -410,19 +410,19 @@ sign-off's follow them. Run records are in ``runs/``.
    * - synthesized cells, tiles aside
      - 23,631, of them 7,644 flops
    * - cells after routing, taps and fill aside
-     - 39,974, of them 9,983 delay cells (about 8,200 for hold) and 6,143 buffers, 5,912 um2
-   * - worst setup slack, placed / after global routing / extracted / sign-off
-     - +156.4 / +125.5 / +116.1 / +123.3 ps
-   * - worst hold slack, extracted / sign-off
-     - +3.9 / +1.6 ps
-   * - clock latency of the core tree at the slow corner
-     - 702 ps at the registers, 446 ps at the tiles' clock pins
+     - 35,783, of them 5,619 hold cells and 935 delay cells as port buffers, 5,636 um2
+   * - worst setup slack, after global routing / extracted / sign-off
+     - +126.8 / +153.8 / +167.3 ps
+   * - worst hold slack, after global routing / after the hold ECO / sign-off
+     - +10.0 / +14.4 / +10.2 ps
+   * - static drop at full load, sign-off
+     - 1.17% VDD, 1.33% VSS, at 287.3 mW
    * - global route overflow
-     - 0 gcell edges, 957 mm of wire
+     - 4 tracks on 2 gcell edges, 866 mm of wire after detailed routing
    * - detailed route markers
      - 0
    * - fill
-     - 188,746 decap and filler cells
+     - 154,937 decap and filler cells
 
 Open points
 -----------
