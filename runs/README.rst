@@ -342,6 +342,39 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
      - 0
      - 7973.1
      - ``tile_004_shift_crossings.rst``
+   * - tile_005
+     - tile
+     - ``b3e716d``
+     - whole sign-off run at full load, SIGNOFF PASS; release run PASS
+     - 132.5
+     - 0
+     - 7.0
+     - 0
+     - 0
+     - 7973.1
+     - ``tile_005_signoff_full_load.rst``
+   * - top_013
+     - top
+     - ``75fb092``
+     - whole sign-off run at full load, SIGNOFF PASS
+     - 167.3
+     - 0
+     - 10.2
+     - 4 tracks on 2 edges
+     - 0
+     - 5636.2
+     - ``top_013_full_load.rst``
+   * - flat_002
+     - both
+     - ``75fb092``
+     - flat timing of tile_005 and top_013, both modes pass
+     - 132.0
+     - \-
+     - 5.1 (functional, FF)
+     - \-
+     - \-
+     - \-
+     - ``flat_002_timing.rst``
 
 The rows ``tile_*`` and ``top_*`` come from ``tile_runs.csv`` and ``top_runs.csv``, which also hold the cell counts
 and a note on each run. The area of a top row is the top's own cells, the tiles aside.

@@ -3,3 +3,4 @@ tile_001,2026-12-20,6d7b244,cts,140.8,0,6.1,,,8197.3,56471,"flow estimates at SS
 tile_002,2026-12-20,6d7b244,signoff,133.4,0,7.8,0,0,8057.5,54587,"sign-off figures; chains restitched by clock leaf; 3846 hold buffers (3250 at the tree); second whole run on the same layout: 25 checks pass, mutants (76.7% caught of 85%) and record fail"
 tile_003,2026-12-20,8a256c3,signoff,133.4,0,7.8,0,0,8057.5,54587,"whole sign-off run with --record on the layout of tile_002 and the tile's own extra bench: SIGNOFF PASS, mutants 30 of 30 and 20 of 20"
 tile_004,2026-12-20,a139fa7,signoff (whole run without record),132.5,0,7.0,0,0,7973.1,,"shift-mode exception on the registers between the trees, scan enable's slew repaired; 27 checks pass, record fails on moved figures; full-load power 31.84 mW, drop VDD 0.48% and VSS 0.31%"
+tile_005,2026-12-20,b3e716d,signoff,132.5,0,7.0,0,0,7973.1,53555,"make signoff on a clean checkout with --record: SIGNOFF PASS, 27 checks; full load 31.84 mW, drop VDD 0.48% and VSS 0.31%; release run SIGNOFF PASS, 28 checks, mutants 29 of 30 and 20 of 20 from the top's bench alone"
