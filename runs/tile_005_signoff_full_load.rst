@@ -1,5 +1,5 @@
 Run tile_005: the tile signed off at full load
-=============================================
+==============================================
 
 ``make signoff`` on a clean checkout of commit ``b3e716d`` built the tile from its sources and ran
 ``signoff run signoff/mlse_tile.toml -j 6 --record``. It is the layout of run tile_004, built again, with the
