@@ -79,9 +79,9 @@ the last one, and the drop fell back to the mesh's own figures.
    PASS  levels       1 of 1 items passed
    SIGNOFF PASS mlse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-It gave +167.3 ps of setup at SS and +10.2 ps of hold at FF, 287.27 mW (254.72 mW of it in the tiles), 1.17% of drop
-on VDD (8.22 mV) and 1.33% on VSS (9.32 mV), mutants 30 of 30 and 18 of 20, and coverage of 100% of lines and
-branches. The figures went into ``runs/signoff.csv``. The same layout, built and checked earlier in the development checkout,
-gave the same figures. The run took 84 minutes on eight threads, about 45 of them in DRC,
-whose windows now hold the dense M8 and M9 meshes. What the run leaves out, as its notes say: the DRC deck ran on
-463 of 2,312 windows, and glitch power is not counted.
+It gave +167.3 ps of setup at SS and +10.2 ps of hold at FF, 287.27 mW (254.72 mW of it in the tiles), 1.17% of
+drop on VDD (8.22 mV) and 1.33% on VSS (9.32 mV), mutants 30 of 30 and 18 of 20, and coverage of 100% of lines and
+branches. The figures went into ``runs/signoff.csv``. The same layout, built and checked earlier in the development
+checkout, gave the same figures. The run took 84 minutes on eight threads, about 45 of them in DRC, whose windows
+now hold the dense M8 and M9 meshes. What the run leaves out, as its notes say: the DRC deck ran on 463 of 2,312
+windows, and glitch power is not counted.
