@@ -85,3 +85,21 @@ branches. The figures went into ``runs/signoff.csv``. The same layout, built and
 checkout, gave the same figures. The run took 84 minutes on eight threads, about 45 of them in DRC, whose windows
 now hold the dense M8 and M9 meshes. What the run leaves out, as its notes say: the DRC deck ran on 463 of 2,312
 windows, and glitch power is not counted.
+
+Release run
+-----------
+
+``signoff run signoff/mlse_top.toml -j 6 --release --out build/signoff/mlse_top.release`` then ran on the same
+layout in the same checkout, beside the CI run of ``.ci/run``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3308 s
+   PASS  drc          3 of 3 items passed, 6657 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mlse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure lay within 2% of the record of the run above. The release run took 111 minutes on six threads, 62 of
+them in DRC.
+

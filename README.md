@@ -15,11 +15,21 @@ not measure (`make check-targets`, 7 of 7), the proof of the shift-mode exceptio
 four-state check of control outputs after reset, and the scan shift of every chain at both levels.
 `signoff/pending` is empty.
 
+**Release 1.0** is this commit's design, built and signed off at the commits named below. After `make signoff`,
+both levels ran again under the release bars (`signoff run ... --release`, the commands of `make release`), where
+the tile's own extra bench does not count: the tile gave SIGNOFF PASS with 28 checks (run tile_005, mutants 29 of 30
+and 20 of 20 from the top's bench alone), and the top gave SIGNOFF PASS with 30 checks (run top_013), record included. `make handoff` built the 22 hand-off views of
+both levels from the signed-off databases (GDS, LEF, Liberty at SS, TT and FF, the scan-inserted netlists, SPEF for
+each corner and the SDC of each mode), with `MANIFEST.json` giving each file's checksum and the commit. What stays
+unchecked is listed in `doc/integration.rst` (Open items): DRC ran on a sample of windows at each level (463 of 2,312
+at the top, 36 of 150 in the tile), power rests on two simulated tiles and leaves out glitches, and capture cycles in
+shift mode are not specified.
+
 ## Targets and results
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics and 5% derates unless stated, from
 `make signoff` on a clean checkout: the tile's run at commit `b3e716d` (run tile_005) and the top's at commit
-`75fb092` (run top_013), which differ only in the top's scripts and records. Power and drop are judged over the
+`75fb092` (run top_013); between the two only the top's scripts, the Makefile and documents changed. Power and drop are judged over the
 workload's steady full load. The runs are described in `runs/`, and the own checks in `doc/targets.rst` and
 `doc/verification.rst`.
 
