@@ -356,7 +356,7 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
    * - top_013
      - top
      - ``75fb092``
-     - whole sign-off run at full load, SIGNOFF PASS
+     - whole sign-off run at full load, SIGNOFF PASS; release run PASS
      - 167.3
      - 0
      - 10.2
