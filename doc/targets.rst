@@ -351,7 +351,6 @@ Open points
 
 - Power rests on two simulated tiles and leaves out glitches. A tile of a group whose data or position differs
   from its group's simulated tile is not weighed on its own.
-- The half-rate window is short (84 cycles), because the case sends 120 words in its longest burst.
 - Latency is read from the RTL run. The netlists' runs stop at the end of the power window and give no latency.
 - Flat timing judges each mode as the constraints state it. Capture cycles in shift mode are not specified, so no
   session times a capture with ``scan_en`` low between shifts.

@@ -580,7 +580,7 @@ def workload(window):
 def half_rate(window):
     run = Run("half_rate", 102, window, sigma=3.0)
     run.load(run.tile_configs(), rate=1)
-    run.traffic(120)
+    run.traffic(FULL_LOAD_WORDS)
     run.idle(3)
     run.traffic(40)
     run.idle(1)
