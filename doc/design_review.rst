@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements alone, by working concrete cases through it. Each row gives the
 failing case, its severity, the fix that the specification now holds, and the bench run (``tb/``, by its
 ``+test`` name) or flow run (``runs/``) that covers it. A second reading of the plan added the rows S1 to S5, and a
-review of the power grid that was redesigned for full load added the rows G1 to G7.
+review of the power grid that was redesigned for full load added the rows G1 to G7, and a review of the delay banks
+of release 1.1, before their RTL was written, added the rows B1 to B8.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +194,53 @@ review of the power grid that was redesigned for full load added the rows G1 to 
      - minor
      - The sign-off analysis includes every top cell; the breakdown by layer gives that step.
      - ``top_010``
+   * - B1
+     - The banks add about 372 um2 and remove 135 um2 of inverters, which leaves the tile at about 58.5%
+       utilization unless at least 66 um2 of hold buffers go, and the write path still runs between differently
+       gated clock branches.
+     - serious
+     - The banks are adopted only with the tile's placed and routed utilization within 55% to 58%, measured on
+       the trial and at sign-off.
+     - ``tile_006`` (trial placement and route), ``check-utilization``
+   * - B2
+     - 273 clock gates load the tree on every edge, idle included, and the plan gave no idle or half-rate share.
+     - serious
+     - A bank gate in front of the rows was tried and dropped, because the tree builder sized the row gates up to
+       balance the longer path, which cost more area than the tile had (``tile_006``). The row gates stay on the
+       core clock, and the three states are measured on the new layouts: the idle share is far inside its 15%.
+     - ``tile_006``, ``check-power-states``
+   * - B3
+     - ``busy`` was described as the valid bits of the stages that write or read a bank, which gives the wrong
+       set; a pointer built from that reason misses an edge for a lone window.
+     - minor
+     - The plan states that ``busy`` holds on every edge from a value's write to its read, and why
+       ``valid[0]`` to ``valid[WINDOW+2]`` gives that.
+     - ``burst_edges``, ``window_edges``
+   * - B4
+     - "The same one-hot decode" could be read to include ``busy``, which would zero the decision's reads after a
+       lone window.
+     - minor
+     - The row gates and the read multiplexer use ``p_m == row`` alone.
+     - ``burst_edges``
+   * - B5
+     - The pipeline table put the reliability register at ``j+5``, which gives other delays and sizes.
+     - minor
+     - The table lists ``j+5``, ``j+6`` and ``j+7`` apart.
+     - ``workload``
+   * - B6
+     - The assignment of symbols to banks held only at ``WINDOW`` 24, and at ``WINDOW`` 22 symbol 15 waits one edge.
+     - minor
+     - The plan gives the delay ``(WINDOW+10)/2 - s`` and keeps a one-edge wait as a register.
+     - tile unit bench at ``WINDOW`` 22 to 28
+   * - B7
+     - One gate per bank pointer duplicated one enable 21 times.
+     - minor
+     - One pointer gate clocks every bank's pointer: 253 gates per tile.
+     - ``tile_006``
+   * - B8
+     - Dropping ``busy`` from a row gate's enable, forcing the pointer gate's enable to 1, or dropping the core
+       reset from it changes no port, so such mutants survive the bench.
+     - minor
+     - Such an enable only saves power. Sign-off's mutation check replaces a mutant that a proof shows to change
+       no output, and the bars allow for the rest.
+     - ``mutants`` of the tile's sign-off run

@@ -295,10 +295,61 @@ samples the window at the tile's pins.
    * - ``j+4``
      - add-compare-select of step ``j``, which selects each predecessor's branch metric by that predecessor's last
        decision, so no squarer sits in the survivor feedback
-   * - ``j+5``, ``j+6``
-     - reliability of a decided step, then its delay line
+   * - ``j+5``
+     - metric difference of a decided step and its leader
+   * - ``j+6``
+     - reliability of a decided step, scaled by ``noise_scale``
+   * - ``j+7``
+     - the reliability enters its delay bank (its delay line in release 1.0)
    * - ``WINDOW+4``
      - decision, offset, Gray bits and the output register
+
+Delay banks
+~~~~~~~~~~~
+
+Two kinds of value wait in a tile without being worked on: sample ``j`` of a window, from the pin register until
+step ``j-1``'s slicer (``j-1`` edges after stage 1), and the reliability of decided symbol ``s``, from its
+reliability register until the decision (``17-s`` edges at ``WINDOW`` 24). In release 1.0 each waited in a shift
+register that clocked every stage on every edge: 3,080 of a tile's 8,467 flops, which with their clock pins took
+about a fifth of the tile's full-load power, and whose direct flop-to-flop paths between neighbouring stage gates
+needed most of the tile's hold buffers (run ``power_001``).
+
+Release 1.1 keeps every such value in a delay bank, a circular buffer that writes one row per edge and holds the
+rest. Bank ``m`` (``m`` = 2 to ``WINDOW-2``) has ``m`` rows and a pointer ``p_m`` that counts ``0`` to ``m-1``
+and wraps. It holds every value whose delay is ``m`` edges: sample ``m+1`` (8 bits, written at stage 1) and the
+reliability of symbol ``s`` whose delay ``(WINDOW+10)/2 - s`` is ``m`` (7 bits, written at stage ``WINDOW+4-m``,
+one stage after its reliability register). At ``WINDOW`` 24 these are symbols 0 to 15 in banks 17 to 2. Every value
+is read by the stage ``m`` edges after its writer: sample ``m+1`` by stage ``m+1``, every reliability by the
+decision at stage ``WINDOW+4``. A delay of one edge stays a register behind its stage gate (sample 2, and symbol 15
+at ``WINDOW`` 22).
+
+Each row has its own clock gate on the core clock, enabled by ``busy`` and ``p_m == row``, and the row's flops load
+the bank's inputs at that edge. The bank's outputs are the row that ``p_m`` selects, through an AND-OR multiplexer
+whose selects are ``p_m == row`` alone. One pointer gate, enabled by ``busy`` or the core reset, clocks every
+bank's pointer, so ``p_m`` advances on every edge on which ``busy`` is high and is cleared by the core reset. ``busy`` is the OR
+of ``valid[0]`` to ``valid[WINDOW+2]``, so it holds on every edge from a value's write to its read: a value written
+at stage ``i`` for stage ``i+m`` rides on ``valid[i-1]`` to ``valid[i+m-2]``, and the last reader, the decision,
+takes its values on ``valid[WINDOW+3]``.
+
+A value written at edge ``E`` into row ``r = p_m`` is read during the cycle before edge ``E+m``, when ``p_m`` has
+advanced ``m`` times and points at ``r`` again, and the row is written anew only at edge ``E+m``, where the reader
+takes it. The window that wrote the value has a valid bit in ``valid[0..WINDOW+2]`` before each of those ``m``
+edges, so ``p_m`` cannot stop between write and read. The pointers' start value does not matter, and the core reset
+clears them so that four-state simulation starts from known selects. Rows written while their writer's stage holds no valid
+window get stale data, which only a reader without a valid window can see, and such a reader's stage does not load.
+Every register outside the banks therefore holds the same value on every edge as in release 1.0, and the ports are
+bit-exact. The delays of one edge (sample 2, the lead-in totals, the first metric) and the pair stage's two-stage
+sample lines stay as registers behind their stage gates.
+
+A bank costs ``m`` row gates, whose clock pins load the tree on every edge, and writes one row per edge. Per tile
+that is 253 gates, 79 pointer flops and 280 flops loading on an edge against 3,080 flops, and AND-OR multiplexers
+of 3,080 inputs in place of 3,080 inverters and the hold buffers between stages. The storage is the same.
+
+The row gates sit on the core clock itself, beside the stage gates, and not behind a gate of their own. With a
+bank gate between them and the tree (run ``tile_006``), the tree builder spent the longer path on sizing the row
+gates up, 46 of them to the largest gates with nearly three times the clock pin, and the tile reached 58.09%
+utilization. On the core clock the row gates' clock pins stay on the tree while the block idles, about 0.4 mW a
+tile, which the idle share allows.
 
 The tap products load with every accepted window, so a commit reaches the datapath with the first window after it.
 The top's delay line for the alignment inputs and the rate is ``WINDOW+7`` stages deep, the tile's latency plus two,
@@ -348,9 +399,10 @@ its release, so that every tile's core side sees both resets.
 Clock gating
 ------------
 
-Every pipeline stage's flops sit behind one clock gate enabled by that stage's valid bit. Configuration registers
-sit behind a gate enabled by their load. The valid chain, the synchronizers and the reset pipeline are the only
-ungated flops. Every output is zero while its valid is low.
+Every pipeline stage's flops sit behind one clock gate enabled by that stage's valid bit. Each row of a delay bank
+sits behind a gate enabled by ``busy`` and its pointer, and the banks' pointers behind one gate enabled by ``busy``
+or the core reset (`Delay banks`_). Configuration registers sit behind a gate enabled by their load. The valid chain,
+the synchronizers and the reset pipeline are the only ungated flops. Every output is zero while its valid is low.
 
 Scan
 ----

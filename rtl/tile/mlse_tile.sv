@@ -34,6 +34,8 @@ module mlse_tile #(
     logic [LAST:0]       valid;
     logic [LAST:0]       stage_enable;
     logic [LAST:0]       stage_clk;
+    logic                busy;
+    logic                pointer_clk;
     logic [WINDOW*8-1:0] sample;
 
     logic                reg_write;
@@ -94,6 +96,16 @@ module mlse_tile #(
         );
     end
 
+    // Run the delay banks while any window waits in them, and their pointers also during reset to clear them.
+    assign busy = |valid[LAST-2:0];
+
+    mlse_clock_gate u_pointer_gate (
+        .clk         (core_clk),
+        .enable      (busy | core_rst),
+        .test_enable (scan_en),
+        .gated_clk   (pointer_clk)
+    );
+
     // sample register at the pins
     always_ff @(posedge stage_clk[0]) begin
         sample <= win_sample;
@@ -111,6 +123,11 @@ module mlse_tile #(
         .WINDOW (WINDOW)
     ) u_trellis (
         .stage_clk    (stage_clk[LAST:1]),
+        .core_clk     (core_clk),
+        .pointer_clk  (pointer_clk),
+        .bank_rst     (core_rst),
+        .bank_enable  (busy),
+        .scan_en      (scan_en),
         .sample       (sample),
         .tap_products (tap_products),
         .noise_scale  (noise_scale),

@@ -4,6 +4,11 @@ module mlse_trellis #(
     parameter int WINDOW = 24
 ) (
     input  logic [WINDOW+4:1]   stage_clk,
+    input  logic                core_clk,
+    input  logic                pointer_clk,
+    input  logic                bank_rst,
+    input  logic                bank_enable,
+    input  logic                scan_en,
     input  logic [WINDOW*8-1:0] sample,
     input  logic [119:0]        tap_products,
     input  logic [7:0]          noise_scale,
@@ -50,7 +55,9 @@ module mlse_trellis #(
 
     // samples: y(k) for the slicer of step k-1, and for the pair stage of step k
     logic [7:0]   skewed [1:WINDOW-1];
+    logic [7:0]   skewed_second;
     logic [7:0]   pair_sample [WINDOW];
+    logic [7:0]   pair_sample_first;
 
     // lead-in chains
     logic [39:0]  leadin_partial [1:LEAD];
@@ -88,7 +95,8 @@ module mlse_trellis #(
     logic [19:0]  metric [1:WINDOW-1];
     logic [PATH_BITS-1:0] path;
 
-    // reliabilities of the decided steps, in time for the decision
+    // reliabilities of the decided steps, and in time for the decision
+    logic [6:0]   reliability [16];
     logic [111:0] reliability_ready;
 
     assign cursor_products = tap_products[39:0];
@@ -96,37 +104,67 @@ module mlse_trellis #(
     assign second_products = tap_products[119:80];
 
     // skew the window so that each sample meets its steps
+    // Sample j waits j-1 edges, in bank j-1 from sample 3 on. Each bank also holds the reliability of the
+    // decided symbol whose wait for the decision has the same length.
     assign skewed[1] = sample[15:8];
 
-    for (genvar step = 2; step < WINDOW; step++) begin : g_skew
-        mlse_delay_line #(
-            .WIDTH (8),
-            .DEPTH (step - 1)
-        ) u_skew (
-            .clk (stage_clk[step-1:1]),
-            .d   (sample[8*step +: 8]),
-            .q   (skewed[step])
-        );
+    always_ff @(posedge stage_clk[1]) begin
+        skewed_second <= sample[23:16];
     end
 
-    mlse_delay_line #(
-        .WIDTH (8),
-        .DEPTH (1)
-    ) u_pair_sample_first (
-        .clk (stage_clk[1]),
-        .d   (sample[7:0]),
-        .q   (pair_sample[0])
-    );
+    assign skewed[2] = skewed_second;
+
+    for (genvar depth = 2; depth < WINDOW - 1; depth++) begin : g_bank
+        localparam int SYMBOL = WINDOW - 3 - LEAD - depth;
+
+        if (SYMBOL >= 0 && SYMBOL < 16) begin : g_shared
+            mlse_delay_line #(
+                .WIDTH (15),
+                .DEPTH (depth)
+            ) u_bank (
+                .clk         (core_clk),
+                .pointer_clk (pointer_clk),
+                .rst         (bank_rst),
+                .enable      (bank_enable),
+                .test_enable (scan_en),
+                .d           ({reliability[SYMBOL], sample[8*(depth+1) +: 8]}),
+                .q           ({reliability_ready[7*SYMBOL +: 7], skewed[depth+1]})
+            );
+        end else begin : g_sample
+            mlse_delay_line #(
+                .WIDTH (8),
+                .DEPTH (depth)
+            ) u_bank (
+                .clk         (core_clk),
+                .pointer_clk (pointer_clk),
+                .rst         (bank_rst),
+                .enable      (bank_enable),
+                .test_enable (scan_en),
+                .d           (sample[8*(depth+1) +: 8]),
+                .q           (skewed[depth+1])
+            );
+        end
+    end
+
+    always_ff @(posedge stage_clk[1]) begin
+        pair_sample_first <= sample[7:0];
+    end
+
+    assign pair_sample[0] = pair_sample_first;
 
     for (genvar step = 1; step < WINDOW; step++) begin : g_pair_sample
-        mlse_delay_line #(
-            .WIDTH (8),
-            .DEPTH (2)
-        ) u_pair_sample (
-            .clk (stage_clk[step+1:step]),
-            .d   (skewed[step]),
-            .q   (pair_sample[step])
-        );
+        logic [7:0] first;
+        logic [7:0] second;
+
+        always_ff @(posedge stage_clk[step]) begin
+            first <= skewed[step];
+        end
+
+        always_ff @(posedge stage_clk[step+1]) begin
+            second <= first;
+        end
+
+        assign pair_sample[step] = second;
     end
 
     // slicers of the lead-in, four chains with their errors
@@ -219,23 +257,17 @@ module mlse_trellis #(
         end
 
         if (step < LEAD - 1) begin : g_total
-            mlse_delay_line #(
-                .WIDTH (32),
-                .DEPTH (1)
-            ) u_total (
-                .clk (stage_clk[step+2]),
-                .d   ({total[3], total[2], total[1], total[0]}),
-                .q   (leadin_total[step])
-            );
+            logic [31:0] held;
+
+            always_ff @(posedge stage_clk[step+2]) begin
+                held <= {total[3], total[2], total[1], total[0]};
+            end
+
+            assign leadin_total[step] = held;
         end else begin : g_select
-            mlse_delay_line #(
-                .WIDTH (2),
-                .DEPTH (1)
-            ) u_select (
-                .clk (stage_clk[step+2]),
-                .d   (select),
-                .q   (select_last)
-            );
+            always_ff @(posedge stage_clk[step+2]) begin
+                select_last <= select;
+            end
         end
     end
 
@@ -387,14 +419,9 @@ module mlse_trellis #(
     end
 
     // trellis start: step 0 takes its branch metrics as path metrics
-    mlse_delay_line #(
-        .WIDTH (16),
-        .DEPTH (1)
-    ) u_metric_first (
-        .clk (stage_clk[4]),
-        .d   (branch_first),
-        .q   (metric_first)
-    );
+    always_ff @(posedge stage_clk[4]) begin
+        metric_first <= branch_first;
+    end
 
     // Both survivors of step 0 hold the same level, so step 1 gets each
     // branch metric twice and a zero last decision.
@@ -435,17 +462,11 @@ module mlse_trellis #(
         localparam int STEP = LEAD + symbol;
 
         logic [1:0] pair;
-        logic [6:0] temporary;
 
         // the next step's pair stage already holds this pair one cycle on
-        mlse_delay_line #(
-            .WIDTH (2),
-            .DEPTH (1)
-        ) u_pair (
-            .clk (stage_clk[STEP+4]),
-            .d   (pair_last[STEP+1]),
-            .q   (pair)
-        );
+        always_ff @(posedge stage_clk[STEP+4]) begin
+            pair <= pair_last[STEP+1];
+        end
 
         mlse_reliability u_reliability (
             .clk_first   (stage_clk[STEP+5]),
@@ -453,17 +474,19 @@ module mlse_trellis #(
             .metric      (metric[STEP]),
             .pair        (pair),
             .noise_scale (noise_scale),
-            .reliability (temporary)
+            .reliability (reliability[symbol])
         );
 
-        mlse_delay_line #(
-            .WIDTH (7),
-            .DEPTH (WINDOW - 3 - STEP)
-        ) u_delay (
-            .clk (stage_clk[WINDOW+3:STEP+7]),
-            .d   (temporary),
-            .q   (reliability_ready[7*symbol +: 7])
-        );
+        // A wait of one edge is a register, the longer ones share the sample banks.
+        if (WINDOW - 3 - STEP == 1) begin : g_register
+            logic [6:0] held;
+
+            always_ff @(posedge stage_clk[WINDOW+3]) begin
+                held <= reliability[symbol];
+            end
+
+            assign reliability_ready[7*symbol +: 7] = held;
+        end
     end
 
     mlse_decision u_decision (
