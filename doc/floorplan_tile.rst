@@ -1,9 +1,10 @@
 Tile floorplan
 ==============
 
-The tile is a rectangle whose core holds its final cell area at 58% utilization. The floorplan stage works the
-outline out from the synthesized netlist each time it runs, so the outline follows the RTL until it is frozen.
-This page gives the derivation and the figures of the current RTL (``WINDOW`` 24).
+The tile is a rectangle whose core holds its final cell area at 58% utilization. The outline was worked out from
+the synthesized netlist of release 1.0 and frozen at its RTL freeze. The floorplan stage still prints the
+derivation for the current netlist, but keeps the frozen outline (``frozen_die`` in ``flow/tile/settings.tcl``).
+This page gives the derivation and the figures of release 1.0's RTL (``WINDOW`` 24).
 
 Outline
 -------
@@ -52,6 +53,10 @@ sets the width by the aspect.
 This outline is much larger than the 77 by 110 um of the first estimate, because the synthesized tile has about
 6,800 um2 of cells against the 4,900 um2 that an outline of 8,500 um2 at 58% allows. At the placement stage the
 tile fills 54.5% of its core.
+
+Release 1.1's delay banks synthesize to 7,058.3 um2 (47,956 cells, 8,546 flops), from which the derivation would
+give a die of 101.358 by 149.040 um. The outline stays frozen, and the final utilization must still lie within
+55% to 58%.
 
 Pins
 ----

@@ -40,8 +40,16 @@ set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, %d flops, scan %.1f um2, final %.1f um2" $cell_area $flops $scan_growth $final_area]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um (%d rows of %d sites)" \
-    $die_width $die_height $core_width $core_height $rows $sites]
+puts [format "floorplan: derived die %.3f x %.3f um" $die_width $die_height]
+
+# keep the frozen outline
+lassign $frozen_die die_width die_height
+set sites [expr {int(round(($die_width - 2 * $core_margin) / $site_width))}]
+set rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um (%d rows of %d sites), %.1f%% of the core for the final area" \
+    $die_width $die_height $core_width $core_height $rows $sites [expr {100.0 * $final_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -6,9 +6,11 @@ set func_sdc constraints/mlse_tile.func.sdc
 set shift_sdc constraints/mlse_tile.shift.sdc
 
 # floorplan
-# The outline follows from the cell area at the target utilization, with room for growth.
+# The outline followed from the cell area at the target utilization, with room for growth, until it was frozen
+# at RTL freeze; the derivation is still printed beside it.
 set target_utilization 0.58
 set growth_allowance 0.10
+set frozen_die {99.846 146.88}
 set core_margin 1.08
 set bottom_strip 18.0
 set notch_strip 8.0
