@@ -138,13 +138,13 @@ release:
 # check reads the tile's report, then the project's own checks of what the command does not judge. The top's flow
 # needs only the tile's views, so it runs beside the tile's sign-off.
 .PHONY: signoff signoff-top
-signoff-top: build/mlse_top/6_final.gds
+signoff-top: build/mlse_top/6_final.gds signoff/mlse_top.bumps.toml
 	signoff run signoff/mlse_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mlse_top
 
 signoff:
 	$(MAKE) --no-print-directory views-tile gds-tile
 	$(MAKE) --no-print-directory -j2 signoff-tile gds-top TOP_THREADS=6
-	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory check-drc-top signoff-top
 	$(MAKE) --no-print-directory check-targets
 	$(MAKE) --no-print-directory check-crossing-ends-tile CROSSING_NETLIST=$(TILE_BUILD)/6_final.v
 	scripts/check_unknown_outputs.sh

@@ -246,7 +246,9 @@ M8 and M9 carry nothing but power. Their straps are 2 um wide, the widest that t
 has 32% of each layer, 1.25 ohm a square along its straps. M8 runs only across and M9 only up, so the mesh acts as
 1.25 ohm a square in each direction, not half of it. Every crossing of two straps of one rail gets a full V8
 array (2 by 2 um at a 0.114 um cut pitch), and every crossing of an M7 strap and an M8 strap of one rail a full V7
-array.
+array. The exceptions are the 27 VDD M8 straps of the upper half that end on an M7 strap 1 um short of the notch:
+their V7 arrays are cut to the 0.352 um overlap (4 columns of cuts in place of 7), because a full array stretched
+the strap to 0.808 um from the notch, inside the 1 um that a 2 um strap must keep (run ``top_014``).
 
 The M7 straps over a tile come from a grid of the tile's own, which replaces the core grid's straps there. Their
 density follows the top's own M7 wires: tiles 3 and 4 carry the upper row's results down to the bottom strip on

@@ -58,6 +58,13 @@ eco-top: $(TOP_BUILD)/6_5_eco.odb
 final-top: $(TOP_BUILD)/6_final.def
 gds-top: $(TOP_BUILD)/6_final.gds
 
+# design rule faults of the final layout that detailed routing does not count
+# The router's own count leaves out faults among fixed shapes, such as supply straps against obstructions.
+.PHONY: check-drc-top
+check-drc-top: $(TOP_BUILD)/6_final.def
+	DRC_DB=$(TOP_BUILD)/6_final.odb DRC_REPORT=$(TOP_BUILD)/6_final_drc.rpt THREADS=$(TOP_THREADS) \
+	    $(ROUTER) -exit scripts/drc_list.tcl 2>&1 | tee $(TOP_BUILD)/6_final_drc.log
+
 # bump feed points for the sign-off drop analysis
 # The committed copy is what sign-off reads, so a changed grid shows up as a difference here.
 signoff/mlse_top.bumps.toml: $(TOP_BUILD)/3_pdn.odb

@@ -364,6 +364,17 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
      - 0
      - 5636.2
      - ``top_013_full_load.rst``
+   * - top_014
+     - top
+     - ``0f38bfb`` with this record's grid change
+     - grid stage, design rule check of the final database and of the grid
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26 on the final database, 0 on the new grid
+     - \-
+     - ``top_014_drc_uncounted.rst``
    * - flat_002
      - both
      - ``75fb092``
