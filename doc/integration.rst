@@ -175,7 +175,8 @@ Clocks and modes
 Two modes are specified and timed. In the functional mode ``test_mode`` and ``scan_en`` are 0. In the shift mode
 both are 1, two clock muxes inside the block put ``scan_clk`` on the core and ring trees, and every clock gate is
 held open. The clock muxes are plain logic gates, not glitch-free muxes, so change ``test_mode`` only while the
-clocks are stopped, or reset the block after the change. ``scan_en`` is changed between ``scan_clk`` edges.
+clocks are stopped, or reset the block after the change. ``scan_en`` is changed between ``scan_clk`` edges, inside
+the window given under `Capture`_.
 
 The block builds its own clock trees from its pins. Their insertion delay counts as part of your clock network,
 because the port budgets below count from the mean arrival of the clock at the block's registers, not from the
@@ -266,17 +267,104 @@ To shift, you set ``test_mode`` and ``scan_en`` to 1 and clock ``scan_clk`` at u
 ``ring_clk`` may keep running, because the clock muxes block them, and the shift run holds both resets low. A bit
 on ``scan_in[n]`` leaves ``scan_out[n]`` after exactly as many rising edges of ``scan_clk`` as the chain has
 flops, inverted when that number is odd (chains 8 and 9). Loading the longest chains takes 8,264 edges, 82.6 us at
-100 MHz. The scan pins have 4.5 ns of input and output delay from the mean arrival of ``scan_clk``. Only shifting is
-timed. A capture cycle (``test_mode`` 1 with ``scan_en`` 0) belongs to neither mode of the specification and is not
-timed.
+100 MHz. The scan pins have 4.5 ns of input and output delay from the mean arrival of ``scan_clk``.
 
 In shift mode both trees carry ``scan_clk`` and reach each tile from separate muxes, up to about 120 ps apart in
 either direction from one tile to the next. The tile's shift constraints therefore lift hold on the functional
 inputs of the 169 registers in each tile that end a path between its trees (the synchronizers' first stages and the
 active configuration registers). ``make check-crossing-ends-tile`` proves on the netlist that each of them is a scan
 flop enabled by ``scan_en``, so it takes its scan input while shifting. Flat timing of both levels with that
-exception meets hold in shift mode with +7.0 ps at FF (run flat_002). Note that a capture cycle would clock those
-registers from their functional inputs, whose hold is not checked in that mode.
+exception meets hold in shift mode with +7.0 ps at FF (run flat_002). In a capture cycle the same registers take
+their functional inputs and miss hold, as the next section describes.
+
+Capture
+-------
+
+A capture cycle is one rising edge of ``scan_clk`` with ``test_mode`` at 1 and ``scan_en`` at 0, between a load and
+an unload of the chains. Every scan flop then takes its functional input, and every clock gate follows its own
+enable as in the functional mode. Both clock muxes select ``scan_clk`` whenever ``test_mode`` is 1, so the core and
+ring trees take every capture edge together and you cannot pulse one tree alone. ``core_clk`` and ``ring_clk`` are
+blocked, so there is no capture at speed. Flat timing of both levels times the cycle at 100 MHz as a third mode
+(``make check-flat-timing``). A capture cycle is not a mode of the specification, so its hold misses are listed for
+your test program to mask, and they are not fixed in the layout.
+
+You capture in this order:
+
+#. After the last load edge, wait the hold time of ``scan_en`` in the table below, then bring ``scan_en`` low at
+   least its lead time before the capture edge.
+#. Drive the functional inputs and strobe the functional outputs within the scan pins' budget of 4.5 ns from the
+   mean arrival of ``scan_clk``. Keep ``core_rst_n`` and ``ring_rst_n`` steady, because their paths into the
+   synchronizers have no hold check.
+#. Give exactly one rising edge of ``scan_clk``. A second capture edge would pass the unknown values of the masked
+   registers on to the registers they feed.
+#. Bring ``scan_en`` high under the same two limits before the first unload edge, and mask the registers below as
+   unknown in the unloaded data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en`` at its pin
+     - SS
+     - FF
+   * - lead time, changed at least this long before a ``scan_clk`` edge
+     - 1,486 ps
+     - 768 ps
+   * - hold time, steady at least this long after a ``scan_clk`` edge
+     - 950 ps
+     - 606 ps
+
+Both are measured from the ``scan_clk`` pin (run flat_003) and apply to every change of ``scan_en``, on entering
+and leaving shift alike. At 100 MHz they leave a window of 7.56 ns in each period at SS.
+
+The registers that end a path between a tile's two trees miss hold in capture. The trees part at the ``scan_clk``
+input, before the clock muxes, so these paths share almost none of their clock path, and their data paths are
+short. You must mask these registers as unknown:
+
+- the first stages of each tile's synchronizers (``u_config.u_core_sync``, ``u_config.u_ack_sync`` and
+  ``u_config.u_status_sync``, five a tile), in every pattern, because they are not gated;
+- each tile's active configuration registers (``h0``, ``h1``, ``h2``, ``noise_scale``, ``offset`` and ``nl``, 164
+  a tile) in every pattern that opens their clock gate, that is, one whose loaded state requests a copy from the
+  shadow registers or holds the core reset. With the gate closed they are not clocked and keep their loaded values.
+
+These are the 169 registers in each tile whose hold the shift constraints lift. Mask them in every tile and at every
+corner, also where one of them meets hold at a corner of the table below, because the sign of their slack changes
+with the tile and the corner. Faults seen only at their inputs, such as those of the copy from the shadow
+registers, are not detected in capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - launched on
+     - in the block
+     - misses at SS, worst
+     - misses at FF, worst
+   * - active configuration registers
+     - ring tree
+     - 1,312
+     - 1,312, -136.1 ps
+     - 1,306, -68.3 ps
+   * - first stages of the core-side synchronizers
+     - ring tree
+     - 16
+     - 16, -136.5 ps
+     - 14, -64.4 ps
+   * - first stages of the ring-side synchronizers
+     - core tree
+     - 24
+     - none
+     - 24, -55.5 ps
+   * - every other register and port
+     - \-
+     - \-
+     - none
+     - none
+
+The figures come from run flat_003, on release 1.0 rebuilt from a clean checkout of commit ``4189f7a``, where each
+of the 1,352 registers misses at one corner at least. The run keeps the whole list, one register a row. The list
+belongs to the layout, so it must be made again for every new layout: ``make check-flat-timing`` writes it to
+``capture_hold.csv`` in its output folder, grouped by tile and by kind of path, and you mask every register that it
+names.
 
 Rate change and alignment
 -------------------------
@@ -405,5 +493,7 @@ Open items
 - DRC ran on a sample of windows at each level, 36 of the tile's 150 in run tile_005.
 - Power rests on two simulated tiles and leaves out glitches (``check-power-states`` on tile_005 and top_013).
 - The right end of the right leg lies 53 um beyond the last bump column, so the top's worst VSS drop is there.
-- Capture cycles in shift mode are not specified or timed.
+- Capture cycles are timed only by flat timing, not by either level's sign-off, and their hold misses are masked
+  rather than fixed (`Capture`_). No capture cycle was simulated on the netlists, and the coverage that the mask
+  costs is not known.
 - The top's delay cells serve mostly input ports, whose budgets count from the mean clock arrival (run top_011).

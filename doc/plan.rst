@@ -388,7 +388,9 @@ flat_001 and flat_002). Every such register is a scan flop, and with ``scan_en``
 register captures its functional input in shift mode. The tile's shift constraints therefore lift the hold check on
 the functional input of exactly those registers (``constraints/mlse_tile.crossings.tcl``), and
 ``make check-crossing-ends-tile`` proves on the netlist that each of them is a scan flop whose enable is
-``scan_en``. Only the shift itself is timed in that mode, and capture cycles are not specified.
+``scan_en``. Only the shift itself is timed in that mode. A capture cycle (``scan_en`` low, ``test_mode`` high, one
+``scan_clk`` edge on both trees) is timed by the flat-timing check, and those same registers miss hold in it, so a
+test program masks them (``integration.rst``, Capture).
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low. Each passes a two-flop synchronizer in the top and
 reaches the flops as a synchronous reset through a register pipeline to the tiles, because ASAP7's scan flops have

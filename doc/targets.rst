@@ -56,7 +56,7 @@ for example a placed tile:
    make check-utilization TARGET_TILE_DEF=build/mlse_tile/5_place.def
    make check-flat-timing TARGET_TOP_SIGNOFF=build/signoff/mlse_top.layout
 
-The checks use at most three threads. Flat timing takes about two and a half minutes for its six sessions, and the
+The checks use at most three threads. Flat timing takes about four minutes for its nine sessions (three modes at three corners), and the
 power states about 19 minutes for three bench runs and nine power sessions. Each check prints a ``pass`` or ``MISS``
 line for every rule it judges and ``FIGURE`` lines with its results. ``tools/README.rst`` names the tools that
 run the timing and power sessions and the bench runs.
@@ -352,5 +352,6 @@ Open points
 - Power rests on two simulated tiles and leaves out glitches. A tile of a group whose data or position differs
   from its group's simulated tile is not weighed on its own.
 - Latency is read from the RTL run. The netlists' runs stop at the end of the power window and give no latency.
-- Flat timing judges each mode as the constraints state it. Capture cycles in shift mode are not specified, so no
-  session times a capture with ``scan_en`` low between shifts.
+- Flat timing judges the functional and shift modes against their limits. Capture is timed and its hold misses
+  are listed, not judged: the registers between a tile's two trees miss hold in capture at SS and FF, and a test
+  program masks them (``integration.rst``, Capture).

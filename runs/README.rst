@@ -386,6 +386,17 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
      - \-
      - \-
      - ``flat_002_timing.rst``
+   * - flat_003
+     - both
+     - ``4189f7a``
+     - flat timing of release 1.0 rebuilt, with capture cycles; capture hold misses listed for masking
+     - 132.0
+     - \-
+     - 5.1 (functional, FF); -136.5 (capture, SS, masked)
+     - \-
+     - \-
+     - \-
+     - ``flat_003_capture.rst``
 
 The rows ``tile_*`` and ``top_*`` come from ``tile_runs.csv`` and ``top_runs.csv``, which also hold the cell counts
 and a note on each run. The area of a top row is the top's own cells, the tiles aside.

@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import csv
 import json
 import os
 import re
@@ -10,9 +11,12 @@ import shlex
 import subprocess
 import sys
 
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 PORT_GROUPS = ("input_ports", "output_ports")
 CORNERS = ("SS", "TT", "FF")
+
+# A capture cycle is no mode of the specification, so its slack is listed for the test program and not judged.
+LISTED_MODES = ("capture",)
 
 
 def run_session(arguments, mode, corner, netlists, spefs):
@@ -26,9 +30,12 @@ def run_session(arguments, mode, corner, netlists, spefs):
         "FLAT_TILE_SPEF": spefs[0] if spefs else "",
         "FLAT_TOP_SPEF": spefs[1] if spefs else "",
         "FLAT_SDC": os.path.join("constraints", "mlse_top.%s.sdc" % mode),
+        "FLAT_CAPTURE_LIST": capture_list(arguments, corner),
     })
     environment.setdefault("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
     command = shlex.split(arguments.timer) + ["-exit", "scripts/flat_timing.tcl"]
+    if mode == "capture" and os.path.exists(environment["FLAT_CAPTURE_LIST"]):
+        os.remove(environment["FLAT_CAPTURE_LIST"])
     with open(log, "w") as stream:
         try:
             status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=environment,
@@ -49,7 +56,37 @@ def run_session(arguments, mode, corner, netlists, spefs):
             text, re.M | re.S):
         clocks[clock] = (float(low), float(high), float(skew))
     found["clocks"] = clocks
+    for kind, value in re.findall(r"^flat_timing: scan_en must (change|wait) (-?\d+\.\d+) ps", text, re.M):
+        found["scan_en_" + kind] = float(value)
     return mode, corner, status, found, errors, log
+
+
+def capture_list(arguments, corner):
+    return os.path.join(arguments.out, "capture_%s_hold.tsv" % corner)
+
+
+def capture_group(row):
+    endpoint, startpoint = row["endpoint"], row["startpoint"]
+    if "/" not in endpoint:
+        return "output ports"
+    if "/" not in startpoint:
+        return "input ports"
+    if endpoint.endswith("/SI"):
+        return "scan inputs"
+    tile = re.match(r"(u_tile\d+)/", endpoint)
+    if row["launch_tree"] != row["capture_tree"]:
+        return "%s between trees" % (tile.group(1) if tile else "top")
+    return "tiles within a tree" if tile else "top within a tree"
+
+
+def read_capture(path):
+    """The endpoints of one corner that miss hold in capture, as rows with their group."""
+    with open(path) as stream:
+        rows = list(csv.DictReader(stream, delimiter="\t"))
+    for row in rows:
+        row["slack_ps"] = float(row["slack_ps"])
+        row["group"] = capture_group(row)
+    return rows
 
 
 def level_figures(path):
@@ -139,6 +176,8 @@ def main():
                 mode, corner, status, errors[0] if errors else "no slack reported"))
             misses += 1
             continue
+        if mode in LISTED_MODES:
+            continue
         for side in ("setup", "hold"):
             if worst[side] is None or found[side] < worst[side]:
                 worst[side] = found[side]
@@ -157,6 +196,79 @@ def main():
         for clock, (low, high, skew) in sorted(clocks.items()):
             print("FIGURE clock_%s_%s_%s_insertion_ps %.1f %.1f" % (mode, corner, clock, low, high))
             print("FIGURE clock_%s_%s_%s_skew_ps %.1f" % (mode, corner, clock, skew))
+
+    # list the endpoints that miss hold in capture, by group
+    capture_corners = [corner for mode, corner in sessions if mode == "capture" and results[(mode, corner)][0] == 0]
+    endpoints = {}
+    for corner in capture_corners:
+        path = capture_list(arguments, corner)
+        try:
+            rows = read_capture(path)
+        except (OSError, ValueError, KeyError) as error:
+            print("MISS  capture at %s left no readable endpoint list: %s" % (corner, error))
+            misses += 1
+            continue
+        print("check_flat_timing: capture at %s, %d endpoints miss hold (%s)" % (corner, len(rows), path))
+        found = results[("capture", corner)][1]
+        if "scan_en_change" in found and "scan_en_wait" in found:
+            print("FIGURE capture_scan_en_lead_%s_ps %.1f" % (corner, found["scan_en_change"]))
+            print("FIGURE capture_scan_en_wait_%s_ps %.1f" % (corner, found["scan_en_wait"]))
+        else:
+            print("MISS  capture at %s did not time scan_en" % corner)
+            misses += 1
+        untraced = [row["endpoint"] for row in rows
+                    if "ports" not in row["group"] and "none" in (row["launch_tree"], row["capture_tree"])]
+        if untraced:
+            print("MISS  capture at %s: %d register paths pass neither clock mux, so their trees are unknown, "
+                  "first %s" % (corner, len(untraced), untraced[0]))
+            misses += 1
+        for row in rows:
+            entry = endpoints.setdefault(row["endpoint"], dict(row, slacks={}))
+            entry["slacks"][corner] = row["slack_ps"]
+            if row["slack_ps"] <= min(entry["slacks"].values()):
+                entry.update(startpoint=row["startpoint"], launch_tree=row["launch_tree"],
+                             capture_tree=row["capture_tree"])
+    if capture_corners:
+        groups = {}
+        for entry in endpoints.values():
+            groups.setdefault(entry["group"], []).append(entry)
+        order = sorted(groups, key=lambda group: (not group.endswith("between trees"), group.startswith("top"),
+                                                  "ports" in group, group))
+        print("capture hold misses by group, listed and not judged (ps)")
+        print("%-22s" % "group" + "".join("%10s %8s" % (corner + " misses", "worst") for corner in capture_corners)
+              + "  in the crossing list")
+        for group in order:
+            members = groups[group]
+            line = "%-22s" % group
+            for corner in capture_corners:
+                slacks = [entry["slacks"][corner] for entry in members if corner in entry["slacks"]]
+                line += "%10d %8s" % (len(slacks), text(min(slacks)) if slacks else "-")
+            line += "  %d" % sum(entry["crossing_list"] == "1" for entry in members)
+            print(line)
+        for group in order:
+            entry = min(groups[group], key=lambda entry: min(entry["slacks"].values()))
+            corner = min(entry["slacks"], key=entry["slacks"].get)
+            print("CAPTURE %s: worst %s from %s, %.1f ps at %s" % (
+                group, entry["endpoint"], entry["startpoint"], entry["slacks"][corner], corner))
+        for corner in capture_corners:
+            slacks = [entry["slacks"][corner] for entry in endpoints.values() if corner in entry["slacks"]]
+            print("FIGURE capture_hold_misses_%s %d" % (corner, len(slacks)))
+            if slacks:
+                print("FIGURE capture_hold_slack_%s_ps %.1f" % (corner, min(slacks)))
+
+        # write the whole list, one row an endpoint, worst first in each group
+        table = os.path.join(arguments.out, "capture_hold.csv")
+        with open(table, "w", newline="") as stream:
+            writer = csv.writer(stream)
+            writer.writerow(["group", "endpoint", "startpoint", "launch_tree", "capture_tree", "crossing_list"]
+                            + ["slack_%s_ps" % corner for corner in capture_corners])
+            for group in order:
+                for entry in sorted(groups[group], key=lambda entry: min(entry["slacks"].values())):
+                    writer.writerow([group, entry["endpoint"], entry["startpoint"], entry["launch_tree"],
+                                     entry["capture_tree"], "yes" if entry["crossing_list"] == "1" else "no"]
+                                    + [text(entry["slacks"].get(corner)) for corner in capture_corners])
+        print("check_flat_timing: %d capture endpoints written to %s" % (len(endpoints), table))
+
     if arguments.no_parasitics:
         print("MISS  timed without parasitics, so this run can only inform")
         misses += 1

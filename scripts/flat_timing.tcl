@@ -54,9 +54,11 @@ foreach sdc $::env(FLAT_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# read the registers that end a path between a tile's trees
+source constraints/mlse_tile.crossings.tcl
+
 # apply each tile's own shift-mode exception, which its constraints state relative to the tile
 if {$mode eq "shift"} {
-    source constraints/mlse_tile.crossings.tcl
     foreach tile $tiles {
         set ends [get_pins [lmap register $tile_crossing_ends { string cat $tile / $register /D }]]
         puts "flat_timing: $tile has [llength $ends] registers that end a path between its trees"
@@ -75,7 +77,63 @@ report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -d
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# list every endpoint that misses hold in a capture cycle
+# Both trees take scan_clk here, so the paths between them are timed like any other. The tree of each side is
+# the clock mux that its clock path passes, and a port has none.
+if {$mode eq "capture"} {
+    set listed [dict create]
+    foreach tile $tiles {
+        foreach pin [get_pins [lmap register $tile_crossing_ends { string cat $tile / $register /D }]] {
+            dict set listed [get_full_name $pin] 1
+        }
+    }
+
+    proc clock_tree {path} {
+        foreach pin [$path pins] {
+            if {[regexp {^u_(\w+)_clock_mux\.} [get_full_name $pin] -> tree]} {
+                return $tree
+            }
+        }
+        return none
+    }
+
+    set list_file $::env(FLAT_CAPTURE_LIST)
+    set stream [open $list_file w]
+    puts $stream [join {endpoint startpoint launch_tree capture_tree crossing_list slack_ps} "\t"]
+    set count 0
+    set hold_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+    foreach path_end $hold_ends {
+        set slack [expr {1e12 * [$path_end slack]}]
+        if {$slack >= 0} {
+            continue
+        }
+        set endpoint [get_full_name [$path_end pin]]
+        set fields [list $endpoint [get_full_name [$path_end startpoint]] [clock_tree [$path_end path]] \
+            [clock_tree [$path_end target_clk_path]] [dict exists $listed $endpoint] [format %.1f $slack]]
+        puts $stream [join $fields "\t"]
+        incr count
+    }
+    close $stream
+    puts "flat_timing: $count endpoints miss hold in capture, listed in $list_file"
+}
+
 # report the insertion delay and skew of each clock at the registers of both levels
 # The range runs over every register clock pin, the tiles' included, rising and falling edges apart.
 puts "flat_timing: clock insertion of $mode at $corner"
 report_clock_latency -digits 1
+
+# time scan_en itself, which every mode holds constant
+# Its delay at the pin is zero here, so the setup slack gives how long before the capture edge the tester must
+# change it, and the hold slack how long after a scan_clk edge it must wait.
+if {$mode eq "capture"} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay 0 -clock scan_clk [get_ports scan_en]
+    set setup [lindex [find_timing_paths -from [get_ports scan_en] -path_delay max] 0]
+    set hold [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min] 0]
+    set lead [expr {1e12 * ([$setup target_clk_time] - [$setup slack])}]
+    set wait [expr {-1e12 * [$hold slack]}]
+    puts [format "flat_timing: scan_en must change %.1f ps before a capture edge, at %s" \
+        $lead [get_full_name [$setup pin]]]
+    puts [format "flat_timing: scan_en must wait %.1f ps after a scan_clk edge, at %s" \
+        $wait [get_full_name [$hold pin]]]
+}
