@@ -133,6 +133,18 @@ release:
 	signoff run signoff/mlse_tile.toml -j $(THREADS) --release --out build/signoff/mlse_tile.release
 	signoff run signoff/mlse_top.toml -j $(THREADS) --release --out build/signoff/mlse_top.release
 
+# further draws of the DRC windows
+# Sign-off's deck runs on a random sample of windows at each level. Each further seed draws other windows, into a
+# folder of its own, so that the sign-off runs stay as they are.
+DRC_SEEDS := 2 3
+DRC_DRAWS := $(foreach level,mlse_tile mlse_top,$(foreach seed,$(DRC_SEEDS),drc-draw-$(level)-$(seed)))
+.PHONY: drc-draws
+drc-draws: $(DRC_DRAWS)
+
+drc-draw-%:
+	signoff run signoff/$(word 1,$(subst -, ,$*)).toml --only drc --seed $(word 2,$(subst -, ,$*)) -j $(THREADS) \
+	    --out build/signoff/$(word 1,$(subst -, ,$*)).drc_seed$(word 2,$(subst -, ,$*))
+
 # the whole sign-off
 # Both levels from the sources to GDS, the sign-off command on each, the tile first because the top's levels
 # check reads the tile's report, then the project's own checks of what the command does not judge. The top's flow

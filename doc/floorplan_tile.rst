@@ -54,9 +54,10 @@ This outline is much larger than the 77 by 110 um of the first estimate, because
 6,800 um2 of cells against the 4,900 um2 that an outline of 8,500 um2 at 58% allows. At the placement stage the
 tile fills 54.5% of its core.
 
-Release 1.1's delay banks synthesize to 7,058.3 um2 (47,956 cells, 8,546 flops), from which the derivation would
-give a die of 101.358 by 149.040 um. The outline stays frozen, and the final utilization must still lie within
-55% to 58%.
+Release 1.1's delay banks synthesize to 7,048.8 um2 (47,481 cells, 8,546 flops), from which the derivation would
+give a die of 101.304 by 149.040 um. The outline stays frozen, and the final utilization must still lie within
+55% to 58%: it is 57.93% (run ``tile_006``), because the hold buffers that the banks save make up most of the
+allowance that the derivation adds.
 
 Pins
 ----
