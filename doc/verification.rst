@@ -593,6 +593,24 @@ without its ``[[extra_bench]]`` table, run with ``--only mutants``.
      - no test at the top: a tile takes words only once a commit has loaded it after the core reset, and the copy
        overwrites ``noise_scale`` either way, so no output can change. The tile bench's ``resets`` run catches it
 
+Release 1.1's delay banks bring expressions into the sample and reliability paths, where the delay lines had
+none, so the draw changed. In the tile's sign-off run of release 1.1 (``tile_007``) both benches caught 29 of 30
+and 20 of 20, and the top's bench alone 28 of 30. The survivor of both benches is mutant 24:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - mutant
+     - change
+     - answer
+   * - 24
+     - bank 22 (sample 23, the last sample of a window's tail): bit 3 of the read multiplexer's partial OR
+       inverted after row 4
+     - none yet. Sample 23 moves only the last trellis step, whose metrics seldom change which survivor the
+       decision traces back, and no run's decisions or reliabilities change. A case that ends windows on a
+       decision that the last sample settles would catch it.
+
 Weak points of the tile bench:
 
 - The generator's faulty trace is a copy of ``trace_window`` and must follow any change of the model's arithmetic.
