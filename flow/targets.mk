@@ -88,3 +88,20 @@ check-targets:
 # each check shown failing on a bad input
 test-targets:
 	FLAT_TIMER="$(ROUTER)" tests/targets/run.sh
+
+# full-load power by class and by unit
+# The workload runs again into a folder of its own, so the breakdown does not wait for the idle and half-rate runs.
+BREAKDOWN_BUILD := $(TARGETS_BUILD)/breakdown
+BREAKDOWN_ACTIVITY := $(BREAKDOWN_BUILD)/activity
+BREAKDOWN_LOG := $(BREAKDOWN_ACTIVITY)/workload.power.log
+
+$(BREAKDOWN_LOG): $(POWER_INPUTS) scripts/power_states.py scripts/power_states.sv scripts/power_states.tcl \
+    tb/mlse_top_tb.sv $(TOP_RTL) $(TOP_FUNC_SDC)
+	python3 scripts/power_states.py --states workload --out $(BREAKDOWN_ACTIVITY) --timer "$(ROUTER)" \
+	    --jobs $(TARGETS_THREADS) --tile-netlist $(word 1,$(POWER_INPUTS)) --top-netlist $(word 2,$(POWER_INPUTS)) \
+	    --tile-spef $(word 3,$(POWER_INPUTS)) --top-spef $(word 4,$(POWER_INPUTS))
+
+.PHONY: power-breakdown
+power-breakdown: $(BREAKDOWN_LOG) scripts/power_breakdown.py scripts/power_breakdown.tcl
+	python3 scripts/power_breakdown.py --activity $(BREAKDOWN_ACTIVITY) --out $(BREAKDOWN_BUILD) \
+	    --timer "$(ROUTER)" --jobs $(TARGETS_THREADS) 2>&1 | tee $(BREAKDOWN_BUILD)/breakdown.log
