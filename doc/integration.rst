@@ -8,7 +8,8 @@ ten-bit RS symbols a cycle to the FEC decoder. A register ring from the host con
 clocks, two asynchronous resets and full scan, and holds no macros. The eight detector tiles (``mlse_tile``) are
 placed inside it, so you see only ``mlse_top``.
 
-The block is signed off: both levels passed their whole sign-off runs (runs tile_005 and top_013), and the
+Release 1.1 of the block is signed off: both levels passed their whole sign-off runs (runs tile_007 and top_015),
+and the
 project's own checks of both levels together pass, the static drop at 1.25 times full load and flat timing in both
 modes included. Figures below name the run they come from, and what was left unchecked is listed under
 `Open items`_.
@@ -34,7 +35,7 @@ in um from the lower left corner of the box.
    * - inner corner of the notch
      - (339.12, 169.56)
    * - tile outline, eight times inside the die
-     - 99.846 by 146.88 um (run tile_005)
+     - 99.846 by 146.88 um (runs tile_005 and tile_007)
    * - signal layers
      - M1 to M7, with only M7 over the tiles
    * - supply layers
@@ -121,29 +122,29 @@ package and bumps comes on top of the block's and is not part of that limit.
      - value
      - run
    * - power at full load, typical corner
-     - 287.5 mW (tiles 254.5, top 33.0)
-     - ``check-power-states`` on tile_005 and top_013
+     - 255.1 mW (tiles 221.0, top 34.1)
+     - ``check-power-states`` on tile_007 and top_015
    * - power at half rate
-     - 147.5 mW (51.3% of full load)
+     - 132.4 mW (51.9% of full load)
      - same
    * - power when idle with the ring alive
-     - 5.07 mW (1.76% of full load)
+     - 11.86 mW (4.65% of full load)
      - same
    * - supply current at 1.25 times full load, 0.7 V
-     - about 0.51 A, some 15 mA a bump on each rail
+     - about 0.46 A, some 13 mA a bump on each rail
      - derived from full load
    * - power in sign-off's window, the workload's steady full load
-     - top 287.3 mW (tiles 254.7), tile 31.84 mW
-     - top_013, tile_005
+     - top 254.75 mW (tiles 221.13), tile 27.64 mW
+     - top_015, tile_007
    * - drop in sign-off at full load, top (limit 1.6%)
-     - 1.17% VDD (8.22 mV), 1.33% VSS (9.32 mV)
-     - top_013
+     - 1.09% VDD (7.64 mV), 1.32% VSS (9.21 mV)
+     - top_015
    * - drop in sign-off at full load, tile (limit 0.8%)
-     - 0.48% VDD (3.35 mV), 0.31% VSS (2.14 mV)
-     - tile_005
+     - 0.43% VDD (2.99 mV), 0.31% VSS (2.16 mV)
+     - tile_007
    * - drop at 1.25 times full load, both levels added (limit 3%)
-     - VDD 1.25 x (0.48 + 1.17) = 2.06% and VSS 1.25 x (0.31 + 1.33) = 2.05%, within 3%
-     - ``check-ir-drop`` on tile_005 and top_013
+     - VDD 1.25 x (0.427 + 1.091) = 1.90% and VSS 1.25 x (0.309 + 1.315) = 2.03%, within 3%
+     - ``check-ir-drop`` on tile_007 and top_015
 
 Sign-off judges the drop of each level over the workload's steady full load, the 1,064 core cycles from 1,603.25 to
 2,885.37 ns in which every tile takes a window and symbols leave in every cycle. The top's analysis draws each
@@ -190,21 +191,21 @@ pin. The Liberty views give the delay from each clock pin to the registers as cl
      - at FF
      - run
    * - ``core_clk``, functional mode
-     - 571 to 716 ps (skew 146)
-     - 353 to 437 ps (84)
-     - flat_002
+     - 587 to 734 ps (skew 148)
+     - 359 to 448 ps (89)
+     - flat_004
    * - ``ring_clk``, functional mode
-     - 614 to 763 ps (149)
-     - 404 to 521 ps (117)
-     - flat_002
+     - 613 to 727 ps (113)
+     - 402 to 485 ps (83)
+     - flat_004
    * - ``scan_clk``, shift mode
-     - 776 to 1,027 ps (251)
-     - 517 to 647 ps (131)
-     - flat_002
+     - 793 to 1,028 ps (235)
+     - 522 to 647 ps (125)
+     - flat_004
 
 The ranges cover every register clock pin of both levels, with the early derate on the first figure and the late
-one on the second. Inside a tile, the tile's own tree reaches its registers 232 ps after its clock pin on average
-at SS, with 108 ps of clock skew (run tile_005). Tiles 4 to 7 sit behind their own clock gates, which stop them at
+one on the second. Inside a tile, the tile's own tree reaches its registers 226 ps after its clock pin on average
+at SS, with 104 ps of clock skew (run tile_007). Tiles 4 to 7 sit behind their own clock gates, which stop them at
 half rate.
 
 Resets
@@ -307,14 +308,14 @@ You capture in this order:
      - SS
      - FF
    * - lead time, changed at least this long before a ``scan_clk`` edge
-     - 1,486 ps
-     - 768 ps
+     - 1,968 ps
+     - 1,063 ps
    * - hold time, steady at least this long after a ``scan_clk`` edge
-     - 950 ps
-     - 606 ps
+     - 956 ps
+     - 604 ps
 
-Both are measured from the ``scan_clk`` pin (run flat_003) and apply to every change of ``scan_en``, on entering
-and leaving shift alike. At 100 MHz they leave a window of 7.56 ns in each period at SS.
+Both are measured from the ``scan_clk`` pin (run flat_004) and apply to every change of ``scan_en``, on entering
+and leaving shift alike. At 100 MHz they leave a window of 7.08 ns in each period at SS.
 
 The registers that end a path between a tile's two trees miss hold in capture. The trees part at the ``scan_clk``
 input, before the clock muxes, so these paths share almost none of their clock path, and their data paths are
@@ -336,35 +337,36 @@ registers, are not detected in capture.
 
    * - registers
      - launched on
-     - in the block
+     - masked in the block
      - misses at SS, worst
      - misses at FF, worst
    * - active configuration registers
      - ring tree
      - 1,312
-     - 1,312, -136.1 ps
-     - 1,306, -68.3 ps
+     - 1,312, -118.0 ps
+     - 1,312, -55.8 ps
    * - first stages of the core-side synchronizers
      - ring tree
      - 16
-     - 16, -136.5 ps
-     - 14, -64.4 ps
+     - 8, -123.2 ps
+     - 8, -58.0 ps
    * - first stages of the ring-side synchronizers
      - core tree
      - 24
      - none
-     - 24, -55.5 ps
+     - 24, -37.3 ps
    * - every other register and port
      - \-
      - \-
      - none
      - none
 
-The figures come from run flat_003, on release 1.0 rebuilt from a clean checkout of commit ``4189f7a``, where each
-of the 1,352 registers misses at one corner at least. The run keeps the whole list, one register a row. The list
-belongs to the layout, so it must be made again for every new layout: ``make check-flat-timing`` writes it to
-``capture_hold.csv`` in its output folder, grouped by tile and by kind of path, and you mask every register that it
-names.
+The figures come from run flat_004, on release 1.1 from a clean checkout of commit ``5ee9d97``, where 1,344 of the
+1,352 masked registers miss at one corner at least. The eight that meet hold at every corner are the second bit of
+each tile's core-side synchronizer, which missed at SS and FF in release 1.0 (run flat_003); they stay in the mask.
+The run keeps the whole list, one register a row. The list belongs to the layout, so it must be made again for every
+new layout: ``make check-flat-timing`` writes it to ``capture_hold.csv`` in its output folder, grouped by tile and
+by kind of path, and you mask every register that it names and every register of the two groups above.
 
 Rate change and alignment
 -------------------------
@@ -429,13 +431,14 @@ For the equalizer this means that its launching registers should be clocked at t
 clock-to-output, wire and any logic up to the ``eq_*`` pins must fit in 480 ps. On the FEC side, the wire from the
 ``fec_*`` pins and the capturing register's setup must fit in 600 ps. If your tree reaches those registers earlier
 or later than the block's mean arrival, the difference comes off the budget on one side. Sign-off closes the top
-with +167.3 ps of setup at SS and +10.2 ps of hold at FF (run top_013).
+with +197.9 ps of setup at SS and +10.0 ps of hold at FF (run top_015).
 
 Because the minimum input delay of 0 counts from the mean arrival, the timer gives an input path no credit for the
 tree that the reference register shares with the capturing one. Most of the top's 6,554 delay cells in run
 top_013 (5,619 hold cells and 935 HB port buffers, 544 um2) therefore serve the input ports, as run top_011 traced
 on an earlier layout. Trial g2 of run top_012, built while hold repair still padded endpoints that met its margin,
-held 10,070 (816 um2).
+held 10,070 (816 um2). Release 1.1's top (run top_015) holds 6,286 hold cells, 667 more than run top_013, and its
+hold ECO's worst endpoint before repair was a tile's scan input.
 
 Hand-off views
 --------------
@@ -490,8 +493,13 @@ was built with.
 Open items
 ----------
 
-- DRC ran on a sample of windows at each level, 36 of the tile's 150 in run tile_005.
-- Power rests on two simulated tiles and leaves out glitches (``check-power-states`` on tile_005 and top_013).
+- DRC ran on samples of windows at each level: three draws each, 80 distinct windows of the tile's 150 and
+  TOP_DISTINCT of the top's 2,312 (run drc_001). The router's own check of the top's whole final database, faults
+  among fixed shapes included, found none (``make check-drc-top``, run top_015).
+- Power rests on two simulated tiles and leaves out glitches (``check-power-states`` on tile_007 and top_015).
+- Idle power rose from 5.07 mW in release 1.0 to 11.86 mW in release 1.1, of it 10.76 mW in the clock network:
+  the banks' row gates sit on the core clock's tree, which keeps running at idle. It is 4.65% of full load against
+  the limit of 15%.
 - The right end of the right leg lies 53 um beyond the last bump column, so the top's worst VSS drop is there.
 - Capture cycles are timed only by flat timing, not by either level's sign-off, and their hold misses are masked
   rather than fixed (`Capture`_). No capture cycle was simulated on the netlists, and the coverage that the mask

@@ -542,3 +542,7 @@ tile (8,500 flops, of them 2,400 in the sample skew), about 24,000 in the top (7
 placed cells in all, with the scan swap, clock trees, repair and the top's repeaters. The branch metric stage is
 the largest part of a tile, at about 800 cells a step, because it computes both options of the third tap for each
 branch, which keeps the squarer out of the survivor feedback.
+
+Release 1.1's delay banks (Delay banks) change the tile's size little: 47,481 synthesized cells and 51,768 placed
+(run ``tile_007``), against 48,323 and 53,555 in release 1.0 (run ``tile_005``). The banks hold the same bits in
+fewer flops on the clocked path and add the row multiplexers, and the routed tile holds 1,131 hold buffers in place of 2,812.

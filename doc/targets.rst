@@ -153,90 +153,104 @@ them is a scan flop enabled by ``scan_en``, so in that mode it takes its scan in
 Results
 -------
 
-The tile is run tile_005, the whole sign-off run of commit ``b3e716d`` from ``make signoff`` on a clean checkout,
-which passes. The top is run top_013, its final layout of commit ``75fb092``. The RTL is that of commit
-``cc130ea``. Every check passed on these runs.
+Release 1.1 is ``make signoff`` on a clean checkout of commit ``5ee9d97``: the tile's run tile_007, the top's run
+top_015 and the flat timing of run flat_004. Release 1.0 is the tile's run tile_005 at commit ``b3e716d`` and the
+top's run top_013 at commit ``75fb092`` (flat timing flat_002), as released at commit ``4189f7a``. Every check
+passed on both releases.
 
 .. list-table::
    :header-rows: 1
 
    * - target
-     - figure
-     - result
+     - release 1.0
+     - release 1.1
+     - result (1.1)
    * - tile utilization
      - 56.8%
+     - 57.93%
      - pass
    * - widest channel between tiles
+     - 12.00 um (the spine)
      - 12.00 um (the spine)
      - pass
    * - SLVT share
      - 0.22%
+     - 0.96%
      - pass
    * - flops behind clock gates
      - 99.20% of 75,380
+     - 99.21% of 76,012
      - pass
    * - latency
+     - 37 cycles against 38
      - 37 cycles against 38
      - pass
    * - full load
      - 287.5 mW (tiles 254.5, top 33.0), in a window of 1,064 cycles
+     - 255.1 mW (tiles 221.0, top 34.1), in a window of 1,064 cycles
      - \-
    * - half rate
      - 147.5 mW, 51.3% of full load, in a window of 84 cycles
+     - 132.4 mW, 51.9% of full load, in a window of 1,064 cycles
      - pass
    * - idle with the ring alive
      - 5.07 mW, 1.76% of full load, in a window of 6,777 cycles
+     - 11.86 mW, 4.65% of full load, in a window of 6,777 cycles
      - pass
    * - static IR drop at 1.25 times full load
      - 2.06% on VDD and 2.05% on VSS, tile and top added
+     - 1.90% on VDD and 2.03% on VSS, tile and top added
      - pass
    * - flat timing, inside the block
      - setup +132.0 ps (SS), hold +5.1 ps (functional, FF) and +7.0 ps (shift, FF)
+     - setup +128.6 ps (SS), hold +7.1 ps (functional, FF) and +7.5 ps (shift, FF)
      - pass
 
-All 1,877,420 pins of the block, and all 218,680 of each tile alone, had activity from the dumps in each state.
-The power figures are at the typical corner with the bench's activity.
+Every pin of the block and of each tile alone had activity from the dumps in each state. The power figures are at
+the typical corner with the bench's activity. The half-rate case sends 1,100 words since release 1.1, so that its
+window holds 1,064 cycles like the full-load one; release 1.0's window held 84.
 
 The ungated flops, 75 in each tile and 160 in the top, are the valid chains, synchronizers and reset pipelines
 that the specification names, and also flops that it does not list: the ring node's 28 flops at each level, six
 configuration control flops in each tile, and in the top 31 flops of the side delay line, 29 of the gearbox and
-11 of the input stage.
+11 of the input stage. The delay banks of release 1.1 add no ungated flop: each row and the pointers have gates.
 
 Drop at full load
 ~~~~~~~~~~~~~~~~~
 
-The table gives sign-off's drop of each level at full load and their sum at 1.25 times full load. The power states
-and sign-off read nearly the same full-load power (287.5 against 287.3 mW for the block), so the scaling does not
-change the sum in the digits shown.
+The table gives sign-off's drop of each level at full load in release 1.1 and their sum at 1.25 times full load.
+The power states and sign-off read nearly the same full-load power (255.08 against 254.75 mW for the block), and
+the check scales each level's drop by the ratio. Release 1.0's figures are in runs tile_005 and top_013.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - tile (run tile_005)
-     - top (run top_013)
+     - tile (run tile_007)
+     - top (run top_015)
      - 1.25 times the sum
      - limit
    * - VDD
-     - 0.48% (3.35 mV)
-     - 1.17% (8.22 mV)
-     - 1.25 x (0.48 + 1.17) = 2.06%
+     - 0.427% (2.99 mV)
+     - 1.091% (7.64 mV)
+     - 1.900%
      - 3%
    * - VSS
-     - 0.31% (2.14 mV)
-     - 1.33% (9.32 mV)
-     - 1.25 x (0.31 + 1.33) = 2.05%
+     - 0.309% (2.16 mV)
+     - 1.315% (9.21 mV)
+     - 2.032%
      - 3%
 
 Each level also stays within its own share in sign-off, 0.8% in the tile and 1.6% in the top. The top's worst VSS
-drop lies at the right end of the right leg, 53 um beyond the last bump column.
+drop lies at a clock buffer of the input stage near the top edge (325.6, 307.8 um).
 
 Flat timing figures
 ~~~~~~~~~~~~~~~~~~~
 
-The table gives worst slack in ps from run flat_002: flat on the paths inside the block, the tile's own from its
+The table gives worst slack in ps from run flat_004: flat on the paths inside the block, the tile's own from its
 sign-off run, and the port paths of the flat session, which are shown but not judged. The top's own sign-off gave
-+167.3 ps of setup at SS and +10.2 ps of hold at FF.
++197.9 ps of setup at SS and +10.0 ps of hold at FF. Release 1.0's table is in run flat_002, and both are side by
+side in run flat_004.
 
 .. list-table::
    :header-rows: 1
@@ -251,55 +265,55 @@ sign-off run, and the port paths of the flat session, which are shown but not ju
      - port hold
    * - func
      - SS
-     - +132.0
-     - +132.5
-     - +18.0
-     - +22.0
-     - +182.0
-     - +29.7
+     - +128.6
+     - +128.9
+     - +25.1
+     - +25.1
+     - +215.4
+     - +26.1
    * - func
      - TT
-     - +414.7
-     - +272.9
-     - +14.1
-     - +13.5
-     - +298.8
-     - +9.1
+     - +439.6
+     - +255.6
+     - +13.1
+     - +13.1
+     - +338.3
+     - +15.1
    * - func
      - FF
-     - +523.7
-     - +311.3
-     - +5.1
-     - +7.0
-     - +363.5
-     - +22.5
+     - +604.7
+     - +296.6
+     - +7.1
+     - +7.5
+     - +403.6
+     - +7.8
    * - shift
      - SS
-     - +8741.6
-     - +3250.5
-     - +18.0
-     - +27.4
-     - +4426.6
-     - +21.7
+     - +8743.9
+     - +3249.7
+     - +25.1
+     - +25.1
+     - +4144.1
+     - +9.1
    * - shift
      - TT
-     - +9071.6
-     - +3458.6
-     - +14.1
-     - +14.1
-     - +4665.6
-     - +8.9
+     - +9058.6
+     - +3460.8
+     - +13.1
+     - +13.1
+     - +4488.9
+     - +7.6
    * - shift
      - FF
-     - +9256.7
-     - +3575.3
-     - +7.0
-     - +7.0
-     - +4789.7
-     - +2.4
+     - +9238.6
+     - +3576.1
+     - +7.5
+     - +7.5
+     - +4684.7
+     - +3.5
 
-Functional hold across both levels is 1.9 ps tighter than in the tile alone at FF. In shift mode the paths between
-a tile's trees no longer bind, and the worst hold is a path inside one tree, equal to the tile's own.
+Functional hold across both levels is 0.4 ps tighter than in the tile alone at FF. In shift mode the paths between
+a tile's trees do not bind, and the worst hold is a path inside one tree, equal to the tile's own.
 
 Seen to fail
 ------------

@@ -414,7 +414,9 @@ netlist)::
 Skipped and weak checks
 -----------------------
 
-- Mutants 100 and 108 change only clock power, which no bench run can observe at the ports. Mutant 5 of the tile's
+- Mutants 100 and 108 change only clock power, which no bench run can observe at the ports. In release 1.1's draw
+  the top's two surviving control mutants, 106 and 108 (run top_015), each hold a clock gate's enable at 1 (a
+  tile's stage gate, and a delay bank's enable to its row gates), with the same effect. Mutant 5 of the tile's
   draw changes a register that every path to the ports overwrites first, so the top's bench cannot catch it.
 - ``rate_change`` assumes that ready stays low for at least 24 cycles after a commit of ``RATE`` reaches the core
   side, which the specification does not state (see `Rate changes in traffic`_). Words that the host sends after
