@@ -74,6 +74,7 @@
       "+test=rate_change",
       "+test=ring_access",
       "+test=ring_reset",
+      "+test=window_edges",
       "+test=workload"
     ]
   },

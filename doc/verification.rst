@@ -609,9 +609,12 @@ and 20 of 20, and the top's bench alone 28 of 30. The survivor of both benches i
    * - 24
      - bank 22 (sample 23, the last sample of a window's tail): bit 3 of the read multiplexer's partial OR
        inverted after row 4
-     - none yet. Sample 23 moves only the last trellis step, whose metrics seldom change which survivor the
-       decision traces back, and no run's decisions or reliabilities change. A case that ends windows on a
-       decision that the last sample settles would catch it.
+     - ``window_edges``, which the tile's sign-off did not run. Sample 23 moves only the last trellis step, whose
+       metrics seldom change which survivor the decision traces back, and no run of the tile's list changed a
+       decision or reliability. ``window_edges`` chooses its windows so that faults of the last step change a
+       decided bit; it was in the top's list of runs and missing from the tile's (``designs/mlse_tile.json``).
+       On a copy of the RTL with this mutant written in by hand, the top's bench failed ``window_edges`` (40 of its 6,297
+       checked symbols wrong) and passed ``burst_edges``, ``noiseless`` and ``workload``. The tile's list now runs it too.
 
 Weak points of the tile bench:
 
