@@ -87,12 +87,18 @@ def main():
     die = die_size(arguments.runs[0])
     columns, rows_count = max(1, round(die[0] / arguments.pitch)), max(1, round(die[1] / arguments.pitch))
     say("die %.3f by %.3f um, a grid of %d by %d windows" % (die[0], die[1], columns, rows_count))
+    unplaced = {}
     for run in arguments.runs:
         boxes = windows(run)
-        cells = [cell(box, die, arguments.pitch) for box in boxes]
+        # A clip that holds only a few shapes, such as one over a hardened block whose own run checks its inside,
+        # does not show its window's edges. Such a window is counted but not placed on the grid.
+        placed = [box for box in boxes if min(box[2] - box[0], box[3] - box[1]) >= arguments.pitch / 2]
+        unplaced[run] = len(boxes) - len(placed)
+        cells = [cell(box, die, arguments.pitch) for box in placed]
         drawn[run] = set(cells)
-        say("%s: %d windows in %d grid cells" % (run, len(boxes), len(drawn[run])))
-        rows.extend((os.path.basename(os.path.normpath(run)), *place, *box) for place, box in zip(cells, boxes))
+        say("%s: %d windows, %d of them placed, in %d grid cells; %d too sparse to place"
+            % (run, len(boxes), len(placed), len(drawn[run]), unplaced[run]))
+        rows.extend((os.path.basename(os.path.normpath(run)), *place, *box) for place, box in zip(cells, placed))
 
     # count what the runs share and cover together
     union = set().union(*drawn.values())
@@ -101,7 +107,9 @@ def main():
         for second in names[index + 1:]:
             say("%s and %s share %d windows" % (os.path.basename(first), os.path.basename(second),
                                                 len(drawn[first] & drawn[second])))
-    say("%d distinct windows over %d runs" % (len(union), len(names)))
+    say("%d distinct placed windows over %d runs" % (len(union), len(names)))
+    if any(unplaced.values()):
+        say("%d windows could not be placed, so the distinct count is a lower bound" % sum(unplaced.values()))
     if arguments.out:
         with open(arguments.out, "w") as stream:
             stream.write("run,column,row,left_um,bottom_um,right_um,top_um\n")
