@@ -12,8 +12,9 @@ and 3 at each level, each into its own folder, on the GDS that ``make signoff`` 
    make drc-draw-mlse_top-2 drc-draw-mlse_top-3 THREADS=3 -j2
 
 which run ``signoff run signoff/LEVEL.toml --only drc --seed N -j THREADS --out build/signoff/LEVEL.drc_seedN``.
-The GDS of both levels is the same at commit ``cf2f571``, whose ``make signoff`` rebuilt both levels with the same
-DEF and GDS checksums (run top_015), so the draws hold for the release.
+The layout of both levels is the same at commit ``cf2f571``: its ``make signoff`` on a clean checkout rebuilt both
+final DEFs with the same checksums, and KLayout's layout comparison found both GDS files identical to these in every
+shape (their bytes differ in the time stamps of the file), so the draws hold for the release.
 
 ``scripts/drc_windows.py`` reads the window clips that each run leaves in its ``drc/`` folder, places each window
 on a 10 um grid of the die and counts the windows that the draws share. ``drc_001_tile_windows.csv`` and
