@@ -2,8 +2,9 @@ Run flat_004: flat timing of release 1.1, capture cycles included
 ==================================================================
 
 ``make signoff`` on a clean checkout of commit ``5ee9d97`` ran ``make check-targets``, whose flat timing times both
-levels' sign-off netlists and parasitics together (runs tile_007 and top_015), in three modes at SS, TT and FF, one
-session a mode and corner, with the specification's uncertainty and 5% derates:
+levels' sign-off netlists and parasitics together (runs tile_007 and top_015), and the run at commit ``cf2f571``
+(runs tile_008 and top_015) printed every figure again, capture included. The timing runs in three modes at SS,
+TT and FF, one session a mode and corner, with the specification's uncertainty and 5% derates:
 
 .. code-block:: text
 
