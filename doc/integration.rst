@@ -494,12 +494,13 @@ Open items
 ----------
 
 - DRC ran on samples of windows at each level: three draws each, 80 distinct windows of the tile's 150 and
-  TOP_DISTINCT of the top's 2,312 (run drc_001). The router's own check of the top's whole final database, faults
+  at least 708 of the top's 2,312 (run drc_001). The router's own check of the top's whole final database, faults
   among fixed shapes included, found none (``make check-drc-top``, run top_015).
 - Power rests on two simulated tiles and leaves out glitches (``check-power-states`` on tile_007 and top_015).
-- Idle power rose from 5.07 mW in release 1.0 to 11.86 mW in release 1.1, of it 10.76 mW in the clock network:
-  the banks' row gates sit on the core clock's tree, which keeps running at idle. It is 4.65% of full load against
-  the limit of 15%.
+- Idle power rose from 5.07 mW in release 1.0 to 11.86 mW in release 1.1, of it 10.76 mW in the clock network
+  (4.01 mW in release 1.0). A tile's clock network draws 1.05 mW at idle against 0.22 mW, because its 306 clock
+  gates (53 in release 1.0), one a bank row, sit on the core clock's tree, which keeps running at idle. It is 4.65%
+  of full load against the limit of 15% (``check-power-states`` on both releases).
 - The right end of the right leg lies 53 um beyond the last bump column, so the top's worst VSS drop is there.
 - Capture cycles are timed only by flat timing, not by either level's sign-off, and their hold misses are masked
   rather than fixed (`Capture`_). No capture cycle was simulated on the netlists, and the coverage that the mask

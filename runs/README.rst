@@ -1,9 +1,9 @@
 Runs
 ====
 
-The RTL is frozen at commit ``cc130ea``, the last change that the runs called for (the gearbox's delay-line
-assertion, which fired on random starts). Every later run uses that RTL, and a change to ``rtl/`` now needs an
-ECO with its own sign-off configuration.
+Release 1.0's RTL is that of commit ``cc130ea``, the last change that its runs called for (the gearbox's delay-line
+assertion, which fired on random starts). Release 1.1 changes the tile's RTL once, for the delay banks (commit
+``f47a47e``, the plan's Delay banks), and every run from tile_006 on uses that RTL.
 
 Every flow run that decided something has a record beside this page. Slack is at the slow corner (SS, 0.63 V,
 100 C) with 5% derates and 36 ps of setup uncertainty, hold at the fast corner, in ps. Overflow counts global
@@ -364,6 +364,28 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
      - 0
      - 5636.2
      - ``top_013_full_load.rst``
+   * - tile_006
+     - tile
+     - ``f47a47e`` to ``3540b73``
+     - delay-bank trials a to d, judged at global route; d kept
+     - 121.6 (trial d, flow)
+     - 0
+     - 7.5 (trial d, flow)
+     - 0
+     - 0
+     - 8,189.8 (57.93%)
+     - ``tile_006_delay_banks.rst``
+   * - tile_007
+     - tile
+     - ``53fba86``
+     - whole sign-off run with the delay banks, SIGNOFF PASS; release run PASS; repeated at ``5ee9d97``
+     - 128.9
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 8,135
+     - ``tile_007_signoff_banks.rst``
    * - top_014
      - top
      - ``0f38bfb`` with this record's grid change
@@ -397,6 +419,62 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
      - \-
      - \-
      - ``flat_003_capture.rst``
+
+   * - power_001
+     - both
+     - ``4189f7a``
+     - full-load power of release 1.0 by class and by unit, at TT over the full-load window
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``power_001_breakdown.rst``
+   * - tile_008
+     - tile
+     - ``cf2f571``
+     - whole sign-off run with ``window_edges`` in the tile's bench list, SIGNOFF PASS; release run PASS
+     - 128.9
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 8,135
+     - ``tile_008_release_1_1.rst``
+   * - top_015
+     - top
+     - ``5ee9d97``, ``cf2f571``
+     - whole sign-off run of release 1.1, SIGNOFF PASS; release run PASS
+     - 197.9
+     - 0
+     - 10.0
+     - 4 tracks on 2 edges
+     - 0
+     - 5,727.4
+     - ``top_015_release_1_1.rst``
+   * - flat_004
+     - both
+     - ``5ee9d97``
+     - flat timing of release 1.1 (tile_007 and top_015), capture cycles listed for masking
+     - 128.6
+     - \-
+     - 7.1 (functional, FF); -123.2 (capture, SS, masked)
+     - \-
+     - \-
+     - \-
+     - ``flat_004_release_1_1.rst``
+   * - drc_001
+     - both
+     - ``5ee9d97``
+     - sign-off's DRC on seeds 2 and 3 at each level, beside the sign-off runs' own draw
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in every draw
+     - \-
+     - ``drc_001_draws.rst``
 
 The rows ``tile_*`` and ``top_*`` come from ``tile_runs.csv`` and ``top_runs.csv``, which also hold the cell counts
 and a note on each run. The area of a top row is the top's own cells, the tiles aside.

@@ -98,6 +98,12 @@ difference was under 0.0001 mW:
    power_breakdown: block: cells against the report: 287.5285 mW against 287.5285 mW, difference -0.0000 mW (0.0000%)
    power_breakdown: u_tile0: sequential 13.782 mW (report 13.782), clock network 4.822 mW (report 4.822)
 
+The committed script was run again on release 1.0 rebuilt from a clean checkout of commit ``4189f7a`` on a fresh
+machine (``python3 scripts/power_breakdown.py --activity build/targets/power --jobs 3``, with that checkout's
+``check-power-states`` run as the activity): ``units.csv`` and
+``delay_cells.csv`` came out byte for byte equal to the two tables beside this record, and the three sessions again
+matched the power-state run to 0.0000 mW.
+
 By class
 --------
 
