@@ -88,7 +88,7 @@ checker), OpenROAD, Yosys, Verilator, KLayout, Python 3.11 with NumPy and pytest
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the testbench in both simulators, lock, design, bench, coverage and mutants at both levels, the tile's flow through placement with its constraint, floorplan and crossing checks, equivalence, and the early checks of both levels, all at once; `.ci/run` passed in 9.2 minutes on a clean clone of commit `cf2f571` with an empty HOME, beside a sign-off run of the top |
+| `make ci` | the test command: model tests, unit benches, the testbench in both simulators, lock, design, bench, coverage and mutants at both levels, the tile's flow through placement with its constraint, floorplan and crossing checks, equivalence, and the early checks of both levels, all at once; `.ci/run` passed in 9.2 minutes on a clean clone of commit `cf2f571` with an empty HOME, beside a sign-off run of the top, and in 7.7 minutes on a clean clone of commit `5b8e947` on an idle machine |
 | `make signoff` | both levels to GDS, the sign-off command on each with `--record`, then every own check |
 | `make release` | both levels again under the release bars, after `make signoff` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, with a manifest of checksums |
