@@ -3,7 +3,8 @@ Anapaest-MLSE interface
 
 This page gives everything that can be seen at the ports and through the register ring of ``mlse_top`` and
 ``mlse_tile``. The arithmetic behind the outputs is in the specification (``plan.rst``). Bit 0 of a vector is its
-least significant bit.
+least significant bit. It holds for releases 1.1 and 1.2, which differ only in the top's ``SLIP_COUNT`` register
+(address 0x05), present in release 1.2. In release 1.1 that address is unlisted and reads 0.
 
 Top ports
 ---------
@@ -327,6 +328,35 @@ Top registers
      - RW
      - 0x0
      - bit 0: 1 selects half rate
+   * - 0x05
+     - ``SLIP_COUNT``
+     - RO
+     - 0x0000
+     - release 1.2: phase slips since the last core reset, modulo 2\ :sup:`16`
+
+Phase slips
+~~~~~~~~~~~
+
+Release 1.2 counts phase slips of the upstream alignment, so that you can see how often it moves while the gearbox
+is aligned. A phase slip is a core cycle in which an accepted word reaches the gearbox with ``eq_align_lock`` at 1
+and ``eq_align_phase`` from 0 to 9, the gearbox is aligned, and the phase differs from the one that the gearbox
+predicts from its residue, so the gearbox realigns on that word. These are not slips:
+
+- the first alignment after a core reset or a rate change, because the gearbox is not aligned then;
+- a locked word whose phase is 10 to 15, which the gearbox ignores for alignment;
+- an unlocked word, and the idle cycles after a locked word, in which ``eq_align_lock`` and ``eq_align_phase``
+  keep their last values but no word is accepted;
+- a word that reaches the gearbox in the cycle in which a core reset or a rate change clears it.
+
+At most one slip is counted per core cycle. The count is kept in the core domain and crosses to the ring through a
+Gray code and a two-flop synchronizer on every bit, so a read returns the count from before or after the last slip
+and never a mix of the two. It trails the core side by up to three ring cycles. The count wraps from 0xFFFF to 0, so
+you take the difference of two reads modulo 2\ :sup:`16`, and you read at least once every 65,535 slips to keep it
+unambiguous.
+
+A core reset clears the count in one core cycle, which can change several Gray bits at once, so ``SLIP_COUNT`` reads 0
+from the ring cycle in which ``core_in_reset`` reads 1 until the release has passed the synchronizers. A ring reset
+leaves the count, and the first read after the ring reset ends returns it.
 
 Register map
 ~~~~~~~~~~~~
@@ -412,6 +442,13 @@ Top node:
      - RW
      - shadow of the rate, 1 for half rate, taken into effect by the next commit. A write while a commit is pending
        is dropped
+   * - 0x05
+     - ``SLIP_COUNT`` (15:0)
+     - 16
+     - 0x0000
+     - RO
+     - release 1.2: number of phase slips since the last core reset, counting modulo 2\ :sup:`16`. Reads 0 while
+       ``core_in_reset`` is 1. A ring reset leaves it
 
 Tile node:
 
@@ -539,33 +576,45 @@ Where requests meet
      - ``ready`` falls when the commit of ``RATE`` reaches the core side, and every word until ``ready`` rises again is
        dropped. The host must hold ``eq_valid`` low from before the commit until ``STATUS`` shows the new
        ``half_rate`` and ``ready``, because the equalizer has no other way to learn which word is the first at the
-       new rate. The gearbox is cleared, so the first locked word aligns it again
+       new rate. The gearbox is cleared, so the first locked word aligns it again. In release 1.2 that alignment is
+       not a slip, and ``SLIP_COUNT`` keeps its count through the rate change
    * - a phase slip while locked
      - the gearbox realigns on the first locked word whose phase differs from its prediction, dropping the partial
        symbol in the residue and the word's bits before the new phase
    * - lock low while aligned
      - the gearbox keeps its alignment and predicted phase
+   * - a read of ``SLIP_COUNT`` during a slip (release 1.2)
+     - returns the count from before or after the slip, never a mix of the two, because one Gray bit changes per
+       slip. A slip is seen by a read that starts at least three ring cycles after the slip's word reaches the
+       gearbox
+   * - idle cycles after a locked word (release 1.2)
+     - no slip is counted, although lock and phase hold the last word's values and differ from the prediction
    * - a core reset alone, in traffic
      - clears the input stage, every valid chain, the gearbox, every node's active registers (to the reset values)
        and ``cfg_loaded``, and the top's rate in effect (to full rate). Words are dropped from the assertion until
        every running node is loaded again by a commit; there is no automatic commit. The ring, the shadows and any
        frame in flight are not touched. A commit that was pending is cancelled: the core side takes the toggle's
        level without a copy and acknowledges it, so ``commit_pending`` clears. The clocks of stopped tiles run during
-       the reset
+       the reset. In release 1.2 ``SLIP_COUNT`` is cleared, and reads 0 from the cycle in which ``core_in_reset``
+       reads 1
    * - the first access after a core reset ends
      - a ring access is served in every cycle; ``core_in_reset`` reads 1 until the release has passed the
-       synchronizers. The first word after the release is dropped until the nodes are loaded
+       synchronizers. The first word after the release is dropped until the nodes are loaded. In release 1.2 a read of
+       ``SLIP_COUNT`` in the first ring cycle after the release returns 0, and the count starts again from 0 with the
+       first slip after the gearbox is aligned again
    * - a ring reset alone, in traffic
      - clears every node's frame state, shadows (to the reset values), commit toggle and ``write_error``, and drops the
        frames in flight. Traffic runs on in the active registers. Each core side sees the ring reset through a
        synchronizer, ignores the commit toggle while it is asserted and takes its new level on release without a
        copy. The clocks of stopped tiles run during the ring reset and 16 core cycles after it, so that their core
-       sides do the same
+       sides do the same. In release 1.2 ``SLIP_COUNT`` keeps counting through the ring reset, because the count and
+       its Gray code are in the core domain and the synchronizer has no reset
    * - a frame cut by a ring reset
      - dropped by every node; no write of it is applied unless its data word had passed that node before the reset
    * - the first access after a ring reset ends
      - ``ring_rst_n`` passes a two-flop synchronizer and a reset pipeline, so every node leaves reset on the same
        ring edge, the fourth at which ``ring_rst_n`` is sampled high. Ring words on those four edges are ignored,
-       and a header on the fifth edge, the first cycle after the reset ends, is taken
+       and a header on the fifth edge, the first cycle after the reset ends, is taken. In release 1.2 a read of
+       ``SLIP_COUNT`` taken there returns the count, including the slips during the ring reset
    * - ``ring_in`` while the ring reset is asserted
      - ignored; ``ring_out`` stays idle
