@@ -244,3 +244,104 @@ of release 1.1, before their RTL was written, added the rows B1 to B8.
      - Such an enable only saves power. Sign-off's mutation check replaces a mutant that a proof shows to change
        no output, and the bars allow for the rest.
      - ``mutants`` of the tile's sign-off run
+
+Release 1.2
+-----------
+
+Release 1.2's phase-slip counter was reviewed twice before its patch was written. The first reading of the plan
+dropped an earlier idea, a reliability register in the tile, and gave the rows E1 to E5 and S1 to S5, of which E2,
+E5 and S1 to S5 apply to the counter. A second reading, of the specification as written, gave the rows C1 to C6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E2
+     - Both locked benches read ``tests/cases/`` from the project's root, release 1.1's ``ring_access`` reads 0x05
+       as unlisted, and each bench list already holds twelve runs, so the ECO's cases would never be read.
+     - serious
+     - The ECO's cases are in ``tests/cases/eco1/``, and ``designs/mlse_top_eco1.json`` has its own list, in which
+       each ECO run takes the place of the release 1.1 run that it extends.
+     - ``bench`` of the ECO's sign-off run
+   * - E5
+     - The crossing list, the flat-timing script and the crossing-end check read one list by a fixed path, so the
+       ECO's registers could be added only by breaking release 1.1's checks.
+     - serious
+     - Scripts take their inputs from make variables whose defaults are release 1.1's, and the ECO's targets pass
+       its own.
+     - ``make signoff``, which runs both releases' checks at one commit
+   * - S1
+     - Release 1.1's final top fills every gap of its rows, and the frozen placement counts a removed cell, so no
+       new cell can land.
+     - serious
+     - Fill is listed under ``except`` with its reason, and the goals hold every other start cell unmoved.
+     - ``frozen`` and ``goals`` of the ECO's sign-off run
+   * - S2
+     - A counter behind a gate enabled only by the slip keeps its count through a core reset, and the gearbox's
+       realign term stays high in the idle cycles after a locked word.
+     - serious
+     - A slip is an accepted word that realigns an aligned gearbox, and the gate's enable includes the core reset.
+     - ``eco1/core_reset``, ``eco1/align``
+   * - S3
+     - From count 2 (Gray 0011) a core reset clears two bits at once, and a read during it decodes to 1 or 3.
+     - serious
+     - Reads return 0 while ``core_in_reset`` is 1, and an assertion bound to the counter checks that the Gray
+       register changes in at most one bit per core cycle outside the reset.
+     - ``eco1/core_reset``, the bound assertion in every bench run, the counter's unit bench
+   * - S4
+     - A bench run reaches at most about 2,000 slips, so a saturating count could never be tested.
+     - minor
+     - The count wraps modulo 2\ :sup:`16`, and a unit bench drives more than 65,536 slips through the
+       synchronizer.
+     - the counter's unit bench
+   * - S5
+     - The power, target and scan-shift scripts read the top's sign-off folder and newest netlist by default, so
+       they would judge release 1.1's top.
+     - serious
+     - Make passes the ECO's outputs to them through variables.
+     - ``make signoff``
+   * - C1
+     - A core reset of two core periods gives ``core_reset`` for one core cycle. Most ring edges then miss
+       ``core_in_reset``, and a ring edge between the Gray bits' arrivals reads 0010 after a count of 2 (0011),
+       so the read returns 3.
+     - serious
+     - Release 1.2 asks for a core reset of at least 30 ns, three ring periods (``integration.rst``, Resets), for
+       which ``core_in_reset`` reaches its first stage before the first cleared Gray bit and stays 1 until every
+       bit has settled.
+     - the counter's unit bench, resets at swept ring phases
+   * - C2
+     - The read in the first cycle after a core reset ends always sees ``core_in_reset`` at 1 and returns 0, so it
+       cannot tell a cleared count from one that survived the reset, nor a read path without the mask.
+     - moderate
+     - After that read, the case polls ``STATUS`` until ``core_in_reset`` is 0, reads 0, then commits, aligns,
+       drives slips and reads their number. The unit bench times reads against the mask cycle by cycle.
+     - ``eco1/core_reset``, the counter's unit bench
+   * - C3
+     - The frozen placement excepts only fill, but the changed read path replaces some of release 1.1's cells in
+       the ring node's data path, so the check would fail.
+     - moderate
+     - The cells that the ECO removes are listed under ``except`` with their reason, and a goal bounds their number.
+     - ``frozen`` and ``goals`` of the ECO's sign-off run
+   * - C4
+     - The scan figures extended release 1.0's chains (8,264 a tile, 75,380 in all), not release 1.1's.
+     - moderate
+     - The figures are release 1.1's (8,343 a tile, 76,012 in all) and 76,076 for release 1.2.
+     - scan shift run on the ECO's netlists
+   * - C5
+     - The first read after a ring reset was said to include the slips during the reset, but a slip just before the
+       reset ends reaches the first stages up to 1.205 ns later.
+     - minor
+     - The read returns every slip whose word reached the gearbox at least three ring cycles before its data word,
+       and the case keeps its slips that far ahead.
+     - ``eco1/ring_reset``
+   * - C6
+     - The spine was said to carry 336 nets, but release 1.1's global route shows 446 at its narrowest cut, so the
+       Gray wires leave 18 of 480 tracks, not 144.
+     - minor
+     - The plan gives 462 of 480, and the ECO's global route is checked for overflow in the spine.
+     - the ECO's run record

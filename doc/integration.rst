@@ -214,7 +214,10 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes a two-flop synchronizer and a
 register pipeline in the block and resets the flops synchronously, so each reset acts only while its clock runs.
 Keep ``core_clk`` running while ``core_rst_n`` is low and ``ring_clk`` while ``ring_rst_n`` is low, and hold each low
-for at least two periods of its clock so that its synchronizer samples it. The testbench holds both low for 100 core
+for at least two periods of its clock so that its synchronizer samples it. In release 1.2 hold ``core_rst_n`` low for
+at least 30 ns, three ring periods, so that the ring side sees ``core_in_reset`` while the slip count is cleared. A
+shorter core reset can clear several Gray bits between two ring edges that ``core_in_reset`` misses, and a read of
+``SLIP_COUNT`` can then mix the old count with 0. The testbench holds both low for 100 core
 cycles at start-up and also applies a ring reset that lasts one rising ring edge. Each reset may be asserted and
 released alone, in any order and during traffic. What each one clears is given in the Anapaest-MLSE interface,
 section Where requests meet.
@@ -248,7 +251,7 @@ drive only an inverted output, so a chain inverts at every flop.
    * - 0 to 7
      - core
      - the core chain of tiles 0 to 7
-     - 8,264 each
+     - 8,343 each (release 1.0: 8,264)
    * - 8
      - core
      - the top's own core-tree flops
@@ -262,15 +265,15 @@ drive only an inverted output, so a chain inverts at every flop.
      - the ring chains of tiles 0 to 7, in that order
      - 1,624 (8 times 203)
 
-The flop counts come from the scan shift run on the final netlists at commit ``142a521``, 75,380 flops in all.
-Release 1.2 adds the slip counter's 32 count and Gray flops to chain 8 and its 32 synchronizer flops to chain 9,
-75,444 flops in all. Both chains still hold an odd number of flops and invert, and neither ends on a
-synchronizer's first stage.
+The flop counts come from the scan shift run on the final netlists of release 1.1 (commit ``cf2f571``), 76,012
+flops in all, against 75,380 in release 1.0 (commit ``142a521``). Release 1.2 adds the slip counter's 32 count and
+Gray flops to chain 8 and its 32 synchronizer flops to chain 9, 76,076 flops in all. Every chain holds an odd number
+of flops and inverts, and no chain ends on a synchronizer's first stage.
 
 To shift, you set ``test_mode`` and ``scan_en`` to 1 and clock ``scan_clk`` at up to 100 MHz. ``core_clk`` and
 ``ring_clk`` may keep running, because the clock muxes block them, and the shift run holds both resets low. A bit
 on ``scan_in[n]`` leaves ``scan_out[n]`` after exactly as many rising edges of ``scan_clk`` as the chain has
-flops, inverted when that number is odd (chains 8 and 9). Loading the longest chains takes 8,264 edges, 82.6 us at
+flops, inverted when that number is odd (every chain). Loading the longest chains takes 8,343 edges, 83.4 us at
 100 MHz. The scan pins have 4.5 ns of input and output delay from the mean arrival of ``scan_clk``.
 
 In shift mode both trees carry ``scan_clk`` and reach each tile from separate muxes, up to about 120 ps apart in

@@ -355,7 +355,8 @@ you take the difference of two reads modulo 2\ :sup:`16`, and you read at least 
 unambiguous.
 
 A core reset clears the count in one core cycle, which can change several Gray bits at once, so ``SLIP_COUNT`` reads 0
-from the ring cycle in which ``core_in_reset`` reads 1 until the release has passed the synchronizers. A ring reset
+from the ring cycle in which ``core_in_reset`` reads 1 until the release has passed the synchronizers. This holds
+for a core reset of at least 30 ns (``integration.rst``, Resets), which ``core_in_reset`` always shows. A ring reset
 leaves the count, and the first read after the ring reset ends returns it.
 
 Register map
@@ -448,7 +449,7 @@ Top node:
      - 0x0000
      - RO
      - release 1.2: number of phase slips since the last core reset, counting modulo 2\ :sup:`16`. Reads 0 while
-       ``core_in_reset`` is 1. A ring reset leaves it
+       ``core_in_reset`` is 1. A ring reset leaves it. Up to three ring cycles behind the core side
 
 Tile node:
 
@@ -615,6 +616,7 @@ Where requests meet
      - ``ring_rst_n`` passes a two-flop synchronizer and a reset pipeline, so every node leaves reset on the same
        ring edge, the fourth at which ``ring_rst_n`` is sampled high. Ring words on those four edges are ignored,
        and a header on the fifth edge, the first cycle after the reset ends, is taken. In release 1.2 a read of
-       ``SLIP_COUNT`` taken there returns the count, including the slips during the ring reset
+       ``SLIP_COUNT`` taken there returns the count, with every slip whose word reached the gearbox at least three
+       ring cycles before the read's data word
    * - ``ring_in`` while the ring reset is asserted
      - ignored; ``ring_out`` stays idle

@@ -249,18 +249,22 @@ behind one clock gate whose enable is the slip or the core reset, with the reset
 the slip alone would never clock the registers during a reset, and the count would survive it. The count wraps
 modulo 2\ :sup:`16`.
 
-The Gray register crosses to the ring node through a two-flop synchronizer on every bit. The core-to-ring bound of
-one core period (Budgets) holds every Gray bit's path into its first stage to 1.205 ns, so the bits that one slip
-changes reach the first stages within one core period of each other. One slip changes one bit, and two slips are at
-least one core period apart, so each ring edge samples the code before or after a slip and the read decodes to one
-of the two counts. A core reset clears the Gray register in one cycle, which can change several bits at once. The
-ring node reads 0 while its synchronized core reset, ``core_in_reset``, is 1. That flag and the Gray bits pass
-synchronizers of equal depth, and the Gray register clears one core cycle after the reset that the flag carries, so
-the flag reads 1 no later than the first ring edge that can see a cleared bit. The ring node decodes the synchronized
-code to binary for the read. A ring reset touches neither the count nor the synchronizer.
+The Gray register crosses to the ring node through a two-flop synchronizer on every bit. The core-to-ring bound of one
+core period (Budgets) holds every Gray bit's path into its first stage to 1.205 ns, so the bits that one slip changes
+reach the first stages within one core period of each other. One slip changes one bit, and two slips are at least one
+core period apart, so each ring edge samples the code before or after a slip and the read decodes to one of the two
+counts. A core reset clears the Gray register in one cycle, which can change several bits at once. The ring node reads
+0 while its synchronized core reset, ``core_in_reset``, is 1. That flag and the Gray bits pass synchronizers of equal
+depth, and the Gray register clears one core cycle after the reset that the flag carries, so the flag reaches its
+first stage no later than the first cleared Gray bit reaches its own. For a core reset of at least three ring periods
+the flag is then 1 at every ring edge that can see a cleared bit. A shorter reset can fall between two ring edges, so
+release 1.2 asks for a core reset of at least 30 ns (``integration.rst``, Resets). The ring node decodes the
+synchronized code to binary for the read. A ring reset touches neither the count nor the synchronizer.
 
 The counter and its gate go into L3 with the gearbox, and the synchronizers and the read multiplexer entry into the
-left edge strip with the ring node. The 16 Gray wires cross from L3 to the left edge through the spine. The change
+left edge strip with the ring node. The 16 Gray wires cross from L3 to the left edge through the spine, where
+release 1.1's global route already carries 446 nets at its narrowest cut, so the spine then holds 462 of the 480
+wires that its 12 um give (Floorplan). The change
 adds 64 flops (16 count, 16 Gray, 32 synchronizer), an incrementer, a Gray encoder and decoder, a clock gate and the
 read entry, about 300 cells with the repeaters on the Gray wires. The flops join the top's own chains, the count and
 Gray flops the core chain and the synchronizers the ring chain. Release 1.2 is made as an ECO on release 1.1's routed
@@ -433,10 +437,11 @@ Clock gating
 ------------
 
 Every pipeline stage's flops sit behind one clock gate enabled by that stage's valid bit. Each row of a delay bank
-sits behind a gate enabled by ``busy`` and its pointer, and the banks' pointers behind one gate enabled by ``busy``
-or the core reset (`Delay banks`_). Configuration registers sit behind a gate enabled by their load. The valid chain,
-the synchronizers and the reset pipeline are the only ungated flops. In release 1.2 the slip counter's count and Gray
-flops sit behind a gate enabled by a slip or the core reset, and its 32 synchronizer flops are ungated. Every output is zero while its valid is low.
+sits behind a gate enabled by ``busy`` and its pointer, and the banks' pointers behind one gate enabled by ``busy`` or
+the core reset (`Delay banks`_). Configuration registers sit behind a gate enabled by their load. The valid chain, the
+synchronizers and the reset pipeline are the only ungated flops. In release 1.2 the slip counter's count and Gray
+flops sit behind a gate enabled by a slip or the core reset, and its 32 synchronizer flops are ungated. Every output
+is zero while its valid is low.
 
 Scan
 ----
