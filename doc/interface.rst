@@ -443,13 +443,6 @@ Top node:
      - RW
      - shadow of the rate, 1 for half rate, taken into effect by the next commit. A write while a commit is pending
        is dropped
-   * - 0x05
-     - ``SLIP_COUNT`` (15:0)
-     - 16
-     - 0x0000
-     - RO
-     - release 1.2: number of phase slips since the last core reset, counting modulo 2\ :sup:`16`. Reads 0 while
-       ``core_in_reset`` is 1. A ring reset leaves it. Up to three ring cycles behind the core side
 
 Tile node:
 
@@ -537,6 +530,26 @@ Tile node:
      - RW
      - nonlinear correction for current level index ``a`` and previous level index ``b``, where ``i = 4a + b``,
        two's complement
+
+Release 1.2 adds one field to the top node:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 8 9 9 43
+
+   * - address
+     - field (bits)
+     - width
+     - reset
+     - access
+     - effect
+   * - 0x05
+     - ``SLIP_COUNT`` (15:0)
+     - 16
+     - 0x0000
+     - RO
+     - number of phase slips since the last core reset, counting modulo 2\ :sup:`16`. Reads 0 while
+       ``core_in_reset`` is 1. A ring reset leaves it. Up to three ring cycles behind the core side
 
 Every RW field of a tile is a shadow. The datapath uses it from the commit after the write, and a shadow write
 while a commit is pending is dropped. A ring reset returns every shadow and ``RATE`` to its reset value, and a
