@@ -22,6 +22,7 @@ include tools/flow.mk
 -include flow/top.mk
 -include flow/targets.mk
 -include flow/handoff.mk
+-include flow/eco1.mk
 
 .PHONY: synth-trials-tile synth-tile floorplan-tile pdn-tile scan-tile place-tile
 .PHONY: cts-tile groute-tile route-tile gds-tile views-tile signoff-tile
