@@ -29,3 +29,31 @@ eco1-cases: $(ECO1_STAMP)
 synth-eco1: $(ECO1_BUILD)/1_synth.v
 
 include tools/eco1.mk
+
+# the new logic that the patched netlist adds to release 1.1's routed top
+$(ECO1_BUILD)/eco_logic.tcl: $(ECO1_BUILD)/1_synth.v $(TOP_BUILD)/6_final.def scripts/eco_logic.py
+	python3 scripts/eco_logic.py --database $(TOP_BUILD)/6_final.v --patched $(ECO1_BUILD)/1_synth.v \
+	    --liberty $(PLATFORM_DIR)/lib/NLDM --out $@ 2>&1 | tee $(ECO1_BUILD)/eco_logic.log
+
+# the ECO stage and the final views, in the top's own final stage
+# The stage scripts take the ECO's build folder, so the final stage is release 1.1's script unchanged.
+ECO1_THREADS ?= 8
+ECO1_ENV = $(TOP_ENV_CORNERS) THREADS=$(ECO1_THREADS) TOP_BUILD=$(ECO1_BUILD)
+
+$(ECO1_BUILD)/6_5_eco.odb: $(TOP_BUILD)/6_final.def $(ECO1_BUILD)/eco_logic.tcl flow/eco1/patch.tcl flow/common/scan.tcl \
+    $(TOP_SCRIPTS) $(TOP_SDC)
+	$(ECO1_ENV) ECO_START=$(TOP_BUILD)/6_final.odb ECO_LOGIC=$(ECO1_BUILD)/eco_logic.tcl \
+	    $(ROUTER) -exit flow/eco1/patch.tcl 2>&1 | tee $(ECO1_BUILD)/6_5_eco.log
+
+$(ECO1_BUILD)/6_final.def: $(ECO1_BUILD)/6_5_eco.odb flow/top/final.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+	$(ECO1_ENV) $(ROUTER) -exit flow/top/final.tcl 2>&1 | tee $(ECO1_BUILD)/6_final.log
+
+$(ECO1_BUILD)/6_final.gds: $(ECO1_BUILD)/6_final.def $(TILE_GDS) flow/top/gds.py
+	klayout -zz -r flow/top/gds.py -rd def_file=$(ECO1_BUILD)/6_final.def -rd out=$@ \
+	    -rd lefs="$(TILE_LEF)" -rd gds="$(TILE_GDS)" -rd platform=$(PLATFORM_DIR) 2>&1 | tee $(ECO1_BUILD)/6_gds.log
+
+.PHONY: eco1-logic eco1-stage final-eco1 gds-eco1
+eco1-logic: $(ECO1_BUILD)/eco_logic.tcl
+eco1-stage: $(ECO1_BUILD)/6_5_eco.odb
+final-eco1: $(ECO1_BUILD)/6_final.def
+gds-eco1: $(ECO1_BUILD)/6_final.gds
