@@ -19,6 +19,15 @@ $(ECO1_STAMP): $(ECO1_PATCHES) $(TOP_RTL) $(wildcard model/*.py) $(wildcard cons
 	for patch in $(ECO1_PATCHES); do echo "eco1: applying $$patch"; patch -d $(ECO1_SRC) -p1 --forward --quiet < $$patch; done
 	touch $@
 
+# checksums of the patched RTL
+# Synthesis runs again only when the patched RTL's content changes, not when a patch to the model or the tests does.
+ECO1_RTL_STAMP := $(ECO1_BUILD)/rtl.sha256
+.PHONY: eco1-rtl-changed
+$(ECO1_RTL_STAMP): $(ECO1_STAMP) eco1-rtl-changed
+	mkdir -p $(ECO1_BUILD)
+	cd $(ECO1_SRC) && find rtl -name '*.sv' | sort | xargs sha256sum > $(abspath $@).new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 .PHONY: eco1-sources eco1-cases synth-eco1
 eco1-sources: $(ECO1_STAMP)
 
@@ -57,3 +66,9 @@ eco1-logic: $(ECO1_BUILD)/eco_logic.tcl
 eco1-stage: $(ECO1_BUILD)/6_5_eco.odb
 final-eco1: $(ECO1_BUILD)/6_final.def
 gds-eco1: $(ECO1_BUILD)/6_final.gds
+
+# the ECO's sign-off, with the peak memory of the whole run
+.PHONY: signoff-eco1
+signoff-eco1: $(ECO1_BUILD)/6_final.gds signoff/mlse_top.bumps.toml
+	python3 scripts/peak_memory.py --log build/signoff/mlse_top_eco1.memory -- \
+	    signoff run signoff/mlse_top_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mlse_top_eco1

@@ -62,6 +62,27 @@ set anchor(core) [centroid {u_gearbox.aligned* u_gearbox.residue_length*}]
 set anchor(ring) [centroid {u_node.out_data*}]
 puts "eco: core group at $anchor(core), ring group at $anchor(ring)"
 
+# names as the database keeps them
+# A register's name from synthesis holds its bit in brackets, which the database escapes so that it is not read
+# as a bus bit.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} { set inst [$block findInst $name] }
+    return $inst
+}
+
+proc find_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet [db_name $name]]
+    if {$net eq "NULL"} { set net [$block findNet $name] }
+    return $net
+}
+
 # nets of the database
 proc distance {inst x y} {
     lassign [$inst getLocation] ix iy
@@ -97,9 +118,9 @@ proc eco_net {reference x y} {
     set best_distance Inf
     foreach name $names {
         if {$kind eq "net"} {
-            set net [$block findNet $name]
+            set net [find_net $name]
         } elseif {$kind eq "clock"} {
-            set inst [$block findInst $name]
+            set inst [find_inst $name]
             set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
         } else {
             error "eco: unknown reference $reference"
@@ -126,23 +147,58 @@ foreach cell $eco_cells {
     }
     set cell_master [$db findMaster $master]
     if {$cell_master eq "NULL"} { error "eco: no cell $master" }
-    set inst [odb::dbInst_create $block $cell_master $name]
+    set inst [odb::dbInst_create $block $cell_master [db_name $name]]
     lassign $anchor($group) x y
     $inst setOrient R0
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend new_insts $inst
-    dict set group_of $name $group
+    dict set group_of [$inst getName] $group
 }
 
 # connect the new cells
+# New flops that take a clock of the tree get a leaf buffer of their own beside the leaf that they would join, so
+# that the loads and the latency of that leaf's flops stay as they were.
+set clock_sinks [dict create]
 foreach pin $eco_pins {
     lassign $pin name pin_name reference
-    set inst [$block findInst $name]
-    lassign $anchor([dict get $group_of $name]) x y
+    set inst [find_inst $name]
+    lassign $anchor([dict get $group_of [$inst getName]]) x y
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL"} { error "eco: $name has no pin $pin_name" }
-    $iterm connect [eco_net $reference $x $y]
+    set net [eco_net $reference $x $y]
+    if {[lindex $reference 0] eq "clock"} {
+        dict lappend clock_sinks [$net getName] $iterm
+    } else {
+        $iterm connect $net
+    }
+}
+set leaf_count 0
+dict for {name sinks} $clock_sinks {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {[llength $sinks] < 4 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        foreach iterm $sinks { $iterm connect $net }
+        continue
+    }
+    set master [expr {[llength $sinks] > 16 ? "BUFx8_ASAP7_75t_L" : [[$driver getMaster] getName]}]
+    set leaf [odb::dbInst_create $block [$db findMaster $master] eco1_clock_leaf_$leaf_count]
+    set leaf_net [odb::dbNet_create $block eco1_n_clock_leaf_$leaf_count]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect [[$driver findITerm A] getNet]
+    [$leaf findITerm Y] connect $leaf_net
+    foreach iterm $sinks { $iterm connect $leaf_net }
+    set group [dict get $group_of [[[lindex $sinks 0] getInst] getName]]
+    $leaf setOrient R0
+    $leaf setLocation {*}$anchor($group)
+    $leaf setPlacementStatus PLACED
+    lappend new_insts $leaf
+    dict set group_of [$leaf getName] $group
+    puts "eco: [llength $sinks] new flops take the clock of [$driver getName] through [$leaf getName] ($master)"
+    incr leaf_count
 }
 
 # give the changed registers their new inputs
@@ -150,7 +206,7 @@ set rewired_nets {}
 set rewired_names {}
 foreach pin $eco_rewire {
     lassign $pin name pin_name reference
-    set inst [$block findInst $name]
+    set inst [find_inst $name]
     if {$inst eq "NULL"} { error "eco: $name is not in the database" }
     lassign [$inst getLocation] x y
     set iterm [$inst findITerm $pin_name]
