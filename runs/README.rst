@@ -475,6 +475,17 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
      - 0 in every draw
      - \-
      - ``drc_001_draws.rst``
+   * - flat_005
+     - both
+     - ``4189f7a``, ``cf2f571``
+     - ``scan_en`` paths of releases 1.0 and 1.1 traced through the top's and the tile's trees at SS and FF
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``flat_005_scan_enable.rst``
 
 The rows ``tile_*`` and ``top_*`` come from ``tile_runs.csv`` and ``top_runs.csv``, which also hold the cell counts
 and a note on each run. The area of a top row is the top's own cells, the tiles aside.
