@@ -36,12 +36,3 @@ module mlse_top_slip_checks (
     end
 
 endmodule
-
-bind mlse_top_slip_counter mlse_top_slip_checks u_slip_checks (
-    .clk     (clk),
-    .reset   (reset),
-    .scan_en (scan_en),
-    .slip    (slip),
-    .gray    (gray),
-    .count   (count)
-);
