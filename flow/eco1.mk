@@ -37,6 +37,21 @@ eco1-cases: $(ECO1_STAMP)
 
 synth-eco1: $(ECO1_BUILD)/1_synth.v
 
+# release 1.2's checks that need only the sources
+# The model tests import the patched model, and the unit bench reads the patched RTL, from the copy.
+.PHONY: test-eco1-model test-eco1-units function-eco1
+test-eco1-model: eco1-sources
+	python3 -m pytest -q tests/model/test_eco1.py
+
+test-eco1-units: eco1-sources
+	tests/unit/eco1/run.sh
+
+test-model: eco1-sources
+test-units: test-eco1-units
+
+function-eco1: eco1-sources
+	signoff run signoff/mlse_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/mlse_top_eco1.function
+
 include tools/eco1.mk
 
 # the new logic that the patched netlist adds to release 1.1's routed top
