@@ -486,6 +486,17 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
      - \-
      - \-
      - ``flat_005_scan_enable.rst``
+   * - power_002
+     - both
+     - ``cf2f571``
+     - full-load power of release 1.1 by class and by unit at TT against power_001, the top's added hold cells traced
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``power_002_breakdown_1_1.rst``
 
 The rows ``tile_*`` and ``top_*`` come from ``tile_runs.csv`` and ``top_runs.csv``, which also hold the cell counts
 and a note on each run. The area of a top row is the top's own cells, the tiles aside.
