@@ -6,8 +6,10 @@ Both netlists are therefore simulated on the same random values of every registe
 and a net is known by the values it takes. A register that is new, or whose inputs now take other values, is
 carried over with the part of its input cone that the database does not already compute. A net of that cone whose
 values some net of the database takes, and that reads no new register, is not copied: the database's net serves.
-Equal values over 4,096 random patterns, biased block by block so that wide decodes are hit too, stand in for equal
-functions here, and the equivalence check of the sign-off proves the result.
+Equal values over 16,384 random patterns, biased block by block so that wide decodes are hit too, and again over a
+second, independent set, stand in for equal functions here. One set of 4,096 patterns matched ten nets that differ
+in one or two patterns of 4,096, which the sign-off's equivalence check found. The equivalence check proves the
+result.
 """
 
 import argparse
@@ -18,9 +20,9 @@ import random
 import re
 import sys
 
-WIDTH = 4096
+WIDTH = 16384
 BLOCK = 64
-BIASES = (0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.03, 0.97)
+BIASES = (0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.03, 0.97, 0.01, 0.99)
 MASK = (1 << WIDTH) - 1
 REGISTER = re.compile(r"^(DFF|SDF|ICG)")
 
@@ -144,8 +146,8 @@ def normalise(net):
 
 
 # simulation
-def leaf_value(key):
-    generator = random.Random("/".join(key))
+def leaf_value(key, salt=""):
+    generator = random.Random("/".join(key) + salt)
     value = 0
     for block in range(WIDTH // BLOCK):
         bias = BIASES[generator.randrange(len(BIASES))]
@@ -160,8 +162,9 @@ def leaf_value(key):
 class Simulation:
     """Values of every net of a netlist over the random patterns."""
 
-    def __init__(self, netlist, new_registers=()):
+    def __init__(self, netlist, new_registers=(), salt=""):
         self.netlist = netlist
+        self.salt = salt
         self.values = {}
         self.reads_new = {}
         self.new_registers = set(new_registers)
@@ -199,7 +202,7 @@ class Simulation:
                 elif leaf[0] == "undriven":
                     self.values[current] = 0
                 else:
-                    self.values[current] = leaf_value(leaf)
+                    self.values[current] = leaf_value(leaf, self.salt)
                 stack.pop()
                 continue
             name, pin = self.netlist.driver[current]
@@ -245,6 +248,8 @@ def main():
     added = sorted(patched_registers - database_registers)
     database_values = Simulation(database)
     patched_values = Simulation(patched, added)
+    database_check = Simulation(database, salt="check")
+    patched_check = Simulation(patched, added, salt="check")
     missing = sorted(n for n in patched_registers - set(added) if n not in database.instances)
     if missing:
         raise SystemExit("eco_logic: registers of the patched netlist missing from the database: %s" % missing[:5])
@@ -271,7 +276,8 @@ def main():
             if pin not in database_pins:
                 raise SystemExit("eco_logic: %s has no pin %s in the database" % (name, pin))
             value = patched_values.value(net)
-            if patched_values.reads_new[net] or value != database_values.value(database_pins[pin]):
+            if (patched_values.reads_new[net] or value != database_values.value(database_pins[pin])
+                    or patched_check.value(net) != database_check.value(database_pins[pin])):
                 changed.append((name, pin))
     print("eco_logic: %d registers added, %d register pins changed" % (len(added), len(changed)))
     for name, pin in changed:
@@ -284,6 +290,7 @@ def main():
     copied = []
     group = {name: clock_domain(patched, patched.instances[name][1]["CLK"]) for name in added}
     owner = [None]
+    rejected = [0]
 
     def source(net):
         leaf = patched_values.leaf(net)
@@ -291,7 +298,11 @@ def main():
             return ("new", net_name(arguments.prefix, net))
         value = patched_values.value(net)
         if not patched_values.reads_new[net] and value in known:
-            return ("net",) + tuple(known[value][:64])
+            check = patched_check.value(net)
+            matches = [n for n in known[value] if database_check.value(n) == check]
+            rejected[0] += len(known[value]) - len(matches)
+            if matches:
+                return ("net",) + tuple(matches[:64])
         if leaf is not None:
             raise SystemExit("eco_logic: %s starts a cone but the database has no net of its value" % net)
         name, _ = patched.driver[net]
@@ -336,6 +347,7 @@ def main():
         raise SystemExit("eco_logic: the new logic drives a port straight from a net")
     print("eco_logic: %d cells to add, %d registers and %d gates, and %d pins to rewire"
           % (len(cells), len(added), len(copied), len(rewired)))
+    print("eco_logic: %d nets of equal values on the first set of patterns differed on the second" % rejected[0])
 
     with open(arguments.out, "w") as out:
         out.write("# Generated by scripts/eco_logic.py from %s and %s\n" % (arguments.database, arguments.patched))
