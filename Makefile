@@ -21,8 +21,8 @@ export TILE_BUILD
 include tools/flow.mk
 -include flow/top.mk
 -include flow/targets.mk
--include flow/handoff.mk
 -include flow/eco1.mk
+-include flow/handoff.mk
 
 .PHONY: synth-trials-tile synth-tile floorplan-tile pdn-tile scan-tile place-tile
 .PHONY: cts-tile groute-tile route-tile gds-tile views-tile signoff-tile

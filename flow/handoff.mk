@@ -8,6 +8,9 @@ HANDOFF_MODES := func shift
 HANDOFF_TILE := $(HANDOFF)/mlse_tile
 HANDOFF_TOP := $(HANDOFF)/mlse_top
 
+# the top's build whose views are handed over: release 1.2's ECO, or release 1.1's with HANDOFF_TOP_BUILD=$(TOP_BUILD)
+HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
+
 # views of each level
 HANDOFF_TILE_VIEWS := $(foreach type,gds lef v $(HANDOFF_MODES:%=%.sdc),$(HANDOFF_TILE)/mlse_tile.$(type)) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/mlse_tile_$(corner).lib $(HANDOFF_TILE)/mlse_tile_$(corner).spef)
@@ -21,7 +24,7 @@ HANDOFF_TOP_VIEWS := $(foreach type,gds lef v $(HANDOFF_MODES:%=%.sdc),$(HANDOFF
 handoff:
 	$(MAKE) --no-print-directory views-tile
 	$(MAKE) --no-print-directory handoff-tile handoff-top
-	python3 flow/handoff/manifest.py --handoff $(HANDOFF) --tile-build $(TILE_BUILD) --top-build $(TOP_BUILD)
+	python3 flow/handoff/manifest.py --handoff $(HANDOFF) --tile-build $(TILE_BUILD) --top-build $(HANDOFF_TOP_BUILD)
 
 handoff-tile: $(HANDOFF_TILE_VIEWS)
 handoff-top: $(HANDOFF_TOP_VIEWS)
@@ -46,11 +49,11 @@ $(HANDOFF_TILE)/mlse_tile_%.lib: $(TILE_VIEWS)/%.ok
 
 # top layout and netlist as built
 # The final stage writes the database, DEF, netlist and parasitics in one session, so the DEF stands for all.
-$(HANDOFF_TOP)/mlse_top.gds: $(TOP_BUILD)/6_final.gds
+$(HANDOFF_TOP)/mlse_top.gds: $(HANDOFF_TOP_BUILD)/6_final.gds
 	$(HANDOFF_COPY)
 
-$(HANDOFF_TOP)/mlse_top.v: $(TOP_BUILD)/6_final.def
+$(HANDOFF_TOP)/mlse_top.v: $(HANDOFF_TOP_BUILD)/6_final.def
 	mkdir -p $(@D)
-	cp $(TOP_BUILD)/6_final.v $@
+	cp $(HANDOFF_TOP_BUILD)/6_final.v $@
 
 include tools/handoff.mk
