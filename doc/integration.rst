@@ -323,6 +323,14 @@ You capture in this order:
 Both are measured from the ``scan_clk`` pin (run flat_004) and apply to every change of ``scan_en``, on entering
 and leaving shift alike. At 100 MHz they leave a window of 7.08 ns in each period at SS.
 
+These figures are release 1.1's, against 1,486 and 768 ps in release 1.0 (runs flat_004 and flat_005). The enable
+reaches its flops and clock gates through buffer trees that the flow builds for slew and load only, so the lead time
+follows the depth of those trees and is not a budget that the layout holds. Of the 482 ps that release 1.1 added at
+SS, 273 ps are inside every tile, whose tree now also reaches the 306 clock gates of the delay banks and is one stage
+deeper and built from smaller cells, and 200 ps are in the top's branch to tile 5, the tile that the enable reaches
+last. Release 1.2 does not change the tile, so the tile's part holds for it too, and its top adds 33 loads to the
+top's own tree near the gearbox and the ring node, away from the branch to tile 5.
+
 The registers that end a path between a tile's two trees miss hold in capture. The trees part at the ``scan_clk``
 input, before the clock muxes, so these paths share almost none of their clock path, and their data paths are
 short. You must mask these registers as unknown:
