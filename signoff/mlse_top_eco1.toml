@@ -133,16 +133,18 @@ reason = "the lead-in chain error sum saturates at 255 only past 256, but at WIN
 start = "build/mlse_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-    "FILLER_*", "_27044_", "_27046_", "_27048_", "_27052_", "_27054_", "_27060_", "_27061_", "_27062_", "_27064_",
-    "_27065_", "_27066_", "_27068_", "_27070_", "_27071_", "_27075_", "_27081_", "_27082_", "_27083_", "_27084_",
-    "_27085_", "hold11904", "hold11905", "hold12449", "hold12459", "hold12746", "hold14004", "hold14062",
-    "hold14144", "hold14337", "hold8969", "hold8970"
+    "_26816_", "_27037_", "_27039_", "_27040_", "_27041_", "_27044_", "_27046_", "_27048_", "_27051_", "_27052_",
+    "_27054_", "_27056_", "_27058_", "_27059_", "_27060_", "_27061_", "_27062_", "_27064_", "_27065_", "_27066_",
+    "_27068_", "_27070_", "_27071_", "_27075_", "_27081_", "_27082_", "_27083_", "_27084_", "_27085_", "hold11904",
+    "hold11905", "hold12449", "hold12459", "hold12746", "hold14004", "hold14062", "hold14144", "hold14337",
+    "hold8969", "hold8970", "rebuffer8634"
 ]
-reason = "fill gives way where the new cells land and is placed again in the gaps they leave; the other cells are the ring node's read-data gates and their hold buffers, which the new read path replaces (build/eco1/mlse_top/eco_changes.txt lists them); the clock tree and netlist are not kept, because the new flops join the core and ring trees and the read path changes"
+reason = "the ring node's read-data gates, their hold buffers and a repeater, which the new read path replaces (build/eco1/mlse_top/eco_changes.txt lists them); fill, which gives way where the new cells land, is not counted by the check; the clock tree and netlist are not kept, because the new flops join the core and ring trees and the read path changes"
 
-# goals from the patch's estimate: 218 cells of new logic and up to about 150 repeaters and hold buffers, no start
-# cell moved, at most 40 cells of the replaced read path removed, and the new cells' nets with the start nets that
-# gain a pin
+# goals from the patch's estimate: 229 cells of new logic and up to about 150 repeaters and hold buffers, no start
+# cell moved, at most 50 cells of the replaced read path removed, and the new cells' nets with the start nets that
+# gain a pin. The first estimate, 218 cells and 40 removed, came from a patch that reused ten nets of the database
+# wrongly, and its layout failed equivalence.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -153,7 +155,7 @@ max = 400
 
 [[goal]]
 figure = "cells_removed"
-max = 40
+max = 50
 
 [[goal]]
 figure = "nets_rerouted"
