@@ -50,29 +50,34 @@ if missing:
 # load the layout into a view and add the marks on a layer of their own
 print("layout_marks: reading %s" % gds)
 view = pya.LayoutView()
+view.load_layout(gds, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.load_layout(gds, True)
+view.set_config("text-visible", "false")
 layout = view.active_cellview().layout()
 top = layout.top_cell()
 mark_layer = layout.layer(pya.LayerInfo(999, 0))
 for name, (master, x, y, orient) in places.items():
-    width, height = sizes[master]
+    cell_width, cell_height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    top.shapes(mark_layer).insert(pya.DBox(x - 1.0, y - 1.0, x + width + 1.0, y + height + 1.0))
+        cell_width, cell_height = cell_height, cell_width
+    top.shapes(mark_layer).insert(pya.DBox(x - 1.5, y - 1.5, x + cell_width + 1.5, y + cell_height + 1.5))
 print("layout_marks: %d cells marked" % len(places))
 
-# draw the routing layers, then the marks
-view.clear_layers()
-colours = {20: 0x9db8d9, 30: 0xb5d6a7, 40: 0xe8c07d, 50: 0xc9a0dc, 60: 0xf2a7a7, 70: 0xa7e0e0, 999: 0xd00000}
-for number, colour in colours.items():
-    props = pya.LayerPropertiesNode()
-    props.source = "%d/0@1" % number
-    props.fill_color = colour
-    props.frame_color = colour
-    props.dither_pattern = 0
-    view.insert_layer(view.end_layers(), props)
+# draw the routing layers in light colours and the marks in red over them
+view.add_missing_layers()
+colours = {20: 0xb0c4de, 30: 0xc8e0b8, 40: 0xf0d8a8, 50: 0xd8c0e8, 60: 0xf0c0c0, 70: 0xbfe6e6, 999: 0xd00000}
+node = view.begin_layers()
+while not node.at_end():
+    props = node.current()
+    number = layout.get_info(props.layer_index()).layer if props.layer_index() >= 0 else None
+    if number in colours and layout.get_info(props.layer_index()).datatype == 0:
+        props.fill_color = colours[number]
+        props.frame_color = colours[number]
+        props.dither_pattern = 0
+    else:
+        props.visible = False
+    node.next()
 view.max_hier()
 view.zoom_fit()
 pixels = int(globals().get("width", 640))
