@@ -52,6 +52,12 @@ test-units: test-eco1-units
 function-eco1: eco1-sources
 	signoff run signoff/mlse_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/mlse_top_eco1.function
 
+# The sign-off bench may not bind into the design, so the ECO's bench list runs here once more with the slip
+# counter checks bound.
+.PHONY: bench-eco1
+bench-eco1: eco1-sources
+	tests/unit/eco1/bound_bench.sh
+
 include tools/eco1.mk
 
 # the new logic that the patched netlist adds to release 1.1's routed top
