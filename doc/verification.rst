@@ -624,3 +624,229 @@ Weak points of the tile bench:
 - The one-cycle ring reset tests the two extra cycles of ``ring_rst_tail`` only where both synchronized bits change
   on one core edge. Where they resolve a cycle apart, which a zero-delay simulation never shows, it is untested.
 - The bench does not test the ring node's routing of frames between nodes, which the top's bench covers.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the phase-slip counter (``plan.rst``, Phase-slip counter) as patches to a copy of the sources, so
+its checks run on ``build/eco1/src/``, which ``make eco1-sources`` writes from release 1.1's files and
+``eco/eco1/*.patch``. The model patch adds ``SlipCounter`` to ``mlse_model.py``, which takes one core cycle at a
+time as the gearbox meets it, and ``--eco1`` to ``gen_cases.py``. Release 1.1's runs, model and tests stay as they
+were, and the patched generator still writes release 1.1's runs byte for byte without ``--eco1``. You run the
+checks of the release with::
+
+    make eco1-cases
+    make test-eco1-model
+    make test-eco1-units
+    make bench-eco1
+    make function-eco1 THREADS=4
+
+``make test-model`` and ``make test-units`` run the first two as well.
+
+Bench runs of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's design file (``designs/mlse_top_eco1.json``) lists twelve runs: seven of release 1.1 as they are, and five
+from ``tests/cases/eco1/`` that each extend the release 1.1 run of their name and take its place. An ECO run holds
+every operation and word of its release 1.1 run in the same order. The added operations draw their words and
+choices from generators of their own and leave the upstream phase as they found it, so the release 1.1 part keeps
+its words, phases and expected values. The first release 1.1 word after an addition usually takes its phase back,
+which is a slip, and the model counts it. In ``eco1/core_reset`` the added core reset opens a segment before the
+last drain, so that drain names segment 2 in place of 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it adds to the release 1.1 run
+   * - ``eco1/align``
+     - A read of the seven slips of the release 1.1 part (the slip while locked and the six new phases, not the
+       first alignment). Then idle cycles after locked words, some with lock high and another phase at the pins,
+       unlocked words with other phases, and phases 10 to 15, with a read after each group that finds the count
+       unchanged. Then eight slips back to back and three with gaps, a read that meets a slip, and a last read of 19.
+   * - ``eco1/core_reset``
+     - Nine slips before the release 1.1 core reset, whose read returns 9, and reads of 0 during that reset, after
+       its release and after the reload, where the first alignment is no slip. Then five slips, and a second core
+       reset in traffic, held for 44 core cycles (53 ns). ``SLIP_COUNT`` is read in the first ring cycle after it
+       ends (0), ``STATUS`` is polled until ``core_in_reset`` is 0, the count is read again (0), and after a commit,
+       an alignment and three slips it reads 3.
+   * - ``eco1/half_rate``
+     - Reads after the first alignment (0) and after the release 1.1 slip (1), then idle cycles after locked
+       half-rate words with lock high at the pins and phases 10 to 15 (still 1), six slips back to back (7) and
+       three with gaps (10), all at half rate.
+   * - ``eco1/rate_change``
+     - Four slips at full rate (4), then the change to half rate, after which the count is kept and the first
+       alignment is no slip (5, the fifth being the release 1.1 word that takes its phase back). Three slips at half
+       rate (8), and the count kept through the change back to full rate (9).
+   * - ``eco1/ring_reset``
+     - Slips before and during the release 1.1 ring reset, read as 7 after its first accesses. Then a second ring
+       reset in traffic with slips before and during it, whose last slip's word enters 66 core cycles before the
+       release, and ``SLIP_COUNT`` read in the first ring cycle after the reset ends, which must return the whole
+       count (12).
+
+The 26 reads of ``SLIP_COUNT`` are placed where their value is certain, but for one. The generator keeps the
+fewest core cycles that the bench can have taken since each slip (idle and word cycles, and nine ring cycles for a
+waited ring operation). A slip is seen by every read that starts 66 core cycles after its word: the word reaches
+the gearbox within the latency limit of ``WINDOW + 14`` cycles, the Gray register takes it one cycle later, the
+read returns it three ring cycles (25 core cycles) after that, and two cycles are margin. The generator adds idle
+cycles before a read until every slip has settled. The one exception, in ``eco1/align``, comes 24 idle cycles after
+a slip and is checked under the mask ``0xFFFE``, the bits that 18 and 19 share.
+
+The seven release 1.1 runs stay valid. ``ring_access`` reads the top's address 0x05 as unlisted and expects 0, and
+writes ones to it. In release 1.2 that is ``SLIP_COUNT``, which is read-only and 0 without traffic.
+
+In the sign-off bench the twelve runs took 9.5 s of simulation together, against the budget of 40. The ECO's runs
+took 0.40 s (``align``), 0.72 s (``core_reset``), 0.58 s (``half_rate``), 0.58 s (``rate_change``) and 0.79 s
+(``ring_reset``). Note that sign-off names each run's log without the folder, so ``run.test=align.log`` is that of
+``eco1/align``.
+
+Model tests of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/model/test_eco1.py`` imports the patched model from ``build/eco1/src/model/`` under its own module names,
+so that release 1.1's tests keep theirs. Every test that needs the copy fails when it is missing. It runs in about
+26 seconds and checks that:
+
+- the copy is ``model/`` with ``eco/eco1/model.patch`` applied,
+- the committed ECO runs are what the patched generator writes, and release 1.1's twelve runs are unchanged
+  without ``--eco1``,
+- every ECO run holds its release 1.1 run's operations and words in order, and the design file lists at most twelve
+  runs, each within the format's limits,
+- the reads that follow the added core reset and ring reset are those of the review's rows C2 and C5,
+- ``SLIP_COUNT`` in the generator's map matches the release 1.2 table of ``interface.rst``,
+- short sequences of core cycles count a slip off the prediction at both rates and no slip for the first alignment,
+  phases 10 to 15, unlocked words, idle cycles after a locked word, the first alignment after a rate change or a
+  core reset, or a word in the cycle that a rate change or core reset clears, and that the count wraps from
+  0xFFFF to 0 after 65,539 slips.
+
+To see it fail, a scratch copy of the patched model counted a slip in every idle cycle whose held lock and phase
+differ from the prediction. The test, pointed at that copy, failed twice: ``eco1/align/ops.hex`` differed from the
+committed file, and the idle-cycle rule failed. The copy was not committed.
+
+Slip counter checks
+~~~~~~~~~~~~~~~~~~~
+
+``tb/eco1/mlse_top_slip_checks.sv`` is bound to ``mlse_top_slip_counter`` and checks on every core edge, from the
+first core reset on and while ``scan_en`` is 0, that:
+
+- ``count`` equals the number of slips since the last core reset,
+- ``gray`` is the Gray code of ``count``,
+- ``gray`` changes in at most one bit from one edge to the next. The edge that samples the core reset and the edge
+  after it are left out, because the clear may change several bits at once.
+
+The sign-off bench may not reach inside the design (its ``bench/inside`` check failed on the bind), so the bind
+stands apart in ``tb/eco1/mlse_top_slip_bind.sv``, and the design file's bench list holds the checker without it.
+``make bench-eco1`` builds the ECO's bench with the bind and runs its twelve runs in Verilator and in the
+simulator, and all 24 passed (about a minute and a half). The unit bench below compiles it too. The mutant check
+of sign-off builds a flattened copy of the design, in which no instance of the counter is left to bind to in any
+case. On a scratch copy of the counter that counted up by two, the unit bench's Verilator run stopped at the first
+slip with ``count 2 after 1 slips since the core reset``, and the simulator reported that error and ``Gray register
+went from 0000 to 0003 in one core cycle``.
+
+Unit bench of the counter and its crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/unit/eco1/run.sh`` runs ``slip_tb.sv`` on the patched ``mlse_top_slip_counter`` and ``mlse_top_config``,
+with the checks bound, in Verilator and in the simulator, in about ten seconds. The core clock runs at 1.205 ns and
+the ring clock at 10 ns, with no edge of one on an edge of the other. Each Gray bit reaches its synchronizer 0.03 to
+1.08 ns after its flop (0.07 ns more for each bit) and the core reset reaches ``core_in_reset``'s synchronizer after
+0.4 ns, all within the one core period that the specification's budget allows. ``SLIP_COUNT`` is read in every ring cycle,
+and every read must be 0 while ``core_in_reset`` is 1, and otherwise the count before or after the last change that
+the first stage could have taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - what it drives
+   * - slips at random gaps
+     - 3,000 slips in bursts of one to six with gaps of up to 14 core cycles
+   * - back-to-back slips past 0xFFFF
+     - 66,000 more slips, one in every core cycle, 69,000 in all, with every bit read as 0 and as 1
+   * - core resets at swept ring phases (C1)
+     - 48 core resets of 25 to 33 core cycles (30.1 to 39.8 ns) after 2 to 40 slips, each started 0.205 ns
+       later against the ring clock than the one before, and a read of the count after each
+   * - reads where ``core_in_reset`` leads the cleared count (C2)
+     - the reads in the ring cycles in which ``core_in_reset`` is 1 while the synchronized code is not yet 0, so
+       that only the read mask makes them 0. At least one must occur, and 7 (simulator) or 8 (Verilator) did
+   * - a ring reset alone
+     - seven slips, then a ring reset with five slips during it, and the count read in the first ring cycle after
+
+The bench reads about 12,000 times and ends with ``5 passed, 0 failed``. On a scratch copy of ``mlse_top_config``
+without the mask (``SLIP_COUNT`` read from the synchronizer alone), the reset case failed in both simulators, with 8
+and 7 reads returning the old count while ``core_in_reset`` was 1.
+
+Function checks of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make function-eco1`` runs the sign-off command on ``signoff/mlse_top_eco1.toml`` with the checks that need only
+the sources, into ``build/signoff/mlse_top_eco1.function``. On the sources of commit ``51c7ac0`` it ended in
+``SIGNOFF PARTIAL`` with all five checks passed, which is the verdict of a run limited by ``--only``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - bar
+   * - ``design``
+     - 14 of 14 items
+     - \-
+   * - ``bench``
+     - 12 of 12 runs, 9.5 s of simulation
+     - 40 s
+   * - ``coverage``, lines
+     - 530 of 530 (100 %)
+     - 90 %
+   * - ``coverage``, branches
+     - 201 of 201 (100 %)
+     - 90 %
+   * - ``mutants``, all modules
+     - 30 of 30
+     - 26 of 30 (85 %)
+   * - ``mutants``, control logic
+     - 18 of 20, survivors 107 and 109
+     - 14 of 20 (70 %)
+
+Coverage needs no new exclusion. The one in the configuration is release 1.1's, for the lead-in sum's clamp in
+``mlse_trellis``. Two mutants of the draw fell in logic that release 1.2 adds, and ``eco1/align`` caught both.
+Three more fell in release 1.1's logic of ``mlse_top_config``, which the patch changes, and release 1.1's runs
+caught them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 58 34
+
+   * - mutant
+     - change
+     - caught by
+   * - 15
+     - the counter's Gray register, bit 4 after the reset's multiplexer stuck at 0
+     - ``eco1/align``, whose count passes 16
+   * - 101
+     - the gearbox's slip term without the core reset's qualifier inverted
+     - ``eco1/align``
+
+The two survivors are in the tile, which release 1.2 does not change, and are of the kind that release 1.1's
+sign-off left (mutants 100 and 108 above). Mutant 107 holds the enable of tile 6's output stage gate at 1, so the
+output register loads zeros in every idle cycle instead of holding the zeros it loaded after the last window.
+Mutant 109 holds a delay bank's enable at 1 in the enable of one row gate of tile 5, so the row is written while
+no window needs it, and only a reader without a valid window, whose stage does not load, can see what it holds.
+Neither changes an output, so no test can catch them. The command did not try to prove it, because the design is
+too large for its proof.
+
+Weak points of release 1.2's checks:
+
+- The sign-off bench and its mutants run without the counter checks, which only ``make bench-eco1`` and the unit
+  bench bind. An assertion written into the counter's RTL would run in every bench run, mutants aside.
+- The bench runs count to 19 at most, so the Gray bits above bit 4 toggle only in the unit bench. A mutant that
+  holds one of them at 0 would survive the bench runs.
+- The unit bench models the crossing with fixed delays and no metastability. The delays lie within the core
+  period that the functional constraints set for every path from the core clock to the ring clock, and the test
+  holds only as long as timing meets that bound.
+- A core reset shorter than 30 ns (review row C1) is outside the specification and is not driven.
+- The read in the first ring cycle after a core reset returns 0 whatever the count (review row C2). The reads that
+  follow it in ``eco1/core_reset`` and the unit bench's reads where ``core_in_reset`` leads the cleared count
+  cover the clear and the mask.
