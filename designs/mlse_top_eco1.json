@@ -61,8 +61,7 @@
   "bench": {
     "top": "mlse_top_tb",
     "files": [
-      "tb/mlse_top_tb.sv",
-      "tb/eco1/mlse_top_slip_checks.sv"
+      "tb/mlse_top_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -292,7 +292,8 @@ E5 and S1 to S5 apply to the counter. A second reading, of the specification as 
      - serious
      - Reads return 0 while ``core_in_reset`` is 1, and an assertion bound to the counter checks that the Gray
        register changes in at most one bit per core cycle outside the reset.
-     - ``eco1/core_reset``, the bound assertion in every bench run, the counter's unit bench
+     - ``eco1/core_reset``; the assertion, bound to the counter in every run of ``make bench-eco1`` and in the
+       counter's unit bench (the sign-off's own bench takes no bind into the design); the counter's unit bench
    * - S4
      - A bench run reaches at most about 2,000 slips, so a saturating count could never be tested.
      - minor

@@ -736,7 +736,7 @@ first core reset on and while ``scan_en`` is 0, that:
   after it are left out, because the clear may change several bits at once.
 
 The sign-off bench may not reach inside the design (its ``bench/inside`` check failed on the bind), so the bind
-stands apart in ``tb/eco1/mlse_top_slip_bind.sv``, and the design file's bench list holds the checker without it.
+stands apart in ``tb/eco1/mlse_top_slip_bind.sv``, and the design file's bench list leaves both files out.
 ``make bench-eco1`` builds the ECO's bench with the bind and runs its twelve runs in Verilator and in the
 simulator, and all 24 passed (about a minute and a half). The unit bench below compiles it too. The mutant check
 of sign-off builds a flattened copy of the design, in which no instance of the counter is left to bind to in any
