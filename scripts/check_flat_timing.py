@@ -29,7 +29,8 @@ def run_session(arguments, mode, corner, netlists, spefs):
         "FLAT_TOP_NETLIST": netlists[1],
         "FLAT_TILE_SPEF": spefs[0] if spefs else "",
         "FLAT_TOP_SPEF": spefs[1] if spefs else "",
-        "FLAT_SDC": os.path.join("constraints", "mlse_top.%s.sdc" % mode),
+        "FLAT_SDC": sdc_path(arguments, mode),
+        "FLAT_CROSSINGS": os.path.normpath(os.path.join(arguments.constraints, "mlse_tile.crossings.tcl")),
         "FLAT_CAPTURE_LIST": capture_list(arguments, corner),
     })
     environment.setdefault("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
@@ -59,6 +60,10 @@ def run_session(arguments, mode, corner, netlists, spefs):
     for kind, value in re.findall(r"^flat_timing: scan_en must (change|wait) (-?\d+\.\d+) ps", text, re.M):
         found["scan_en_" + kind] = float(value)
     return mode, corner, status, found, errors, log
+
+
+def sdc_path(arguments, mode):
+    return os.path.normpath(os.path.join(arguments.constraints, "mlse_top.%s.sdc" % mode))
 
 
 def capture_list(arguments, corner):
@@ -116,6 +121,8 @@ def main():
     parser.add_argument("--top-netlist", help="default: TOP_OUT/layout/final.v")
     parser.add_argument("--tile-spef", help="one SPEF for every corner; default: TILE_OUT/parasitics/CORNER.spef")
     parser.add_argument("--top-spef", help="one SPEF for every corner; default: TOP_OUT/parasitics/CORNER.spef")
+    parser.add_argument("--constraints", default="constraints",
+                        help="the folder of the top's mode constraints and the tile's crossing list")
     parser.add_argument("--no-parasitics", action="store_true", help="time with ideal wires; never a pass")
     parser.add_argument("--modes", nargs="*", default=list(MODES))
     parser.add_argument("--corners", nargs="*", default=list(CORNERS))
@@ -128,6 +135,8 @@ def main():
     netlists = [arguments.tile_netlist or os.path.join(arguments.tile_out, "layout", "final.v"),
                 arguments.top_netlist or os.path.join(arguments.top_out, "layout", "final.v")]
     print("check_flat_timing: tile %s, top %s" % tuple(netlists))
+    if os.path.normpath(arguments.constraints) != "constraints":
+        print("check_flat_timing: constraints from %s" % arguments.constraints)
     missing = [path for path in netlists if not os.path.isfile(path)]
     spefs = {}
     if not arguments.no_parasitics:
@@ -135,8 +144,8 @@ def main():
             spefs[corner] = [arguments.tile_spef or os.path.join(arguments.tile_out, "parasitics", "%s.spef" % corner),
                              arguments.top_spef or os.path.join(arguments.top_out, "parasitics", "%s.spef" % corner)]
             missing += [path for path in spefs[corner] if not os.path.isfile(path)]
-    missing += [path for path in ("constraints/mlse_top.%s.sdc" % mode for mode in arguments.modes)
-                if not os.path.isfile(path)]
+    missing += [path for path in [sdc_path(arguments, mode) for mode in arguments.modes]
+                + [os.path.join(arguments.constraints, "mlse_tile.crossings.tcl")] if not os.path.isfile(path)]
     if missing:
         for path in missing:
             print("check_flat_timing: cannot run: %s is missing" % path)

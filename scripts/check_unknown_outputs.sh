@@ -4,18 +4,19 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Take the design from another root (a patched copy) when one is given
+# Take the design from another root (a patched copy) or another design file when one is given
 root=${1:-.}
 name=${2:-$(basename "$(cd "$root" && pwd)")}
+design=${UNKNOWN_DESIGN:-design.json}
 out=build/unknown/$name
 mkdir -p "$out"
-echo "check_unknown_outputs: design from $root, output in $out"
+echo "check_unknown_outputs: design from $root, files listed in $design, output in $out"
 
 # List the design's files, the cell models and the bench
-if ! python3 - "$root" "$out/files.f" <<'PY'
+if ! python3 - "$root" "$out/files.f" "$design" <<'PY'
 import json, os, sys
-root, listing = sys.argv[1], sys.argv[2]
-design = json.load(open("design.json"))
+root, listing, design_file = sys.argv[1], sys.argv[2], sys.argv[3]
+design = json.load(open(design_file))
 files = [os.path.abspath(os.path.join(root, path)) for path in design["files"]]
 models = sorted(os.path.abspath(os.path.join("tb/models", name)) for name in os.listdir("tb/models"))
 missing = [path for path in files if not os.path.exists(path)]

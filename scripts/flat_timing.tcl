@@ -55,7 +55,7 @@ foreach sdc $::env(FLAT_SDC) {
 set_propagated_clock [all_clocks]
 
 # read the registers that end a path between a tile's trees
-source constraints/mlse_tile.crossings.tcl
+source $::env(FLAT_CROSSINGS)
 
 # apply each tile's own shift-mode exception, which its constraints state relative to the tile
 if {$mode eq "shift"} {

@@ -122,7 +122,10 @@ def copy_netlists(arguments):
 
 def write_file_list(arguments, models, netlists):
     """The bench with the top's netlist, two tile netlists and RTL for the other six tiles."""
-    rtl = sorted(glob.glob("rtl/common/*.sv")) + sorted(glob.glob("rtl/tile/*.sv"))
+    rtl = sorted(glob.glob(os.path.join(arguments.sources, "rtl", "common", "*.sv")))
+    rtl += sorted(glob.glob(os.path.join(arguments.sources, "rtl", "tile", "*.sv")))
+    if not rtl:
+        fail("cannot run: no tile RTL under %s" % arguments.sources)
     files = ["tb/mlse_top_tb.sv", "scripts/power_states.sv"] + rtl + models + list(netlists)
     file_list = os.path.join(arguments.out, "files.f")
     open(file_list, "w").write("\n".join(os.path.abspath(path) for path in files) + "\n")
@@ -247,8 +250,8 @@ def power_session(arguments, state, level, window):
         "POWER_TOP_NETLIST": arguments.top_netlist,
         "POWER_TILE_SPEF": arguments.tile_spef or "",
         "POWER_TOP_SPEF": arguments.top_spef or "",
-        "POWER_TOP_SDC": "constraints/mlse_top.func.sdc",
-        "POWER_TILE_SDC": "constraints/mlse_tile.func.sdc",
+        "POWER_TOP_SDC": os.path.normpath(os.path.join(arguments.sources, "constraints", "mlse_top.func.sdc")),
+        "POWER_TILE_SDC": os.path.normpath(os.path.join(arguments.sources, "constraints", "mlse_tile.func.sdc")),
     })
     environment.setdefault("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
     command = shlex.split(arguments.timer) + ["-exit", "scripts/power_states.tcl"]
@@ -283,6 +286,7 @@ def main():
     parser.add_argument("--top-netlist", default="build/signoff/mlse_top/layout/final.v")
     parser.add_argument("--tile-spef", default="build/signoff/mlse_tile/parasitics/TT.spef")
     parser.add_argument("--top-spef", default="build/signoff/mlse_top/parasitics/TT.spef")
+    parser.add_argument("--sources", default=".", help="the folder that holds rtl/ and constraints/")
     parser.add_argument("--no-parasitics", action="store_true", help="leave wire loads out; the check then fails")
     parser.add_argument("--states", nargs="*", default=list(STATES))
     parser.add_argument("--timer", default="openroad", help="the command that runs the power script")
@@ -296,8 +300,10 @@ def main():
 
     if arguments.no_parasitics:
         arguments.tile_spef = arguments.top_spef = None
-    inputs = [arguments.tile_netlist, arguments.top_netlist, "tb/mlse_top_tb.sv", "constraints/mlse_top.func.sdc",
-              "constraints/mlse_tile.func.sdc", "tools/bench_sim.sh"]
+    constraints = os.path.join(arguments.sources, "constraints")
+    inputs = [arguments.tile_netlist, arguments.top_netlist, "tb/mlse_top_tb.sv",
+              os.path.join(constraints, "mlse_top.func.sdc"), os.path.join(constraints, "mlse_tile.func.sdc"),
+              "tools/bench_sim.sh"]
     inputs += [path for path in (arguments.tile_spef, arguments.top_spef) if path]
     missing = [path for path in inputs if not os.path.isfile(path)]
     if missing:
@@ -308,6 +314,8 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     say("tile %s, top %s, parasitics %s" % (arguments.tile_netlist, arguments.top_netlist,
                                             "none" if arguments.no_parasitics else "typical"))
+    if os.path.normpath(arguments.sources) != ".":
+        say("tile RTL and constraints from %s" % arguments.sources)
 
     # copy the inputs first, because a sign-off run empties its folder when it starts again
     inputs = os.path.join(arguments.out, "inputs")

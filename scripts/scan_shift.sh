@@ -102,6 +102,24 @@ if [ ! -f "$out/plusargs.txt" ]; then
 fi
 plusargs=$(cat "$out/plusargs.txt")
 
+# Hold the traced lengths to the expected ones where they are given (SCAN_FLOPS, one length a chain, in order)
+expected=${SCAN_FLOPS:-}
+mismatched=0
+if [ -n "$expected" ]; then
+    wanted=""
+    chain=0
+    for flops in $expected; do
+        wanted+="${wanted:+ }+flops$chain=$flops"
+        chain=$((chain + 1))
+    done
+    if [ "$plusargs" = "$wanted" ]; then
+        echo "scan_shift: the chain lengths are the expected $expected"
+    else
+        echo "scan_shift: the chain lengths differ from the expected $expected"
+        mismatched=1
+    fi
+fi
+
 # Verilator refuses an instance named like a net, which the router's clock gate copies are: give every cell
 # instance of a copy of the netlists a suffix.
 copies=()
@@ -113,8 +131,8 @@ done
 
 # Build and run the shift bench
 echo "scan_shift: building the bench in Verilator"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps -j 4 \
-        --top-module "${level}_scan_tb" -Mdir "$out/verilator" \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps \
+        -j "${SCAN_THREADS:-4}" --top-module "${level}_scan_tb" -Mdir "$out/verilator" \
         "$models" "$out/cells/stubs.v" "${copies[@]}" tests/scan/scan_shift_check.sv "tests/scan/${level}_scan_tb.sv" \
         > "$out/build.log" 2>&1; then
     echo "scan_shift: the build failed, see $out/build.log"
@@ -139,6 +157,9 @@ failed=$(echo "$result" | cut -d' ' -f3)
 # A chain that is broken, starts at the wrong pin, or leaves flops out fails the trace
 if [ "$traced" -ne 0 ]; then
     echo "scan_shift: the trace failed, see $out/chains.log"
+    failed=$((failed + 1))
+fi
+if [ "$mismatched" -ne 0 ]; then
     failed=$((failed + 1))
 fi
 echo "$passed passed, $failed failed"

@@ -68,6 +68,8 @@ expect_miss power_missing "cannot run: .* is missing" \
     python3 scripts/check_power_states.py --full $here/power_full.log --half $out/none.log --idle $here/power_idle.log
 expect_miss power_no_netlist "cannot run: .* missing" \
     python3 scripts/power_states.py --tile-netlist $out/none.v --out $out/power
+expect_miss power_no_sources "cannot run: .*mlse_top.func.sdc.* missing" \
+    python3 scripts/power_states.py --sources $out/none --out $out/power
 
 expect_miss ir_sum "^MISS  VSS drops 3.050%" \
     python3 scripts/check_ir_drop.py --tile $here/ir_tile.json --top $here/ir_top.json --full-power $here/power_full.log
@@ -85,6 +87,9 @@ expect_miss flat_placed "^MISS  setup slack" \
 expect_miss flat_no_parasitics "cannot run: .*spef is missing" \
     python3 scripts/check_flat_timing.py --tile-out build/signoff/mlse_tile.early \
     --top-out build/signoff/mlse_top.placed-early --out $out/flat
+expect_miss flat_no_constraints "cannot run: .*mlse_tile.crossings.tcl is missing" \
+    python3 scripts/check_flat_timing.py --tile-out build/signoff/mlse_tile.early \
+    --top-out build/signoff/mlse_top.placed-early --no-parasitics --constraints $out/none --out $out/flat
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
