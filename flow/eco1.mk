@@ -93,3 +93,45 @@ gds-eco1: $(ECO1_BUILD)/6_final.gds
 signoff-eco1: $(ECO1_BUILD)/6_final.gds signoff/mlse_top.bumps.toml
 	python3 scripts/peak_memory.py --log build/signoff/mlse_top_eco1.memory -- \
 	    signoff run signoff/mlse_top_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mlse_top_eco1
+
+# the project's own checks on release 1.2's top
+# Each check is release 1.1's, pointed at the ECO's views, its sign-off folder and the patched sources. The tile is
+# release 1.1's, so the tile's views, sign-off run and netlist are read as they are.
+ECO1_SIGNOFF := build/signoff/mlse_top_eco1
+ECO1_TARGETS_BUILD := build/targets/eco1
+ECO1_TB_LIST := $(ECO1)/mlse_top_tb.f
+ECO1_SCAN_FLOPS := 8343 8343 8343 8343 8343 8343 8343 8343 7605 103 1624
+
+.PHONY: checks-eco1 check-drc-eco1 check-targets-eco1 check-unknown-eco1 scan-shift-eco1
+
+# The crossing-end check is not repeated here. It covers the registers whose shift-mode hold the tile's constraints
+# lift, and the tile's netlist is release 1.1's, while the top's shift constraints lift hold only from the reset pins.
+checks-eco1:
+	$(MAKE) --no-print-directory check-drc-eco1
+	$(MAKE) --no-print-directory check-targets-eco1
+	$(MAKE) --no-print-directory check-unknown-eco1
+	$(MAKE) --no-print-directory scan-shift-eco1
+
+# The checks read the final views as they stand and do not rebuild them, so a missing view fails the check.
+check-drc-eco1:
+	DRC_DB=$(ECO1_BUILD)/6_final.odb DRC_REPORT=$(ECO1_BUILD)/6_final_drc.rpt THREADS=$(TARGETS_THREADS) \
+	    $(ROUTER) -exit scripts/drc_list.tcl 2>&1 | tee $(ECO1_BUILD)/6_final_drc.log
+
+# bench file list of the patched RTL, with the models and bench files of release 1.1's list
+$(ECO1_TB_LIST): designs/mlse_top_eco1.json tb/mlse_top_tb.f $(ECO1_STAMP)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    models = [line.strip() for line in open(sys.argv[2]) if line.startswith("tb/models/")]; \
+	    print("\n".join(design["files"] + models + design["bench"]["files"]))' \
+	    designs/mlse_top_eco1.json tb/mlse_top_tb.f > $@
+
+check-targets-eco1: $(ECO1_TB_LIST)
+	$(MAKE) --no-print-directory check-targets TARGETS_BUILD=$(ECO1_TARGETS_BUILD) \
+	    TARGET_TOP_DEF=$(ECO1_BUILD)/6_final.def TARGET_TOP_SIGNOFF=$(ECO1_SIGNOFF) TARGET_SOURCES=$(ECO1_SRC) \
+	    LATENCY_FILE_LIST=$(ECO1_TB_LIST) LATENCY_SOURCES="$(ECO1_STAMP) tb/mlse_top_tb.sv $(wildcard tb/eco1/*.sv)"
+
+check-unknown-eco1: $(ECO1_STAMP)
+	UNKNOWN_DESIGN=designs/mlse_top_eco1.json scripts/check_unknown_outputs.sh . mlse_top_eco1
+
+scan-shift-eco1:
+	SCAN_OUT=build/scan/mlse_top_eco1 SCAN_FLOPS="$(ECO1_SCAN_FLOPS)" SCAN_THREADS=$(TARGETS_THREADS) \
+	    scripts/scan_shift.sh mlse_top $(ECO1_BUILD)/6_final.v $(TILE_BUILD)/6_final.v
