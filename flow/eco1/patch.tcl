@@ -367,6 +367,55 @@ proc stitch_group {group port} {
 }
 stitch_group core {scan_in[8]}
 stitch_group ring {scan_in[9]}
+
+# buffer the new clock gate's output
+# Synthesis gives the counter's clock gate all 32 flops, and its clock pins then slew at 158 ps at TT against the
+# limit of 60. Leaf buffers of at most 12 flops each, like the tree's own leaves, take the load.
+proc buffer_gated_clocks {} {
+    global new_insts group_of
+    set block [ord::get_db_block]
+    set count 0
+    foreach gate $new_insts {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set net [[$gate findITerm GCLK] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        set clusters [expr {([llength $loads] + 11) / 12}]
+        if {$clusters < 2} continue
+        set size [expr {([llength $loads] + $clusters - 1) / $clusters}]
+        set sorted [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+        for {set k 0} {$k < $clusters} {incr k} {
+            set members [lrange $sorted [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+            set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] eco1_gated_leaf_$count]
+            set leaf_net [odb::dbNet_create $block eco1_n_gated_leaf_$count]
+            $leaf_net setSigType CLOCK
+            [$leaf findITerm A] connect $net
+            [$leaf findITerm Y] connect $leaf_net
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                lassign $member x y iterm
+                $iterm disconnect
+                $iterm connect $leaf_net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $leaf setOrient R0
+            $leaf setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $leaf setPlacementStatus PLACED
+            lappend new_insts $leaf
+            dict set group_of [$leaf getName] [dict get $group_of [$gate getName]]
+            incr count
+        }
+        puts "eco: [llength $loads] flops behind [$gate getName] take $clusters leaf buffers"
+    }
+}
+buffer_gated_clocks
 global_connect
 place_new_cells
 write_db $build/6_4_place.odb
