@@ -9,6 +9,9 @@ ECO1_RTL = $(sort $(wildcard $(ECO1_SRC)/rtl/common/*.sv) $(wildcard $(ECO1_SRC)
     $(wildcard $(ECO1_SRC)/rtl/top/*.sv))
 export ECO1_SRC
 
+# release 1.2's top is the one that make handoff hands over
+HANDOFF_TOP_BUILD ?= $(ECO1_BUILD)
+
 # patched copy of the sources
 # The copy is made anew from the committed sources whenever a patch or a source changes, so release 1.1's files
 # are never touched.
@@ -74,6 +77,7 @@ $(ECO1_BUILD)/6_5_eco.odb: $(TOP_BUILD)/6_final.def $(ECO1_BUILD)/eco_logic.tcl 
     $(TOP_SCRIPTS) $(TOP_SDC)
 	$(ECO1_ENV) ECO_START=$(TOP_BUILD)/6_final.odb ECO_LOGIC=$(ECO1_BUILD)/eco_logic.tcl \
 	    $(ROUTER) -exit flow/eco1/patch.tcl 2>&1 | tee $(ECO1_BUILD)/6_5_eco.log
+	cp $(TILE_LEF_STAMP) $(TILE_LIB_STAMP) $(ECO1_BUILD)/
 
 $(ECO1_BUILD)/6_final.def: $(ECO1_BUILD)/6_5_eco.odb flow/top/final.tcl $(TOP_SCRIPTS) $(TOP_SDC)
 	$(ECO1_ENV) $(ROUTER) -exit flow/top/final.tcl 2>&1 | tee $(ECO1_BUILD)/6_final.log
