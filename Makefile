@@ -112,27 +112,29 @@ function-tile:
 signoff-early: early-tile ci-top-early
 
 # continuous integration
-# Every stage runs at once: the mutants of both levels take longest, and the quick checks and the tile's flow fit
-# beside them.
+# Every stage runs at once: the mutants of the tile, release 1.1's top and release 1.2's top take longest, and the
+# quick checks and the tile's flow fit beside them. The patched sources are made first, because several stages read
+# them.
 ci:
-	$(MAKE) --no-print-directory -j6 --output-sync=line test-model test-units bench ci-function ci-flow
+	$(MAKE) --no-print-directory eco1-sources
+	$(MAKE) --no-print-directory -j6 --output-sync=line test-model test-units bench bench-eco1 ci-function ci-flow
 	@echo "ci: every stage passed"
 
 # The mutants take longest, so each level's run goes beside the flow.
 .PHONY: ci-function ci-flow
-ci-function: function-top function-tile
+ci-function: function-top function-tile function-eco1
 
 ci-flow:
 	$(MAKE) --no-print-directory ci-tile
 	$(MAKE) --no-print-directory ci-top-early
 
 # release runs
-# After make signoff, each level runs again under the release bars, into folders of their own, so that the
-# recorded runs stay for the top's levels check.
+# After make signoff, the tile and release 1.2's top run again under the release bars, into folders of their own,
+# so that the recorded runs stay for the top's levels check.
 .PHONY: release
 release:
 	signoff run signoff/mlse_tile.toml -j $(THREADS) --release --out build/signoff/mlse_tile.release
-	signoff run signoff/mlse_top.toml -j $(THREADS) --release --out build/signoff/mlse_top.release
+	signoff run signoff/mlse_top_eco1.toml -j $(THREADS) --release --out build/signoff/mlse_top_eco1.release
 
 # further draws of the DRC windows
 # Sign-off's deck runs on a random sample of windows at each level. Each further seed draws other windows, into a
@@ -148,18 +150,20 @@ drc-draw-%:
 
 # the whole sign-off
 # Both levels from the sources to GDS, the sign-off command on each, the tile first because the top's levels
-# check reads the tile's report, then the project's own checks of what the command does not judge. The top's flow
-# needs only the tile's views, so it runs beside the tile's sign-off.
+# check reads the tile's report, then the project's own checks of what the command does not judge. The top is
+# release 1.2's: release 1.1's routed top with the ECO on it. Its flow needs only the tile's views, so it runs
+# beside the tile's sign-off. The top's sign-off reached 31.7 GiB (run top_016) and runs with nothing beside it.
 .PHONY: signoff signoff-top
 signoff-top: build/mlse_top/6_final.gds signoff/mlse_top.bumps.toml
 	signoff run signoff/mlse_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mlse_top
 
 signoff:
 	$(MAKE) --no-print-directory views-tile gds-tile
-	$(MAKE) --no-print-directory -j2 signoff-tile gds-top TOP_THREADS=6
-	$(MAKE) --no-print-directory check-drc-top signoff-top
-	$(MAKE) --no-print-directory check-targets
+	$(MAKE) --no-print-directory -j2 signoff-tile gds-eco1 TOP_THREADS=6 ECO1_THREADS=6
+	$(MAKE) --no-print-directory check-drc-eco1
+	$(MAKE) --no-print-directory signoff-eco1
+	$(MAKE) --no-print-directory check-targets-eco1
 	$(MAKE) --no-print-directory check-crossing-ends-tile CROSSING_NETLIST=$(TILE_BUILD)/6_final.v
-	scripts/check_unknown_outputs.sh
+	$(MAKE) --no-print-directory check-unknown-eco1
 	scripts/scan_shift.sh mlse_tile
-	scripts/scan_shift.sh mlse_top
+	$(MAKE) --no-print-directory scan-shift-eco1
