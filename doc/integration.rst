@@ -529,6 +529,34 @@ takes the tile's layout of release 1.1. ``signoff/mlse_top_eco1.toml`` signs the
 and its ``[frozen]`` table holds the ports, pins, pin order, outline and the placement of every start cell against
 release 1.1's final top.
 
+No tool computes a functional patch, so ``scripts/eco_logic.py`` finds it. Registers keep their names from synthesis
+to the routed database, while gates and nets are renamed by every run, so the script simulates the database's
+netlist and the patched synthesis on the same random values of every register output, port and tile output, and
+knows a net by the values it takes. A register that is new, or whose inputs now take other values, is carried over
+with the part of its input cone that the database does not already compute, and every net of equal values on two
+independent sets of 16,384 patterns is taken from the database instead of copied. The sign-off's equivalence check
+then proves the final netlist equal to the patched synthesis. The stage script ``flow/eco1/patch.tcl`` does the
+rest:
+
+#. It takes out the fill, locks every start cell and makes the new cells at two anchors, the gearbox's alignment
+   registers for the counter and the ring node's data register for the synchronizers and the read path.
+#. It connects each new pin to the database's net of its value nearest the anchor. New flops that take a tree
+   clock hang on a leaf buffer of their own beside the leaf they would join, so that the start flops' clock
+   latency stays as it was.
+#. It moves the 16 changed data inputs of the ring node's data register to their new cones and removes the cells
+   that then drive nothing, searching only the cones that the moved pins left.
+#. It places the new cells in the nearest gaps, stitches the counter's flops into chain 8 after the chain's flop
+   nearest the gearbox and the synchronizers into chain 9 after the one nearest the ring node, each behind a buffer
+   of its own, and gives the clock gate's 32 flops three leaf buffers.
+#. With every start cell and net held, it repairs the new logic's slew, wire length and hold on placement
+   estimates, routes the touched nets again, and fills every gap.
+
+The final stage is release 1.1's ``flow/top/final.tcl`` on the ECO's folder. ``make gds-eco1`` runs all of it from
+``build/mlse_top/6_final.odb``, which make rebuilds from release 1.1's sources, and ``make signoff`` signs off the
+tile and release 1.2's top and runs every own check on the latter (``check-drc-eco1``, ``check-targets-eco1``,
+``check-unknown-eco1``, ``scan-shift-eco1``). Release 1.1's own top can still be signed off with
+``make signoff-top``.
+
 Open items
 ----------
 

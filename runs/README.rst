@@ -497,6 +497,17 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
      - \-
      - \-
      - ``power_002_breakdown_1_1.rst``
+   * - top_016
+     - top
+     - ``7535f20``
+     - release 1.2's slip counter as an ECO on top_015's routed top, three builds; SIGNOFF PASS
+     - 197.3
+     - 0
+     - 8.5
+     - \-
+     - 0
+     - 5,770.3
+     - ``top_016_release_1_2_eco.rst``
 
 The rows ``tile_*`` and ``top_*`` come from ``tile_runs.csv`` and ``top_runs.csv``, which also hold the cell counts
 and a note on each run. The area of a top row is the top's own cells, the tiles aside.

@@ -38,3 +38,23 @@ mlse_top,setup_slack_ns,0.197933
 mlse_top,synth_cells,23631
 mlse_top,timed_endpoints,35648
 mlse_top,wire_length_um,864094
+mlse_top_eco1,bench_full_load_cycles,1064
+mlse_top_eco1,bench_full_load_from_ns,1603.25
+mlse_top_eco1,bench_full_load_to_ns,2885.37
+mlse_top_eco1,bench_latency_cycles,37
+mlse_top_eco1,bench_symbols_per_cycle,128
+mlse_top_eco1,bench_window_symbols,24
+mlse_top_eco1,cell_area_um2,5770.25
+mlse_top_eco1,core_area_um2,228907
+mlse_top_eco1,die_area_um2,230005
+mlse_top_eco1,excepted_endpoints,96
+mlse_top_eco1,exceptions,16
+mlse_top_eco1,hold_slack_ns,0.008453
+mlse_top_eco1,latency_margin_cycles,1
+mlse_top_eco1,max_delays_ns,11.205
+mlse_top_eco1,period_ns,1.205
+mlse_top_eco1,power_mw,254.781
+mlse_top_eco1,setup_slack_ns,0.197297
+mlse_top_eco1,synth_cells,23811
+mlse_top_eco1,timed_endpoints,35906
+mlse_top_eco1,wire_length_um,873616
