@@ -499,7 +499,7 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
      - ``power_002_breakdown_1_1.rst``
    * - top_016
      - top
-     - ``7535f20``
+     - ``0764413``
      - release 1.2's slip counter as an ECO on top_015's routed top, three builds; SIGNOFF PASS
      - 197.3
      - 0

@@ -79,7 +79,7 @@ Sign-off
 --------
 
 ``make signoff-eco1``, that is ``signoff run signoff/mlse_top_eco1.toml -j 8 --record`` under
-``scripts/peak_memory.py``, at commit ``7535f20`` with the third build, took 48 minutes:
+``scripts/peak_memory.py``, at commit ``0764413`` with the third build, took 48 minutes:
 
 .. code-block:: text
 
