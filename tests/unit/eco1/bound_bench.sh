@@ -20,12 +20,13 @@ if [ ! -f build/eco1/src/applied ]; then
     exit 1
 fi
 
-# design file's sources and bench, the cell models, and the bind that sign-off's bench may not hold
+# design file's sources and bench, the cell models, and the checker with its bind, which sign-off's bench may not hold
 python3 - "$design" > "$out/files.f" <<'PY'
 import json, pathlib, sys
 design = json.load(open(sys.argv[1]))
 models = sorted(str(path) for path in pathlib.Path("tb/models").glob("*.v"))
-print("\n".join(design["files"] + models + design["bench"]["files"] + ["tb/eco1/mlse_top_slip_bind.sv"]))
+checks = ["tb/eco1/mlse_top_slip_checks.sv", "tb/eco1/mlse_top_slip_bind.sv"]
+print("\n".join(design["files"] + models + design["bench"]["files"] + checks))
 PY
 runs=$(python3 -c 'import json, sys; print(" ".join(entry.split("=", 1)[1] for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 
