@@ -372,8 +372,8 @@ registers, are not detected in capture.
    * - release 1.2: first stages of the slip count's synchronizers
      - core tree
      - 16 (in the top)
-     - to be measured
-     - to be measured
+     - none
+     - none
    * - every other register and port
      - \-
      - \-
@@ -389,6 +389,9 @@ by kind of path, and you mask every register that it names and every register of
 
 In release 1.2 the 16 first stages of the slip count's synchronizer (``u_config.u_slip_sync``) in the top end a
 path from the core tree to the ring tree, like the tiles' ring-side synchronizers, and you mask them in every pattern.
+Their Gray wires cross the die through repeaters, so they meet hold in capture at every corner (flat timing of run
+top_016's top, ``make check-targets-eco1``), but the mask keeps them, as it keeps every synchronizer's first stage.
+The tiles' figures do not change, because the tile does not.
 
 Rate change and alignment
 -------------------------
