@@ -274,7 +274,8 @@ E5 and S1 to S5 apply to the counter. A second reading, of the specification as 
      - serious
      - Scripts take their inputs from make variables whose defaults are release 1.1's, and the ECO's targets pass
        its own.
-     - ``make signoff``, which runs both releases' checks at one commit
+     - ``make check-targets`` (release 1.1) and ``make check-targets-eco1`` (release 1.2) at one commit, and
+       ``make test-targets``; ``make signoff`` runs the latter's checks
    * - S1
      - Release 1.1's final top fills every gap of its rows, and the frozen placement counts a removed cell, so no
        new cell can land.
@@ -305,7 +306,7 @@ E5 and S1 to S5 apply to the counter. A second reading, of the specification as 
        they would judge release 1.1's top.
      - serious
      - Make passes the ECO's outputs to them through variables.
-     - ``make signoff``
+     - ``make signoff``, through ``check-targets-eco1``, ``check-unknown-eco1`` and ``scan-shift-eco1`` (run top_016)
    * - C1
      - A core reset of two core periods gives ``core_reset`` for one core cycle. Most ring edges then miss
        ``core_in_reset``, and a ring edge between the Gray bits' arrivals reads 0010 after a count of 2 (0011),

@@ -839,6 +839,13 @@ too large for its proof.
 
 Weak points of release 1.2's checks:
 
+- Verilator warns ALWCOMBORDER on ``slip_count`` in the patched ``mlse_top_config``, whose Gray decoder reads bits
+  of ``slip_count`` that the same block writes. The bench runs and the unit bench pass in both simulators, and
+  equivalence proves the netlist equal to the patched RTL, but the warning stands.
+- The four-state check of control outputs after reset never reads ``SLIP_COUNT``, so the new read path is seen there
+  only through every ring output. The power runs use release 1.1's workload, half-rate and idle runs, which hold no
+  slips.
+
 - The sign-off bench and its mutants run without the counter checks, which only ``make bench-eco1`` and the unit
   bench bind. An assertion written into the counter's RTL would run in every bench run, mutants aside.
 - The bench runs count to 19 at most, so the Gray bits above bit 4 toggle only in the unit bench. A mutant that
