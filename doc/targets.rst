@@ -56,6 +56,10 @@ for example a placed tile:
    make check-utilization TARGET_TILE_DEF=build/mlse_tile/5_place.def
    make check-flat-timing TARGET_TOP_SIGNOFF=build/signoff/mlse_top.layout
 
+Release 1.2's top is checked by ``make check-targets-eco1``, which runs the same checks on the ECO's final DEF
+(``build/eco1/mlse_top/6_final.def``), its sign-off folder ``build/signoff/mlse_top_eco1``, the patched sources
+under ``build/eco1/src`` and the ECO's design file, with release 1.1's tile, into ``build/targets/eco1``.
+
 The checks use at most three threads. Flat timing takes about four minutes for its nine sessions (three modes at three corners), and the
 power states about 19 minutes for three bench runs and nine power sessions. Each check prints a ``pass`` or ``MISS``
 line for every rule it judges and ``FIGURE`` lines with its results. ``tools/README.rst`` names the tools that
@@ -156,7 +160,11 @@ Results
 Release 1.1 is ``make signoff`` on a clean checkout of commit ``5ee9d97``: the tile's run tile_007, the top's run
 top_015 and the flat timing of run flat_004. Release 1.0 is the tile's run tile_005 at commit ``b3e716d`` and the
 top's run top_013 at commit ``75fb092`` (flat timing flat_002), as released at commit ``4189f7a``. Every check
-passed on both releases.
+passed on both releases. Release 1.2 (run top_016, ``make check-targets-eco1`` at commit ``3942fad`` on the ECO's
+final views) passed every check with release 1.1's figures but for these: 99.16% of 76,076 flops behind clock gates,
+because the slip count's 32 synchronizer flops are ungated, and 255.105 mW at full load, 0.03 mW above release 1.1.
+Idle (4.65%), half rate (51.89%), drop, latency, utilization, Vt and flat timing (+128.6 ps and +7.1 ps) read as in
+release 1.1.
 
 .. list-table::
    :header-rows: 1
