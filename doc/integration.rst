@@ -463,7 +463,14 @@ tree that the reference register shares with the capturing one. Most of the top'
 top_013 (5,619 hold cells and 935 HB port buffers, 544 um2) therefore serve the input ports, as run top_011 traced
 on an earlier layout. Trial g2 of run top_012, built while hold repair still padded endpoints that met its margin,
 held 10,070 (816 um2). Release 1.1's top (run top_015) holds 6,286 hold cells, 667 more than run top_013, and its
-hold ECO's worst endpoint before repair was a tile's scan input.
+hold ECO's worst endpoint before repair was a tile's scan input. Run power_002 traced them: 931 more sit on the
+``eq_*`` inputs and fewer elsewhere. About 300 answer a shift of the input delays' reference register, and the rest
+come from the global-route repair, which worked on estimated parasitics and left them with a median 58 ps of hold
+slack on the routed paths. The top's own power rose by 1.07 mW, 0.55 mW of it in logic and repeaters that the
+router kept from the clock-tree stage's setup repair, 0.33 mW in hold cells and 0.27 mW in the clock tree.
+Release 1.2 adds 39 hold cells with the slip counter (run top_016). Sign-off closes release 1.2's top with
++197.3 ps of setup and +8.5 ps of hold, the worst functional hold now on ``ring_in_data`` into the ring node's data
+register, whose input cone the ECO rebuilt.
 
 Hand-off views
 --------------
@@ -565,7 +572,8 @@ Open items
 
 - DRC ran on samples of windows at each level: three draws each, 80 distinct windows of the tile's 150 and
   at least 708 of the top's 2,312 (run drc_001). The router's own check of the top's whole final database, faults
-  among fixed shapes included, found none (``make check-drc-top``, run top_015).
+  among fixed shapes included, found none on release 1.1's top (``make check-drc-top``, run top_015) nor on release
+  1.2's (``make check-drc-eco1``).
 - Power rests on two simulated tiles and leaves out glitches (``check-power-states`` on tile_007 and top_015).
 - Idle power rose from 5.07 mW in release 1.0 to 11.86 mW in release 1.1, of it 10.76 mW in the clock network
   (4.01 mW in release 1.0). A tile's clock network draws 1.05 mW at idle against 0.22 mW, because its 306 clock
@@ -576,3 +584,9 @@ Open items
   rather than fixed (`Capture`_). No capture cycle was simulated on the netlists, and the coverage that the mask
   costs is not known.
 - The top's delay cells serve mostly input ports, whose budgets count from the mean clock arrival (run top_011).
+  Some 600 of release 1.1's were added against estimated parasitics and are not needed on the routed paths (run
+  power_002); which input to the flow tipped that repair was not traced.
+- The ``scan_en`` lead time follows the depth of the enable's buffer trees, which the flow builds for slew and load
+  only (run flat_005). No tree was timed or rebuilt to shorten it.
+- Release 1.2's counter is seen by the bench runs up to a count of 19, and across the wrap only by the counter's
+  unit bench, which models the crossing with fixed delays (``verification.rst``, Release 1.2).
