@@ -196,10 +196,11 @@ Peak memory
 The top's sign-off was stopped twice by the out-of-memory killer in run top_015, each time while other runs shared
 the machine. ``scripts/peak_memory.py`` sums the resident memory of the run's whole process tree every two seconds:
 this run reached 31.72 GiB at 409 s, while the power, drop, LVS and gate-level runs went side by side, and stayed
-between 10 and 18 GiB through its DRC. A first full run of this ECO, stopped early, reached 30.3 GiB at 594 s. On a
-48 GiB machine that leaves about 16 GiB, less than the tile's sign-off or a second top flow needs at their own
-peaks, so ``make signoff`` runs the top's sign-off with nothing beside it. The tile's sign-off still runs beside the
-top's flow, as before.
+between 10 and 18 GiB through its DRC. A first full run of this ECO, stopped early, reached 30.3 GiB at 594 s, and
+the release run of the ECO's top 33.0 GiB at 407 s. The tile's release run reached 23.1 GiB at 678 s. On a 48 GiB
+machine the top's sign-off leaves about 15 GiB, less than the tile's sign-off needs, so ``make signoff`` runs the
+top's sign-off with nothing beside it. The tile's sign-off still runs beside the top's flow and the ECO stage, which
+take a few GiB.
 
 What was not run
 ----------------
