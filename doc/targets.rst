@@ -160,11 +160,11 @@ Results
 Release 1.1 is ``make signoff`` on a clean checkout of commit ``5ee9d97``: the tile's run tile_007, the top's run
 top_015 and the flat timing of run flat_004. Release 1.0 is the tile's run tile_005 at commit ``b3e716d`` and the
 top's run top_013 at commit ``75fb092`` (flat timing flat_002), as released at commit ``4189f7a``. Every check passed
-on both releases. Release 1.2 (``make check-targets-eco1``, with the scripts of commit ``3942fad``, on run top_016's
-final views) passed every check with release 1.1's figures but for these: 99.16% of 76,076 flops behind clock gates,
-because the slip count's 32 synchronizer flops are ungated, and 255.105 mW at full load, 0.03 mW above release 1.1.
-Idle (4.65%), half rate (51.89%), drop, latency, utilization, Vt and flat timing (+128.6 ps and +7.1 ps) read as in
-release 1.1.
+on both releases. Release 1.2 (``make check-targets-eco1``, with the scripts of commit ``3942fad``, on run top_016's final views) passed
+every check with release 1.1's figures but for these: 99.16% of 76,076 flops behind clock gates, because the slip
+count's 32 synchronizer flops are ungated, and 255.105 mW at full load, 0.03 mW above release 1.1. Idle (4.65%), half
+rate (51.89%), drop, latency, utilization, Vt and flat timing (+128.6 ps and +7.1 ps) read as in release 1.1. At the
+same commit ``make check-targets`` on release 1.1's top gave release 1.1's figures again, 7 of 7.
 
 .. list-table::
    :header-rows: 1
