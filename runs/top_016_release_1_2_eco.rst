@@ -202,6 +202,29 @@ machine the top's sign-off leaves about 15 GiB, less than the tile's sign-off ne
 top's sign-off with nothing beside it. The tile's sign-off still runs beside the top's flow and the ECO stage, which
 take a few GiB.
 
+Release runs and make signoff on a clean checkout
+------------------------------------------------
+
+``make release``'s two runs on the same build, each alone on the machine but for light jobs: the tile gave SIGNOFF
+PASS with 28 checks (mutants by the top's bench alone 96.7%, survivor 5, as in run tile_008) and release 1.2's top:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1277 s
+   PASS  drc          3 of 3 items passed, 2565 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS mlse_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   peak_memory: 32.96 GiB at 407 s of 2571 s, exit 0
+
+``make signoff`` then ran on a clean checkout of commit ``5f738e1``, whose build folder held a copy of this run's
+stages (release 1.1's tile and top from the clean checkout of ``cf2f571``, and the ECO's third build) with their
+dates moved forward in stage order. Their inputs are equal to that commit's, so make rebuilt no stage; it ran the
+tile's sign-off (SIGNOFF PASS, 27 checks, its recorded figures equal to run tile_008's), the router's check of the
+ECO's database (0 faults), and the ECO's sign-off. The out-of-memory killer stopped that sign-off at 845 s, with
+28.9 GiB of its own, while a run of ``.ci/run`` shared the machine (the continuous-integration run passed, in 11.6
+minutes). The top's sign-off and every later step of ``make signoff`` then ran again on the same build, alone.
+
 What was not run
 ----------------
 

@@ -6,21 +6,38 @@ reduced-state Viterbi tiles over overlapping 24-symbol windows, gives every deci
 hands 25 or 26 ten-bit RS symbols a cycle to the FEC decoder. A daisy-chained register ring configures it. The
 block is eight identical hardened tiles (`mlse_tile`) in an L-shaped top (`mlse_top`).
 
-![The top of release 1.1: eight tiles in the L-shaped die, the results of the upper row dropping over tiles 3 and 4 on M7, and the gearbox below the inner corner](runs/images/top_015_final.png)
+![The top of release 1.2: eight tiles in the L-shaped die, with the cells that release 1.2's ECO added marked in red, the slip counter beside the gearbox below the inner corner, its Gray wires' repeaters along the spine and its synchronizers at the ring node on the left edge](runs/images/top_016_eco_marked.png)
 
-**Status: release 1.1, signed off.** `make signoff` on a clean checkout of commit `cf2f571` gave SIGNOFF PASS at
-both levels with `--record`, the tile (run tile_008, 27 checks) and the top (run top_015, 29 checks, with the tile's
-run as its `levels` input), with power and drop judged over the workload's steady full load. The out-of-memory
-killer stopped that run's top sign-off while other runs shared the machine, so `make check-drc-top signoff-top` and
-the later steps of `make signoff` ran again on the same build (run top_015 tells both runs). Every own check
-passed: the targets that the sign-off command does not measure (`make check-targets`, 7 of 7), the proof of the
-shift-mode exception (`check-crossing-ends-tile`), the four-state check of control outputs after reset, and the
-scan shift of every chain at both levels. Both levels then ran again under the release bars (`signoff run ...
---release`, the commands of `make release`): the tile gave SIGNOFF PASS with 28 checks (mutants 29 of 30 and 20 of
-20 from the top's bench alone) and the top SIGNOFF PASS with 30 checks, record included (mutants 30 of 30
-and 18 of 20). `signoff/pending` is empty.
+**Status: release 1.2, signed off.** Release 1.2 adds a read-only phase-slip counter, `SLIP_COUNT` at the top's
+address 0x05 (`doc/interface.rst`, Phase slips), as an ECO on release 1.1's routed top; the tile is release 1.1's. Its
+RTL, model and test changes are patches in `eco/eco1/`, which make applies to a copy, and `make gds-eco1` runs the
+scripted stage on `build/mlse_top/6_final.odb`, which make builds from release 1.1's unchanged sources
+(`doc/integration.rst`, Release 1.2). `make signoff-eco1` (`signoff run signoff/mlse_top_eco1.toml --record`) gave
+SIGNOFF PASS with 30 checks at commit `0764413` (run top_016), its frozen table and goals included: no start cell
+moved, 335 cells added, 41 removed, 505 nets routed again, and equivalence with the patched RTL's synthesis. Every own
+check passed on the ECO's top: the targets that the sign-off command does not measure (`make check-targets-eco1`, 7 of
+7), the router's check of the whole final database (`make check-drc-eco1`, 0 faults), the four-state check on the
+patched RTL and the scan shift of all 11 chains at their new lengths (`make scan-shift-eco1`, 76,076 flops). These are
+the steps of `make signoff`, which now signs off the tile and release 1.2's top. Both then ran under the release bars
+(`make release`): the tile gave SIGNOFF PASS with 28 checks and release 1.2's top SIGNOFF PASS with 31 checks, record
+included (22 of 22). `make signoff` on a clean checkout of commit `5f738e1`, whose build folder held a copy of these
+stages with their dates moved forward (their inputs are equal, so make rebuilt nothing), signed the tile off again
+(SIGNOFF PASS, 27 checks); its top sign-off was stopped by the out-of-memory killer while a run of `.ci/run` shared
+the machine, and the top's sign-off and the later steps run again on that build (run top_016). `signoff/pending` is
+empty.
 
-**Release 1.1** is the commit that states it here. It recovers full-load power at the same function, outline and
+**Release 1.2** is the commit that states it here. Beside release 1.1 it changes no target: setup +197.3 ps and
+hold +8.5 ps at the top (+197.9 and +10.0 ps), flat timing +128.6 ps and +7.1 ps (the same), and 255.105 mW at full
+load (255.077 mW, +0.01%), with idle 4.65% and half rate 51.89% of it. Before the patch was written the
+specification went to a fresh review, whose six findings, with the plan review's E2, E5 and S1 to S5, stand in
+`doc/design_review.rst` with the run that covers each. The ECO's bench list replaces five release 1.1 runs by
+extended ones from the patched model (`tests/cases/eco1/`), a unit bench drives 69,000 slips through the crossing,
+and coverage (100% of lines and branches) and mutants (30 of 30, 18 of 20) pass at its configuration. The same
+work traced two findings on release 1.1: the longer `scan_en` lead time (run flat_005) and the top's added hold
+cells and power (run power_002).
+
+**Release 1.1** is commit `0244900` (`make signoff` on a clean checkout of `cf2f571` gave SIGNOFF PASS at both levels,
+runs tile_008 and top_015, and `make signoff-top` still signs off its top). It recovers full-load power at the same function, outline and
 targets: the block draws 255.1 mW at full load at TT (`check-power-states`), 11.3% below release 1.0's 287.5 mW,
 against a target of 258.7 mW (10% below). Idle power rose from 5.07 to 11.86 mW, 4.65% of full load against a limit
 of 15%: at idle a tile's clock network draws 1.05 mW against 0.22 mW in release 1.0, because its 306 clock gates
@@ -49,29 +66,30 @@ the figures of runs tile_005 and top_013. Every own check of that commit passed 
 Figures at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics and 5% derates unless stated. Release 1.0
 is `make signoff` on a clean checkout as released (the tile at commit `b3e716d`, run tile_005; the top at `75fb092`,
 run top_013; the RTL of `cc130ea`). Release 1.1 is `make signoff` on a clean checkout of commit `cf2f571` (runs
-tile_008 and top_015, flat timing flat_004). Power and drop are judged over the workload's steady full load. The
+tile_008 and top_015, flat timing flat_004). Release 1.2 is the ECO's sign-off (run top_016) and
+`make check-targets-eco1` on it, with the tile of release 1.1. Power and drop are judged over the workload's steady full load. The
 runs are described in `runs/`, and the own checks in `doc/targets.rst` and `doc/verification.rst`.
 
-| target | specification | release 1.0 | release 1.1 | run (1.1) |
-|---|---|---|---|---|
-| core clock, tile | 1.205 ns, hold also at FF | setup +132.5 ps, hold +7.0 ps | setup +128.9 ps, hold +7.5 ps | tile_008 |
-| core clock, top | 1.205 ns, hold also at FF | setup +167.3 ps, hold +10.2 ps | setup +197.9 ps, hold +10.0 ps | top_015 |
-| flat timing across both levels | every mode at SS, TT and FF | setup +132.0 ps; hold +5.1 ps (functional, FF), +7.0 ps (shift, FF) | setup +128.6 ps; hold +7.1 ps (functional, FF), +7.5 ps (shift, FF) | flat_004 |
-| throughput | 128 symbols a cycle | 128.00 | 128.00 | bench `workload` |
-| latency | at most WINDOW + 14 = 38 cycles | 37 | 37 | `check-latency` |
-| tile utilization | 55% to 58% | 56.8% | 57.9% | `check-utilization` |
-| channels between tiles | at most 12 um | 12.00 um at the widest | 12.00 um at the widest | `check-utilization` |
-| routing layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | no signal above M6 in the tile or M7 in the top | the same | tile_008, top_015 |
-| Vt mix | SLVT at most 32% of instances | 0.22% | 0.96% | `check-vt` |
-| clock gating | at least 95% of flops behind gates | 99.20% of 75,380 | 99.21% of 76,012 | `check-clock-gating` |
-| power, full load | from bench activity | 287.5 mW at TT (tiles 8 x 31.8 mW) | 255.1 mW at TT (tiles 8 x 27.6 mW, top 34.1 mW), 11.3% below 1.0 | `check-power-states` |
-| power, idle with the ring alive | at most 15% of full load | 1.76% (5.07 mW) | 4.65% (11.86 mW) | `check-power-states` |
-| power, half rate | at most 60% of full load | 51.3% (147.5 mW, 84 cycles) | 51.9% (132.4 mW, 1,064 cycles) | `check-power-states` |
-| static IR drop, each level at full load | tile 0.8%, top 1.6% | tile 0.48% VDD, 0.31% VSS; top 1.17% VDD, 1.33% VSS | tile 0.43% VDD, 0.31% VSS; top 1.09% VDD, 1.32% VSS | tile_008, top_015 |
-| static IR drop, both levels at 1.25 times full load | 3% per rail | 2.07% VDD, 2.05% VSS | 1.90% VDD, 2.03% VSS | `check-ir-drop` |
-| scan | full scan, both modes | 11 chains, 75,380 flops, every chain shifts | 11 chains, 76,012 flops, every chain shifts | `scan_shift.sh` |
-| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | tile 100% and 99.1%, 30 of 30 and 20 of 20; top 100% and 100%, 30 of 30 and 18 of 20 | tile 100% and 99.1%, 30 of 30 and 20 of 20; top 100% and 100%, 30 of 30 and 18 of 20 | tile_008, top_015 |
-| size | tile 25,000, top 13,000 cells | tile 48,323 and top 23,631 synthesized; tile 53,555 placed | tile 47,481 and top 23,631 synthesized; tile 51,768 placed | tile_008 |
+| target | specification | release 1.0 | release 1.1 | release 1.2 | run (1.2) |
+|---|---|---|---|---|---|
+| core clock, tile | 1.205 ns, hold also at FF | setup +132.5 ps, hold +7.0 ps | setup +128.9 ps, hold +7.5 ps | setup +128.9 ps, hold +7.5 ps (the tile of 1.1) | tile_008 |
+| core clock, top | 1.205 ns, hold also at FF | setup +167.3 ps, hold +10.2 ps | setup +197.9 ps, hold +10.0 ps | setup +197.3 ps, hold +8.5 ps | top_016 |
+| flat timing across both levels | every mode at SS, TT and FF | setup +132.0 ps; hold +5.1 ps (functional, FF), +7.0 ps (shift, FF) | setup +128.6 ps; hold +7.1 ps (functional, FF), +7.5 ps (shift, FF) | setup +128.6 ps; hold +7.1 ps (functional, FF) | `check-targets-eco1` |
+| throughput | 128 symbols a cycle | 128.00 | 128.00 | 128.00 | bench `workload` |
+| latency | at most WINDOW + 14 = 38 cycles | 37 | 37 | 37 | `check-targets-eco1` |
+| tile utilization | 55% to 58% | 56.8% | 57.9% | 57.9% | `check-targets-eco1` |
+| channels between tiles | at most 12 um | 12.00 um at the widest | 12.00 um at the widest | 12.00 um at the widest | `check-targets-eco1` |
+| routing layers | tiles M1 to M6, top M1 to M7, M8 and M9 power | no signal above M6 in the tile or M7 in the top | the same | the same | top_016 |
+| Vt mix | SLVT at most 32% of instances | 0.22% | 0.96% | 0.96% | `check-targets-eco1` |
+| clock gating | at least 95% of flops behind gates | 99.20% of 75,380 | 99.21% of 76,012 | 99.16% of 76,076 | `check-targets-eco1` |
+| power, full load | from bench activity | 287.5 mW at TT (tiles 8 x 31.8 mW) | 255.1 mW at TT (tiles 8 x 27.6 mW, top 34.1 mW), 11.3% below 1.0 | 255.1 mW at TT (255.105 mW, +0.01% on 1.1) | `check-targets-eco1` |
+| power, idle with the ring alive | at most 15% of full load | 1.76% (5.07 mW) | 4.65% (11.86 mW) | 4.65% | `check-targets-eco1` |
+| power, half rate | at most 60% of full load | 51.3% (147.5 mW, 84 cycles) | 51.9% (132.4 mW, 1,064 cycles) | 51.89% | `check-targets-eco1` |
+| static IR drop, each level at full load | tile 0.8%, top 1.6% | tile 0.48% VDD, 0.31% VSS; top 1.17% VDD, 1.33% VSS | tile 0.43% VDD, 0.31% VSS; top 1.09% VDD, 1.32% VSS | tile as 1.1; top 1.09% VDD, 1.32% VSS | top_016 |
+| static IR drop, both levels at 1.25 times full load | 3% per rail | 2.07% VDD, 2.05% VSS | 1.90% VDD, 2.03% VSS | 1.90% VDD, 2.03% VSS | `check-targets-eco1` |
+| scan | full scan, both modes | 11 chains, 75,380 flops, every chain shifts | 11 chains, 76,012 flops, every chain shifts | 11 chains, 76,076 flops, every chain shifts | `scan-shift-eco1` |
+| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | tile 100% and 99.1%, 30 of 30 and 20 of 20; top 100% and 100%, 30 of 30 and 18 of 20 | tile 100% and 99.1%, 30 of 30 and 20 of 20; top 100% and 100%, 30 of 30 and 18 of 20 | top 100% and 100%, 30 of 30 and 18 of 20 at the ECO's configuration | top_016 |
+| size | tile 25,000, top 13,000 cells | tile 48,323 and top 23,631 synthesized; tile 53,555 placed | tile 47,481 and top 23,631 synthesized; tile 51,768 placed | top 23,811 synthesized, 38,084 placed | top_016 |
 
 The sizes are far above the statement of work's estimates, and `doc/plan.rst` (Size) gives the reason and the
 corrected plan: the window trial of run 001, and a window of 24 because 22 decides noiseless channels wrongly. What
@@ -88,14 +106,17 @@ checker), OpenROAD, Yosys, Verilator, KLayout, Python 3.11 with NumPy and pytest
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, unit benches, the testbench in both simulators, lock, design, bench, coverage and mutants at both levels, the tile's flow through placement with its constraint, floorplan and crossing checks, equivalence, and the early checks of both levels, all at once; `.ci/run` passed in 9.2 minutes on a clean clone of commit `cf2f571` with an empty HOME, beside a sign-off run of the top, and in 7.7 minutes on a clean clone of commit `5b8e947` on an idle machine |
-| `make signoff` | both levels to GDS, the sign-off command on each with `--record`, then every own check |
-| `make release` | both levels again under the release bars, after `make signoff` |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, with a manifest of checksums |
+| `make ci` | the test command: model tests, unit benches, the testbench in both simulators, lock, design, bench, coverage and mutants of the tile and of both releases' tops, release 1.2's bench runs with the slip counter's checker bound, the tile's flow through placement with its constraint, floorplan and crossing checks, equivalence, and the early checks of both levels, all at once; `.ci/run` passed in 11.6 minutes on a clean clone of commit `5f738e1` with an empty HOME, beside a sign-off run of the top |
+| `make signoff` | the tile and release 1.2's top to GDS (release 1.1's top, then the ECO on it), the sign-off command on each with `--record`, then every own check on them |
+| `make release` | the tile and release 1.2's top again under the release bars, after `make signoff` |
+| `make handoff` | the hand-off views of the tile and release 1.2's top in `build/handoff/`, with a manifest of checksums (`HANDOFF_TOP_BUILD=build/mlse_top` hands over release 1.1's top) |
+| `make gds-eco1`, `make signoff-eco1` | release 1.2's ECO on release 1.1's routed top, to GDS, and its sign-off alone |
+| `make check-targets-eco1`, `check-drc-eco1`, `check-unknown-eco1`, `scan-shift-eco1` | the own checks on release 1.2's top |
+| `make bench-eco1`, `test-eco1-model`, `test-eco1-units`, `function-eco1` | release 1.2's bench runs with the counter's checker bound, its model tests, the counter's unit bench, and lock, design, bench, coverage and mutants at its configuration |
 | `make bench` | every testbench run in Verilator and in the four-state simulator |
-| `make gds-tile`, `make gds-top` | each level's flow to GDS, one script and one database a stage |
-| `make check-targets` | the own checks of the targets that the sign-off command does not measure |
-| `make check-drc-top` | the router's design rule check of the top's final database, which also counts faults among fixed shapes; `make signoff` runs it |
+| `make gds-tile`, `make gds-top` | each level's flow to GDS, one script and one database a stage (release 1.1's top) |
+| `make check-targets` | the own checks of the targets that the sign-off command does not measure, on release 1.1's top |
+| `make check-drc-top` | the router's design rule check of release 1.1's final top, which also counts faults among fixed shapes |
 | `make drc-draws` | sign-off's DRC on two further seeds at each level, each into its own folder |
 | `make power-breakdown` | full-load power at TT by class and by unit, from the power-state run of the workload |
 | `make images` | layout pictures of each level's newest DEF |
@@ -115,7 +136,8 @@ places the block.
 | `doc/verification.rst`, `doc/targets.rst` | the testbench, coverage, mutants and the own checks, with their figures |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the Python reference model, the case generator and the tap range study |
-| `tb/`, `tests/cases/` | the top-level testbench and its generated runs |
+| `tb/`, `tests/cases/` | the top-level testbench and its generated runs, release 1.2's in `tests/cases/eco1/` |
+| `eco/eco1/` | release 1.2's patches to the RTL and the model, which make applies to a copy under `build/eco1/src` |
 | `tests/tile_bench/`, `tests/unit/`, `tests/model/`, `tests/crossings/` | the tile's own bench, unit benches and script tests |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the stage scripts of each level and the hand-off views |
