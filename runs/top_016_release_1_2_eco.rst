@@ -223,7 +223,23 @@ dates moved forward in stage order. Their inputs are equal to that commit's, so 
 tile's sign-off (SIGNOFF PASS, 27 checks, its recorded figures equal to run tile_008's), the router's check of the
 ECO's database (0 faults), and the ECO's sign-off. The out-of-memory killer stopped that sign-off at 845 s, with
 28.9 GiB of its own, while a run of ``.ci/run`` shared the machine (the continuous-integration run passed, in 11.6
-minutes). The top's sign-off and every later step of ``make signoff`` then ran again on the same build, alone.
+minutes). The top's sign-off and every later step of ``make signoff`` then ran again on the same build, alone, at
+the same commit:
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   peak_memory: 25.69 GiB at 373 s of 2863 s, exit 0
+   check-targets: failed: none
+   7 passed, 0 failed
+   check_crossing_ends: 169 registers checked, 0 misses
+   unknown_outputs: 2821 core cycles and 340 ring cycles checked, 0 and 0 with an unknown output, 1729 symbols
+   scan_shift: the chain lengths are the expected 8343 8343 8343 8343 8343 8343 8343 8343 7605 103 1624
+   11 passed, 0 failed
+
+The ECO's final DEF there has the same sha256 as this run's (``0f40569d7f75...``), both sign-off runs wrote figures
+equal to the committed rows of ``runs/signoff.csv``, and the target checks printed the figures above to the last
+digit (full load 255.105 mW, flat timing +128.6 and +7.1 ps).
 
 What was not run
 ----------------

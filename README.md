@@ -21,10 +21,12 @@ patched RTL and the scan shift of all 11 chains at their new lengths (`make scan
 the steps of `make signoff`, which now signs off the tile and release 1.2's top. Both then ran under the release bars
 (`make release`): the tile gave SIGNOFF PASS with 28 checks and release 1.2's top SIGNOFF PASS with 31 checks, record
 included (22 of 22). `make signoff` on a clean checkout of commit `5f738e1`, whose build folder held a copy of these
-stages with their dates moved forward (their inputs are equal, so make rebuilt nothing), signed the tile off again
-(SIGNOFF PASS, 27 checks); its top sign-off was stopped by the out-of-memory killer while a run of `.ci/run` shared
-the machine, and the top's sign-off and the later steps run again on that build (run top_016). `signoff/pending` is
-empty.
+stages with their dates moved forward (their inputs are equal, so make rebuilt nothing), then gave SIGNOFF PASS for
+the tile (27 checks) and for release 1.2's top (30 checks, with the same final DEF and recorded figures), and every
+own check passed again (`check-targets-eco1` 7 of 7 with the same figures, `check-drc-eco1`,
+`check-crossing-ends-tile`, `check-unknown-eco1`, and the scan shift of both levels). Its first top sign-off was
+stopped by the out-of-memory killer while a run of `.ci/run` shared the machine, so the top's sign-off and the later
+steps ran again on that build, alone (run top_016). `signoff/pending` is empty.
 
 **Release 1.2** is the commit that states it here. Beside release 1.1 it changes no target: setup +197.3 ps and
 hold +8.5 ps at the top (+197.9 and +10.0 ps), flat timing +128.6 ps and +7.1 ps (the same), and 255.105 mW at full
