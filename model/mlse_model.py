@@ -9,6 +9,7 @@ TILES = 8
 WORD_SAMPLES = 128
 HALF_TILES = 4
 SYMBOL_BITS = 10
+SLIP_COUNT_MODULUS = 1 << 16
 
 
 def lead_of(window):
@@ -278,12 +279,16 @@ class Gearbox:
     def predicted_phase(self):
         return (SYMBOL_BITS - len(self.residue)) % SYMBOL_BITS
 
+    def realigns(self, lock, phase):
+        """Whether a word with this lock and phase realigns the gearbox. Phases 10 to 15 count as no lock."""
+        locked = bool(lock) and 0 <= phase <= 9
+        return locked and (not self.aligned or phase != self.predicted_phase())
+
     def push(self, bits, rels, lock, phase, serial=0, sent=None):
         """Take one accepted word and return the RS symbols that leave with it."""
         sent = sent if sent is not None else [0] * len(bits)
         entries = list(zip(bits, rels, [serial] * len(bits), sent))
-        locked = bool(lock) and 0 <= phase <= 9
-        if locked and (not self.aligned or phase != self.predicted_phase()):
+        if self.realigns(lock, phase):
             self.aligned = True
             available = entries[phase:]
         elif self.aligned:
@@ -294,6 +299,34 @@ class Gearbox:
         symbols = [make_symbol(available[start:start + SYMBOL_BITS]) for start in range(0, whole, SYMBOL_BITS)]
         self.residue = available[whole:]
         return symbols
+
+
+@dataclass
+class SlipCounter:
+    """SLIP_COUNT of release 1.2, one core cycle at a time as the gearbox meets it.
+
+    A slip is an accepted word that realigns an aligned gearbox. In the idle cycles after a word the side line still
+    holds that word's lock and phase, which are passed here as they are and never count. A word that meets a core
+    reset or a rate change is lost with the residue, and only the core reset clears the count.
+    """
+    gearbox: Gearbox = field(default_factory=Gearbox)
+    count: int = 0
+
+    def cycle(self, valid, lock=0, phase=0, half_rate=False, clear=False, reset=False):
+        """Take one core cycle and return whether it was a slip."""
+        if reset:
+            self.count = 0
+        if reset or clear:
+            self.gearbox.clear()
+            return False
+        if not valid:
+            return False
+        slip = self.gearbox.aligned and self.gearbox.realigns(lock, phase)
+        if slip:
+            self.count = (self.count + 1) % SLIP_COUNT_MODULUS
+        length = (WORD_SAMPLES // 2 if half_rate else WORD_SAMPLES) * 2
+        self.gearbox.push([0] * length, [0] * length, lock, phase)
+        return slip
 
 
 @dataclass

@@ -22,8 +22,11 @@ rtl/top/mlse_top_gearbox.sv
 rtl/top/mlse_top_input.sv
 rtl/top/mlse_top_rate.sv
 rtl/top/mlse_top_reset.sv
+rtl/top/mlse_top_slip_counter.sv
 rtl/top/mlse_top_weakest.sv
 tb/models/ICGx1_ASAP7_75t_L.v
 tb/models/INVx2_ASAP7_75t_L.v
 tb/models/AO22x2_ASAP7_75t_L.v
 tb/mlse_top_tb.sv
+tb/eco1/mlse_top_slip_checks.sv
+tb/eco1/mlse_top_slip_bind.sv

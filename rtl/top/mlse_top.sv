@@ -80,6 +80,8 @@ module mlse_top (
     logic [255:0]         dec_bit;
     logic [1023:0]        dec_rel;
     logic [1:0]           unused_scan;
+    logic                 slip;
+    logic [15:0]          slip_gray;
 
     // clock trees, scan_clk in shift mode
     mlse_clock_mux u_core_clock_mux (
@@ -142,7 +144,8 @@ module mlse_top (
         .half_rate_now (half_rate_now),
         .ready         (ready),
         .rate_half     (rate_half),
-        .top_loaded    (top_loaded)
+        .top_loaded    (top_loaded),
+        .slip_gray     (slip_gray)
     );
 
     // rate changes and upper tile clocks
@@ -215,7 +218,16 @@ module mlse_top (
         .fec_valid    (fec_valid),
         .fec_data     (fec_data),
         .fec_min_rel  (fec_min_rel),
-        .fec_weak_idx (fec_weak_idx)
+        .fec_weak_idx (fec_weak_idx),
+        .slip         (slip)
+    );
+
+    mlse_top_slip_counter u_slip_counter (
+        .clk     (core_clock),
+        .reset   (core_reset),
+        .scan_en (scan_en),
+        .slip    (slip),
+        .gray    (slip_gray)
     );
 
     // tiles, ring in order and scan chains 0 to 7 and 10

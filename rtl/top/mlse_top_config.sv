@@ -15,7 +15,8 @@ module mlse_top_config (
     input  logic        half_rate_now,
     input  logic        ready,
     output logic        rate_half,
-    output logic        top_loaded
+    output logic        top_loaded,
+    input  logic [15:0] slip_gray
 );
 
     localparam logic [7:0] ADDR_NODE_ID = 8'h00;
@@ -23,6 +24,7 @@ module mlse_top_config (
     localparam logic [7:0] ADDR_STATUS = 8'h02;
     localparam logic [7:0] ADDR_LOADED = 8'h03;
     localparam logic [7:0] ADDR_RATE = 8'h04;
+    localparam logic [7:0] ADDR_SLIP_COUNT = 8'h05;
 
     localparam logic [15:0] NODE_ID = 16'hA500;
 
@@ -48,6 +50,8 @@ module mlse_top_config (
     logic        shadow_enable;
     logic        shadow_clk;
     logic        shadow_rate;
+    logic [15:0] slip_gray_ring;
+    logic [15:0] slip_count;
     logic [15:0] read_value;
     logic [14:0] unused_wdata;
 
@@ -86,6 +90,20 @@ module mlse_top_config (
 
     always_ff @(posedge ring_clk) begin
         ack_seen <= ack_ring;
+    end
+
+    // slip count from the core side, one Gray bit a slip
+    mlse_sync #(.WIDTH(16)) u_slip_sync (
+        .clk (ring_clk),
+        .d   (slip_gray),
+        .q   (slip_gray_ring)
+    );
+
+    always_comb begin
+        slip_count[15] = slip_gray_ring[15];
+        for (int bit_index = 14; bit_index >= 0; bit_index--) begin
+            slip_count[bit_index] = slip_count[bit_index + 1] ^ slip_gray_ring[bit_index];
+        end
     end
 
     assign ack_event = ack_ring ^ ack_seen;
@@ -138,6 +156,7 @@ module mlse_top_config (
                                        loaded_ring, commit_pending};
             ADDR_LOADED: read_value = {8'h00, tile_loaded_ring};
             ADDR_RATE: read_value = {15'h0000, shadow_rate};
+            ADDR_SLIP_COUNT: read_value = core_in_reset ? 16'h0000 : slip_count;
             default: read_value = 16'h0000;
         endcase
     end

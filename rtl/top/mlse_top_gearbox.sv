@@ -15,7 +15,8 @@ module mlse_top_gearbox (
     output logic [25:0]   fec_valid,
     output logic [259:0]  fec_data,
     output logic [103:0]  fec_min_rel,
-    output logic [103:0]  fec_weak_idx
+    output logic [103:0]  fec_weak_idx,
+    output logic          slip
 );
 
     localparam int LANES = 26;
@@ -74,6 +75,10 @@ module mlse_top_gearbox (
     assign locked = side_lock & (side_phase <= 4'd9);
     assign realign = locked & (~aligned | (side_phase != predicted));
     assign follow = aligned & ~realign;
+
+    // a word that moves the phase of an aligned gearbox
+    // The realign term alone stays high in the idle cycles after a locked word, so the word's valid qualifies it.
+    assign slip = side_valid & realign & aligned & ~clear & ~reset;
 
     // symbol count, shift and new residue of the word
     always_comb begin
