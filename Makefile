@@ -5,8 +5,13 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 THREADS := 8
+
+# grade of the build
+# The layout is built once, for the 1.0 GHz grade, and signed off at both grades.
+FLOW_GRADE := 1ghz
+FLOW_GRADE_SDC := constraints/grade_$(FLOW_GRADE).sdc
 PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
-export THREADS PLATFORM_DIR
+export THREADS PLATFORM_DIR FLOW_GRADE
 
 # tile
 TILE_BUILD := build/mlse_tile

@@ -1,7 +1,13 @@
 # mlse_tile functional mode
 
+# grade
+# A grade file read ahead of this one sets the period and every figure derived from it.
+foreach grade_figure {core_period tile_port_delay core_crossing_bound} {
+    if {![info exists $grade_figure]} { error "read a grade file first: $grade_figure is not set" }
+}
+
 # core clock
-create_clock -name core_clk -period 1205 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 36 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -30,9 +36,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set core_inputs [get_ports {win_valid win_sample[*] core_rst_n scan_in[0]}]
 set core_outputs [get_ports {dec_valid dec_bit[*] dec_rel[*] cfg_loaded scan_out[0]}]
-set_input_delay {*}$core -max 723 $core_inputs
+set_input_delay {*}$core -max $tile_port_delay $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set_output_delay {*}$core -max 723 $core_outputs
+set_output_delay {*}$core -max $tile_port_delay $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # ring ports
@@ -51,16 +57,16 @@ set shadows [get_cells {*.shadow_* *.g_shadow_nl*}]
 
 # Bound the commit toggle and the ring reset on their way into the core-side synchronizers to one core period,
 # without hold, because the ring and core clocks are asynchronous and the synchronizer takes their metastability.
-set_max_delay 1205 -ignore_clock_latency -from [get_clocks ring_clk] -to $first_stages
+set_max_delay $core_crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $first_stages
 set_false_path -hold -from [get_clocks ring_clk] -to $first_stages
 
 # Bound the acknowledge toggle and the status bits on their way into the ring-side synchronizers to one core
 # period, without hold, for the same reason.
-set_max_delay 1205 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
+set_max_delay $core_crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $first_stages
 
 # Bound the shadow-to-active copy to one core period, without hold. The copy waits for the commit toggle to pass
 # the core-side synchronizer, and the ring side writes no shadow while a commit is pending, so the shadows are
 # steady for at least two core cycles before the active registers take them.
-set_max_delay 1205 -ignore_clock_latency -from $shadows -to [get_clocks core_clk]
+set_max_delay $core_crossing_bound -ignore_clock_latency -from $shadows -to [get_clocks core_clk]
 set_false_path -hold -from $shadows -to [get_clocks core_clk]

@@ -1,7 +1,13 @@
 # mlse_top functional mode
 
+# Grade
+# A grade file read ahead of this one sets the period and every figure derived from it.
+foreach grade_figure {core_period equalizer_delay fec_delay core_crossing_bound} {
+    if {![info exists $grade_figure]} { error "read a grade file first: $grade_figure is not set" }
+}
+
 # Clocks
-create_clock -name core_clk -period 1205 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 36 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -25,10 +31,10 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set equalizer_inputs [get_ports {eq_valid eq_sample[*] eq_align_lock eq_align_phase[*]}]
-set_input_delay {*}$core_outside -max 480 $equalizer_inputs
+set_input_delay {*}$core_outside -max $equalizer_delay $equalizer_inputs
 set_input_delay {*}$core_outside -min 0 $equalizer_inputs
 set fec_outputs [get_ports {fec_valid[*] fec_data[*] fec_min_rel[*] fec_weak_idx[*]}]
-set_output_delay {*}$core_outside -max 600 $fec_outputs
+set_output_delay {*}$core_outside -max $fec_delay $fec_outputs
 set_output_delay {*}$core_outside -min 0 $fec_outputs
 
 # Register ring
@@ -43,7 +49,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # Resets
 # Both resets are asynchronous and enter two-flop synchronizers, so only the wire to the first stage is bounded, to
 # one period of the clock that samples it.
-set_max_delay 1205 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
@@ -51,10 +57,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Ring to core crossings
 # The commit toggle and the ring reset pass two-flop synchronizers, and the shadow copy is qualified by the
 # synchronized toggle, so the data must settle within one core period of leaving the ring domain.
-set_max_delay 1205 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The acknowledge toggle and the status bits pass two-flop synchronizers in the ring domain, and are bounded alike.
-set_max_delay 1205 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Scan ports
@@ -64,9 +70,9 @@ set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] sca
     scan_in[7] scan_in[8]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
     scan_out[7] scan_out[8]}]
-set_input_delay {*}$core_outside -max 480 $core_scan_inputs
+set_input_delay {*}$core_outside -max $equalizer_delay $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 600 $core_scan_outputs
+set_output_delay {*}$core_outside -max $fec_delay $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set ring_scan_inputs [get_ports {scan_in[9] scan_in[10] scan_clk}]
 set ring_scan_outputs [get_ports {scan_out[9] scan_out[10]}]

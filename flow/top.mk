@@ -5,7 +5,7 @@ TOP_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/tile/*.sv) $(wildcard rtl/
 TOP_FUNC_SDC := constraints/mlse_top.func.sdc
 TOP_SHIFT_SDC := constraints/mlse_top.shift.sdc
 TOP_SDC := $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
-TOP_SCRIPTS := flow/top/setup.tcl
+TOP_SCRIPTS := flow/top/setup.tcl $(FLOW_GRADE_SDC)
 
 # Four threads while the tile's own flow runs beside it, eight afterwards.
 TOP_THREADS ?= 4

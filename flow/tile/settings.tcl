@@ -5,6 +5,14 @@ set build $::env(TILE_BUILD)
 set func_sdc constraints/mlse_tile.func.sdc
 set shift_sdc constraints/mlse_tile.shift.sdc
 
+# grade
+# The flow builds for the 1.0 GHz grade, and the 830 MHz grade is signed off on the same layout. The grade file
+# sets the period and the figures derived from it, which the functional constraints read.
+set grade 1ghz
+if {[info exists ::env(FLOW_GRADE)]} { set grade $::env(FLOW_GRADE) }
+set grade_sdc constraints/grade_$grade.sdc
+source $grade_sdc
+
 # floorplan
 # The outline followed from the cell area at the target utilization, with room for growth, until it was frozen
 # at RTL freeze; the derivation is still printed beside it.

@@ -7,6 +7,14 @@ set vt_flavours {L SL}
 set func_sdc constraints/mlse_top.func.sdc
 set shift_sdc constraints/mlse_top.shift.sdc
 
+# grade
+# The flow builds for the 1.0 GHz grade, and the 830 MHz grade is signed off on the same layout. The grade file
+# sets the period and the figures derived from it, which the functional constraints read.
+set grade 1ghz
+if {[info exists ::env(FLOW_GRADE)]} { set grade $::env(FLOW_GRADE) }
+set grade_sdc constraints/grade_$grade.sdc
+source $grade_sdc
+
 # corners of the session, slow first
 # Stages up to placement time the slow corner alone. From the clock tree on, hold is repaired at the fast one too.
 set corners SS
