@@ -4,14 +4,15 @@ SYNTHESIS := gatesyn
 ROUTER := laypnr
 EQUIVALENCE := eqcheck
 
-TILE_STAGE_SCRIPTS := flow/common/platform.tcl flow/tile/settings.tcl
+TILE_STAGE_SCRIPTS := flow/common/platform.tcl flow/tile/settings.tcl $(FLOW_GRADE_SDC)
 TILE_REPAIR_SCRIPTS := $(TILE_STAGE_SCRIPTS) flow/common/modes.tcl flow/common/scan.tcl
 
 # tile synthesis
 # A constraint that synthesis cannot apply, an unmatched name among them, stops the flow.
-$(TILE_BUILD)/1_synth.v: tools/synth.tcl $(TILE_RTL) $(TILE_FUNC_SDC)
+$(TILE_BUILD)/1_synth.v: tools/synth.tcl $(TILE_RTL) $(FLOW_GRADE_SDC) $(TILE_FUNC_SDC)
 	mkdir -p $(TILE_BUILD)
-	$(SYNTHESIS) tools/synth.tcl out $(TILE_BUILD) top mlse_tile sdc $(TILE_FUNC_SDC) threads $(THREADS) \
+	cat $(FLOW_GRADE_SDC) $(TILE_FUNC_SDC) > $(TILE_BUILD)/1_synth.sdc
+	$(SYNTHESIS) tools/synth.tcl out $(TILE_BUILD) top mlse_tile sdc $(TILE_BUILD)/1_synth.sdc threads $(THREADS) \
 	    sources "$(TILE_RTL)" 2>&1 | tee $(TILE_BUILD)/1_synth.log
 	! grep -F "[SDC-002]" $(TILE_BUILD)/1_synth.log
 
@@ -77,8 +78,9 @@ TRIAL_WINDOWS := 22 24 26 28
 TRIAL_BUILD := build/synth_trials/window
 TRIAL_NETLISTS := $(foreach window,$(TRIAL_WINDOWS),$(TRIAL_BUILD)/w$(window)/1_synth.v)
 
-$(TRIAL_BUILD)/w%/1_synth.v: tools/synth.tcl $(TILE_RTL) $(TILE_FUNC_SDC)
+$(TRIAL_BUILD)/w%/1_synth.v: tools/synth.tcl $(TILE_RTL) $(FLOW_GRADE_SDC) $(TILE_FUNC_SDC)
 	mkdir -p $(dir $@)
-	$(SYNTHESIS) tools/synth.tcl out $(dir $@) top mlse_tile sdc $(TILE_FUNC_SDC) threads $(THREADS) window $* \
+	cat $(FLOW_GRADE_SDC) $(TILE_FUNC_SDC) > $(dir $@)1_synth.sdc
+	$(SYNTHESIS) tools/synth.tcl out $(dir $@) top mlse_tile sdc $(dir $@)1_synth.sdc threads $(THREADS) window $* \
 	    sources "$(TILE_RTL)" > $(dir $@)synth.log 2>&1
 	grep "^synthesis:" $(dir $@)synth.log

@@ -1,9 +1,10 @@
 # Tool commands of the top
 
 # synthesis, with the tile kept as a black box
-$(TOP_BUILD)/1_synth.v: tools/synth_top.tcl tools/synth.tcl $(TOP_RTL) $(TOP_FUNC_SDC)
+$(TOP_BUILD)/1_synth.v: tools/synth_top.tcl tools/synth.tcl $(TOP_RTL) $(FLOW_GRADE_SDC) $(TOP_FUNC_SDC)
 	mkdir -p $(TOP_BUILD)
-	$(SYNTHESIS) tools/synth_top.tcl out $(TOP_BUILD) top mlse_top sdc $(TOP_FUNC_SDC) threads $(TOP_THREADS) \
+	cat $(FLOW_GRADE_SDC) $(TOP_FUNC_SDC) > $(TOP_BUILD)/1_synth.sdc
+	$(SYNTHESIS) tools/synth_top.tcl out $(TOP_BUILD) top mlse_top sdc $(TOP_BUILD)/1_synth.sdc threads $(TOP_THREADS) \
 	    sources "-blackbox mlse_tile $(TOP_RTL)" 2>&1 | tee $(TOP_BUILD)/1_synth.log
 
 # physical stages, one session and one checkpoint each
