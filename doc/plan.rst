@@ -250,7 +250,7 @@ the slip alone would never clock the registers during a reset, and the count wou
 modulo 2\ :sup:`16`.
 
 The Gray register crosses to the ring node through a two-flop synchronizer on every bit. The core-to-ring bound of one
-core period (Budgets) holds every Gray bit's path into its first stage to 1.205 ns, so the bits that one slip changes
+core period (`Budgets`_) holds every Gray bit's path into its first stage, so the bits that one slip changes
 reach the first stages within one core period of each other. One slip changes one bit, and two slips are at least one
 core period apart, so each ring edge samples the code before or after a slip and the read decodes to one of the two
 counts. A core reset clears the Gray register in one cycle, which can change several bits at once. The ring node reads
@@ -267,8 +267,9 @@ release 1.1's global route already carries 446 nets at its narrowest cut, so the
 wires that its 12 um give (Floorplan). The change
 adds 64 flops (16 count, 16 Gray, 32 synchronizer), an incrementer, a Gray encoder and decoder, a clock gate and the
 read entry, about 300 cells with the repeaters on the Gray wires. The flops join the top's own chains, the count and
-Gray flops the core chain and the synchronizers the ring chain. Release 1.2 is made as an ECO on release 1.1's routed
-top (``integration.rst``, Release 1.2), and the tile does not change.
+Gray flops the core chain and the synchronizers the ring chain. Release 1.2 was made as an ECO on release 1.1's routed
+top with the tile unchanged, and from release 2.0 the counter is ordinary RTL (Integration notes, section Earlier
+releases).
 
 Rate
 ~~~~
@@ -403,7 +404,7 @@ Clocks, resets and modes
      - period
      - reaches
    * - ``core_clk``
-     - 1.205 ns
+     - the grade's period (`Budgets`_)
      - the datapath in the top and the tiles
    * - ``ring_clk``
      - 10 ns, asynchronous
@@ -453,7 +454,7 @@ is synchronous. A tile has one chain on the core tree (about 8,300 flops) and on
 top's chains are listed in ``interface.rst``. The chains never mix the two trees and never end on a synchronizer's
 first stage.
 
-In shift mode the scan pins shift at 100 MHz from the tester and get the ring pins' budget of 4.5 ns. In functional
+In shift mode the scan pins shift at 100 MHz from the tester and get the ring pins' budget (`Budgets`_). In functional
 mode each scan pin is timed against the clock of the tree its chain shifts on.
 
 Floorplan
@@ -513,32 +514,170 @@ tiles included, which join the tiles' M6 straps, and an M8 and M9 mesh under the
 50 um pitch over the whole outline in a checkerboard of VDD and VSS, so each rail's bumps are 100 um apart along a
 row or a column. Each bump column gets two M9 straps and each bump row two M8 straps, one per rail, offset to either
 side of the bump centres, and each strap passes under its own rail's bumps only. The drop analysis is fed at the
-bumps. The specification's 3% at 1.25 times full load is 2.4% at full load, shared as 0.8% in the tile and 1.6% in
-the top, because the two drops add.
+bumps. The specification's limit on static drop is shared between the tile and the top at each grade (`Budgets`_),
+because the two drops add.
 
 Budgets
 -------
+
+Timing is checked at SS, 0.63 V, 100 C, with 5% derates on cells and nets, and hold also at FF. The block has two
+speed grades: 830 MHz, which is the specification's, and 1.0 GHz, which release 2.0 adds (`1.0 GHz grade`_). One
+layout of each level serves both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - budget
+     - 830 MHz
+     - 1.0 GHz (release 2.0)
    * - core period
-     - 1.205 ns at SS, 0.63 V, 100 C, with 36 ps setup and 8 ps hold uncertainty and 5% derates on cells and nets;
-       hold also at FF
-   * - top ports
-     - ``eq_*`` inputs 480 ps, ``fec_*`` outputs 600 ps, ring ports 4.5 ns, from the mean clock arrival
-   * - tile ports
-     - registered at the pin; the top owns 60% of the period on every top-to-tile and tile-to-top path, so the
-       tile's core ports have 723 ps of outside delay and its ring ports 6 ns
-   * - crossings
-     - one core period (1.205 ns) into each synchronizer's first stage and on the shadow-to-active copy, without
-       hold
-   * - static IR drop
-     - 0.8% in the tile and 1.6% in the top at full load
-   * - Vt
-     - LVT for flops and clock buffers, SLVT only where setup needs it, at most 32% of instances
+     - 1.205 ns
+     - 1.000 ns
+   * - setup and hold uncertainty
+     - 36 and 8 ps
+     - the same
+   * - ``eq_*`` input delay, from the mean clock arrival
+     - 480 ps
+     - 400 ps
+   * - ``fec_*`` output delay, from the mean clock arrival
+     - 600 ps
+     - 500 ps
+   * - tile core ports, registered at the pin, outside delay
+     - 723 ps
+     - 600 ps
+   * - tile ring ports, registered at the pin, outside delay
+     - 6 ns
+     - the same
+   * - crossings and the ``core_rst_n`` pin, into each synchronizer's first stage and on the shadow-to-active copy,
+       without hold
+     - 1,205 ps
+     - 1,000 ps
+   * - ring and scan ports
+     - 4.5 ns at 100 MHz
+     - the same
+   * - latency, at most
+     - 38 core cycles (45.8 ns)
+     - 38 core cycles (38 ns)
+   * - static drop per rail at 1.25 times full load
+     - 3%
+     - the same
+   * - static drop at full load, tile and top
+     - 0.8% and 1.6%
+     - 0.7% and 1.7%
+   * - full-load power at TT
+     - not limited
+     - at most 318.9 mW
+
+The uncertainty is the same at both grades, because the clock's jitter does not shrink with its period. The
+equalizer and the FEC decoder run on the core clock, so at 1.0 GHz each keeps its share of the period at 830 MHz.
+The equalizer's 480 of 1,205 ps is 39.8%, which gives 398 ps at 1.000 ns, rounded up to 400 ps. The FEC decoder's
+600 of 1,205 ps is 49.8%, which gives 498 ps, rounded up to 500 ps. The top owns 60% of the period on each side of
+every tile pin, which sets the outside delay of a tile's core ports at each grade and gives its ring ports 60% of the
+10 ns ring period. Every crossing and the ``core_rst_n`` pin are bounded by one core period, so that the Gray bits of
+the slip count reach their synchronizers within one period of each other (`Phase-slip counter`_). The latency limit
+is ``WINDOW + 14`` core cycles at both grades, and the pipeline uses ``WINDOW + 13`` (`Pipeline and latency`_).
+
+The specification's 3% at 1.25 times full load is 2.4% at full load at both grades, shared between the tile and the
+top because their drops add. At 1.0 GHz the top's share is larger, because its drop grows with the clock and its grid
+cannot grow with it. Its M8 and M9 straps are 2 um wide, the widest the rules allow, eight pairs to a 50 um bump
+pitch, and its worst point lies 53 um beyond the last bump column at the right end of the right leg. The top of
+release 1.1 measured 1.32% on VSS at full load (run top_015), which would become about 1.64% at the 1.0 GHz power
+limit. The tile measured about 0.43% (run tile_007), about 0.54% at that limit, so the tile gives 0.1 point to the
+top.
+
+Release 1.2 draws 255.1 mW at full load at TT (run top_016). At 1.0 GHz the limit is 1.25 times that figure. The
+clock alone raises the power 1.205 times, to about 307 mW, so the cells chosen for speed may add at most about 4%.
+
+Every other target is the same at both grades: idle power at most 15% and half-rate power at most 60% of that
+grade's full load, at least 95% of flops behind clock gates, SLVT at most 32% of instances (LVT for flops and clock
+buffers, SLVT only where setup needs it), tiles at 58% utilization, channels between tiles at most 12 um, and the
+layers of `Floorplan`_ and `Power grid`_.
+
+1.0 GHz grade
+-------------
+
+A lane of the next generation runs at up to 128 GBd, which the block serves at 128 symbols per core cycle with a
+1.0 GHz core clock. Release 2.0 adds that grade. It is a drop-in for release 1.2, with the same function (the slip
+counter included), ports, pins and pin order, outlines, bumps and layers, ``WINDOW`` 24 and eight tiles. Both levels
+are built again from RTL with the core clock at 1.000 ns, and the one layout of each level is signed off at both
+grades, so that you can take either.
+
+The runs of releases 1.1 and 1.2 show how far each level stands from the new period. The projections subtract the 205 ps that the
+period loses, and the top's also adds the 80 ps that the ``eq_*`` budget gives back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack at 1.205 ns
+     - projected at 1.000 ns
+   * - tile, ``pair_last_out`` through the table selection, subtraction and squarer into the branch metric register
+     - +128.9 ps (run tile_008)
+     - about -76 ps
+   * - tile, lead-in slicer, at placement
+     - +105.2 ps (run 002)
+     - about -100 ps
+   * - tile, add-compare-select, at placement
+     - +163 to +192 ps (run 002)
+     - about -13 to -42 ps
+   * - top, ``eq_sample`` into the input register
+     - +197.3 ps (run top_016)
+     - about +72 ps
+
+Closing timing
+~~~~~~~~~~~~~~
+
+#. A trial comes first. Both levels are synthesized and placed at 1.000 ns with scan flops, OCV and uncertainty
+   before anything else is committed to the grade. Its run record gives the worst paths by class and the SLVT
+   count, hold cells and cell area that closing them takes.
+#. The tile closes by cell choice, sizing and placement, not by RTL. The add-compare-select loop and the lead-in
+   slicer are recurrences of one step per stage, so retiming cannot shorten them. Moving the branch metric's table
+   selection into the pair stage would widen a register by about 900 flops (300 um2), and the tile has about 10 um2
+   left below 58% (57.93%, run tile_007). SLVT is used only where setup needs it. A swap costs no area, because an
+   ASAP7 SLVT cell has the LVT cell's footprint, but it lowers hold slack at FF and raises leakage. The branch metric
+   stages hold about a third of the tile's cells, so the SLVT share is measured against its limit, not assumed.
+   Hold cells and upsizing are paid for by downsizing cells off the critical paths and by removing surplus hold
+   buffers. The outline does not change, and a miss of 58% would be listed as such.
+#. The top closes by repeater spacing and sizing in its bands, and keeps at least 60% of the period on every
+   top-to-tile and tile-to-top path. The spare latency cycle is kept as margin.
+#. The top's drop at this grade is judged against 1.7%. Where it falls short, the gain comes from M7, M5 and M6
+   straps at the right leg, because the M8 and M9 straps cannot widen.
+#. The layout is built once, constrained at 1.0 GHz, and signed off at both grades.
+
+Selecting a grade
+~~~~~~~~~~~~~~~~~
+
+Each grade has a small constraints file, ``constraints/grade_1ghz.sdc`` or ``constraints/grade_830mhz.sdc``. It sets
+``core_period``, ``equalizer_delay``, ``fec_delay``, ``tile_port_delay`` and ``core_crossing_bound``, in ps like the
+rest of the SDC. The functional constraints of each level (``constraints/mlse_tile.func.sdc`` and
+``constraints/mlse_top.func.sdc``) take these figures and stop with an error if no grade file was read first. The
+shift and capture constraints do not depend on the grade.
+
+Each grade also has its own sign-off configurations and design files. A design file sets the period at which the
+testbench runs, so that power and drop come from activity at that grade's clock. Each top configuration takes the
+tile's sign-off run of its own grade as its ``levels`` input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - 830 MHz
+     - 1.0 GHz
+   * - grade constraints
+     - ``constraints/grade_830mhz.sdc``
+     - ``constraints/grade_1ghz.sdc``
+   * - tile sign-off
+     - ``signoff/mlse_tile.toml``, with the specification's limits
+     - ``signoff/mlse_tile_1ghz.toml``, with ``signoff/mlse_tile_1ghz.limits.toml``
+   * - top sign-off
+     - ``signoff/mlse_top.toml``, with the specification's limits
+     - ``signoff/mlse_top_1ghz.toml``, with ``signoff/mlse_top_1ghz.limits.toml``
+   * - tile design
+     - ``designs/mlse_tile.json``
+     - ``designs/mlse_tile_1ghz.json``
+   * - top design
+     - ``design.json``
+     - ``designs/mlse_top_1ghz.json``
 
 Size
 ----
