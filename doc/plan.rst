@@ -602,8 +602,8 @@ counter included), ports, pins and pin order, outlines, bumps and layers, ``WIND
 are built again from RTL with the core clock at 1.000 ns, and the one layout of each level is signed off at both
 grades, so that you can take either.
 
-The runs of releases 1.1 and 1.2 show how far each level stands from the new period. The projections subtract the 205 ps that the
-period loses, and the top's also adds the 80 ps that the ``eq_*`` budget gives back.
+The runs of releases 1.1 and 1.2 show how far each level stands from the new period. The projections subtract the
+205 ps that the period loses, and the top's also adds the 80 ps that the ``eq_*`` budget gives back.
 
 .. list-table::
    :header-rows: 1
