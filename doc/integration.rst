@@ -1,18 +1,18 @@
 Integration notes
 =================
 
-``mlse_top`` is the soft-output MLSE detector of one 224G PAM4 receiver lane, hardened in ASAP7 for a core clock
-of 830 MHz. You place it once for each lane, with the lane's equalizer and timing-recovery block in the notch of
-its L-shaped outline. It takes one word of 128 samples a cycle from the equalizer and hands 25 or 26
-ten-bit RS symbols a cycle to the FEC decoder. A register ring from the host configures it. It has one supply, three
-clocks, two asynchronous resets and full scan, and holds no macros. The eight detector tiles (``mlse_tile``) are
-placed inside it, so you see only ``mlse_top``.
+``mlse_top`` is the soft-output MLSE detector of one 224G PAM4 receiver lane, hardened in ASAP7 for a core clock of
+830 MHz or, from release 2.0, 1.0 GHz (`Speed grades`_). You place it once for each lane, with the lane's equalizer
+and timing-recovery block in the notch of its L-shaped outline. It takes one word of 128 samples a cycle from the
+equalizer and hands 25 or 26 ten-bit RS symbols a cycle to the FEC decoder. A register ring from the host configures
+it. It has one supply, three clocks, two asynchronous resets and full scan, and holds no macros. The eight detector
+tiles (``mlse_tile``) are placed inside it, so you see only ``mlse_top``.
 
-Release 1.1 of the block is signed off: both levels passed their whole sign-off runs (runs tile_007 and top_015),
-and the
-project's own checks of both levels together pass, the static drop at 1.25 times full load and flat timing in both
-modes included. Figures below name the run they come from, and what was left unchecked is listed under
-`Open items`_.
+Releases 1.1 and 1.2 of the block are signed off at 830 MHz. Both levels passed their whole sign-off runs (runs
+tile_007, top_015 and top_016), and the project's own checks of both levels together pass, the static drop at 1.25
+times full load and flat timing in both modes included. Figures below that name a run are theirs.
+Release 2.0 builds both levels again from RTL, and the Target checks page, section Results, gives its figures at each
+grade. What was left unchecked is listed under `Open items`_.
 
 Outline
 -------
@@ -112,8 +112,9 @@ carry top wires on M7, and every 2.7 um over the other tiles. The lowest row und
 because its VSS rail meets no M5 strap there.
 
 The specification's limit on static drop is 3% per rail at 1.25 times full load, measured from the bumps. That is
-2.4% at full load, shared as 0.8% in each tile and 1.6% in the top, because the two drops add. The drop of your
-package and bumps comes on top of the block's and is not part of that limit.
+2.4% at full load, shared between each tile and the top because the two drops add, as 0.8% and 1.6% at 830 MHz and
+as 0.7% and 1.7% at 1.0 GHz. The drop of your package and bumps comes on top of the block's and is not part of
+that limit.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +134,9 @@ package and bumps comes on top of the block's and is not part of that limit.
    * - supply current at 1.25 times full load, 0.7 V
      - about 0.46 A, some 13 mA a bump on each rail
      - derived from full load
+   * - supply current at 1.25 times the 1.0 GHz grade's limit of 318.9 mW, 0.7 V
+     - about 0.57 A, some 17 mA a bump on each rail
+     - derived from the limit
    * - power in sign-off's window, the workload's steady full load
      - top 254.75 mW (tiles 221.13), tile 27.64 mW
      - top_015, tile_007
@@ -162,7 +166,7 @@ Clocks and modes
      - relation
    * - ``core_clk``
      - horizontal notch edge
-     - 1.205 ns (830 MHz)
+     - 1.205 ns (830 MHz) or 1.000 ns (1.0 GHz)
      - the datapath, shared with the equalizer and the FEC decoder
    * - ``ring_clk``
      - left edge
@@ -214,8 +218,8 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes a two-flop synchronizer and a
 register pipeline in the block and resets the flops synchronously, so each reset acts only while its clock runs.
 Keep ``core_clk`` running while ``core_rst_n`` is low and ``ring_clk`` while ``ring_rst_n`` is low, and hold each low
-for at least two periods of its clock so that its synchronizer samples it. In release 1.2 hold ``core_rst_n`` low for
-at least 30 ns, three ring periods, so that the ring side sees ``core_in_reset`` while the slip count is cleared. A
+for at least two periods of its clock so that its synchronizer samples it. From release 1.2 hold ``core_rst_n`` low
+for at least 30 ns, three ring periods, so that the ring side sees ``core_in_reset`` while the slip count is cleared. A
 shorter core reset can clear several Gray bits between two ring edges that ``core_in_reset`` misses, and a read of
 ``SLIP_COUNT`` can then mix the old count with 0. The testbench holds both low for 100 core
 cycles at start-up and also applies a ring reset that lasts one rising ring edge. Each reset may be asserted and
@@ -409,54 +413,103 @@ The equalizer's alignment lock gives the block the position of the first RS symb
 word, and realigns on a word whose phase differs from its prediction. The Anapaest-MLSE specification, section
 Gearbox, gives the rules, and the interface page gives the outcome of a phase slip and of lock falling.
 
+Speed grades
+------------
+
+From release 2.0 the block has two speed grades, the specification's 830 MHz and 1.0 GHz, and you can run it at
+either. The layout is the same for both. It is built once, constrained at 1.0 GHz, and each level is signed off at
+both grades, each against its own limits. You choose a grade by the clock you run and the constraints you time the
+block with. The Anapaest-MLSE specification, section Budgets, gives every figure of each grade and how it is derived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 830 MHz
+     - 1.0 GHz
+   * - functional constraints, in the hand-off folder
+     - ``mlse_top.func_830mhz.sdc``
+     - ``mlse_top.func_1ghz.sdc``
+   * - shift constraints, in the hand-off folder
+     - ``mlse_top.shift_830mhz.sdc``
+     - ``mlse_top.shift_1ghz.sdc``
+   * - tile sign-off configuration
+     - ``signoff/mlse_tile.toml``
+     - ``signoff/mlse_tile_1ghz.toml``
+   * - top sign-off configuration
+     - ``signoff/mlse_top.toml``
+     - ``signoff/mlse_top_1ghz.toml``
+   * - limits
+     - the specification's
+     - the 1.0 GHz grade's
+
+The tile's folder holds its own constraints, named the same way. The GDS, netlist, SPEF, LEF and Liberty views of each
+level are the same files for both grades, because there is one layout. The same tile views serve the top at either
+grade, because a Liberty view's arcs do not depend on the clock period. Only the SDC is written per grade, because it
+carries the period and every figure derived from it (the ``eq_*`` and ``fec_*`` budgets, the tiles' port share and the
+bounds on crossings and on ``core_rst_n``). The shift mode's constraints are the same at both grades. Each top
+sign-off run reads the tile from the tile's sign-off run of the same grade.
+
+Timing slacks, power and static drop are given per grade. They come from that grade's sign-off runs, with the
+testbench run at the grade's period, so the power at full load, and the idle and half-rate figures with it, rise with
+the clock. Figures that the layout alone sets, such as the outline, cell counts, utilization, Vt mix, clock gating,
+scan chains and latency in cycles, are the same at both grades. The Target checks page, section Results, gives each
+grade's figures and the runs they come from.
+
 Port timing
 -----------
 
 Each budget is the external delay on the port, counted from the mean arrival of its clock at the block's registers,
-at SS with 5% derates on cells and nets, 36 ps of setup and 8 ps of hold uncertainty. Hold is met at FF with a
-minimum external delay of 0. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF.
+at SS with 5% derates on cells and nets, 36 ps of setup and 8 ps of hold uncertainty at both grades. Hold is met at
+FF with a minimum external delay of 0. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with
+4 fF. Each cell of the table gives the budget and then what it leaves to the block at SS, before derates.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - external delay, maximum
-     - left to the block at SS, before derates
+     - 830 MHz
+     - 1.0 GHz
    * - ``eq_*``
      - ``core_clk``
-     - 480 ps input
-     - 689 ps from pin to register
+     - 480 ps input, 689 ps from pin to register
+     - 400 ps input, 564 ps from pin to register
    * - ``fec_*``
      - ``core_clk``
-     - 600 ps output
-     - 569 ps from register to pin
+     - 600 ps output, 569 ps from register to pin
+     - 500 ps output, 464 ps from register to pin
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
-     - 4.5 ns
-     - 5.46 ns
+     - 4.5 ns, 5.46 ns
+     - the same
    * - ``scan_in``, ``scan_out``, shift mode
      - ``scan_clk``
-     - 4.5 ns
-     - 5.46 ns
+     - 4.5 ns, 5.46 ns
+     - the same
    * - ``scan_in[8:0]``, ``scan_out[8:0]``, functional mode
      - ``core_clk``
-     - 480 ps input, 600 ps output
-     - unused, cut by a false path
+     - the budgets of ``eq_*`` and ``fec_*``, unused, cut by a false path
+     - the same
    * - ``scan_in[10:9]``, ``scan_out[10:9]``, functional mode
      - ``ring_clk``
-     - 4.5 ns
-     - unused, cut by a false path
-   * - ``core_rst_n``, ``ring_rst_n``
+     - 4.5 ns, unused, cut by a false path
+     - the same
+   * - ``core_rst_n``
      - none
-     - 1.205 ns and 10 ns to the synchronizer's first stage
-     - no hold check
+     - 1.205 ns to the synchronizer's first stage, no hold check
+     - 1.000 ns to the synchronizer's first stage, no hold check
+   * - ``ring_rst_n``
+     - none
+     - 10 ns to the synchronizer's first stage, no hold check
+     - the same
 
 For the equalizer this means that its launching registers should be clocked at the block's mean arrival, and that
-clock-to-output, wire and any logic up to the ``eq_*`` pins must fit in 480 ps. On the FEC side, the wire from the
-``fec_*`` pins and the capturing register's setup must fit in 600 ps. If your tree reaches those registers earlier
-or later than the block's mean arrival, the difference comes off the budget on one side. Sign-off closes the top
-with +197.9 ps of setup at SS and +10.0 ps of hold at FF (run top_015).
+clock-to-output, wire and any logic up to the ``eq_*`` pins must fit in the grade's input delay. On the FEC side, the
+wire from the ``fec_*`` pins and the capturing register's setup must fit in the grade's output delay. If your tree
+reaches those registers earlier or later than the block's mean arrival, the difference comes off the budget on one
+side. At 830 MHz sign-off closed release 1.1's top with +197.9 ps of setup at SS and +10.0 ps of hold at FF (run
+top_015).
 
 Because the minimum input delay of 0 counts from the mean arrival, the timer gives an input path no credit for the
 tree that the reference register shares with the capturing one. Most of the top's 6,554 delay cells in run
@@ -468,7 +521,7 @@ hold ECO's worst endpoint before repair was a tile's scan input. Run power_002 t
 come from the global-route repair, which worked on estimated parasitics and left them with a median 58 ps of hold
 slack on the routed paths. The top's own power rose by 1.07 mW, 0.55 mW of it in logic and repeaters that the
 router kept from the clock-tree stage's setup repair, 0.33 mW in hold cells and 0.27 mW in the clock tree.
-Release 1.2 adds 39 hold cells with the slip counter (run top_016). Sign-off closes release 1.2's top with
+Release 1.2 adds 39 hold cells with the slip counter (run top_016). Sign-off closed release 1.2's top with
 +197.3 ps of setup and +8.5 ps of hold, the worst functional hold now on ``ring_in_data`` into the ring node's data
 register, whose input cone the ECO rebuilt.
 
@@ -495,8 +548,8 @@ touches. Nothing it writes is committed.
      - the scan-inserted final netlist, with the tiles as instances of ``mlse_tile``
    * - ``mlse_top/mlse_top_{SS,TT,FF}.spef``
      - parasitics of the top's own nets, with the tiles as macros
-   * - ``mlse_top/mlse_top.{func,shift}.sdc``
-     - the constraints of each mode as the layout was signed off with
+   * - ``mlse_top/mlse_top.{func,shift}_{830mhz,1ghz}.sdc``
+     - the constraints of each mode at each grade, as the layout was signed off with
    * - ``mlse_tile/...``
      - the same set for the tile, for flat analyses of the block
 
@@ -509,63 +562,33 @@ The top's timing models are written, like the tile's, from the functional constr
 ``set_driving_cell`` lines, with the tile's view of the same corner and that corner's parasitics. The tile's
 models are handed over unchanged, as the top was built and signed off with them, and the manifest checks their
 checksums against those that the top's stages recorded. A model leaves out exceptions given with ``-to``, so the
-top's models carry arcs to ``scan_out``, which the functional constraints cut.
+top's models carry arcs to ``scan_out``, which the functional constraints cut. The arcs do not depend on the
+clock period, so the models serve both grades.
 
 The parasitics are extracted with the platform's rules, which hold a single model, so the three corners of a level
-carry the same values. The constraints are written back from the final database after the committed constraints
-are read on the slow and fast parasitics. Each port delay then names the register closest to the mean clock
-arrival, so the files need no script of the project to be read. The top's netlist also holds the decap cells of
-the fill stage, which have no timing view.
+carry the same values. The constraints of each grade are written back from the final database after that grade's file
+and the committed constraints are read on the slow and fast parasitics. Each port delay then names the register
+closest to the mean clock arrival, so the files need no script of the project to be read. The top's netlist also holds
+the decap cells of the fill stage, which have no timing view.
 
-The manifest lists every file with its level, kind, corner or mode, what it is, where it comes from, its size and
-its sha256, together with the checksums of both final databases, the commit (``git rev-parse HEAD``) and whether the
-tree was clean. It fails, and is not written, when a view is missing or the tile's views differ from those the top
-was built with.
+The manifest lists every file with its level, kind, corner or mode, what it is, where it comes from, its size and its
+sha256, together with the checksums of both final databases, the commit (``git rev-parse HEAD``) and whether the tree
+was clean. For each grade it names the constraints files and the sign-off runs and figures that belong to it. It
+fails, and is not written, when a view is missing or the tile's views differ from those the top was built with.
 
-Release 1.2
------------
+Earlier releases
+----------------
 
-Release 1.2 adds the phase-slip counter (``plan.rst``, Phase-slip counter) as an ECO on release 1.1's routed top,
-because both layouts were closed. The tile does not change. Release 1.1's RTL, tests, constraints and scripts stay
-as they were, so make still rebuilds release 1.1's databases and its checks still pass. Every change that release
-1.2 makes to RTL, the reference model, constraints or script inputs is a patch in ``eco/eco1/``, which make applies
-to a copy under ``build/eco1/``. The ECO's own tests are generated by the patched model into ``tests/cases/eco1/``.
+Release 1.2 added the phase-slip counter (Anapaest-MLSE specification, section Phase-slip counter) as an ECO on
+release 1.1's routed top, because both layouts were closed, and kept release 1.1's tile. At its commit, which the
+README names, every change to the RTL, the reference model, the constraints and the script inputs is a patch that
+make applies to a copy. A scripted stage carries the new logic into release 1.1's final top database with every start
+cell locked, and a sign-off configuration of its own holds the result to release 1.1's ports, pins, outline and
+placement (run top_016).
 
-The ECO is a scripted stage on ``build/mlse_top/6_final.odb``. It synthesizes the patched top, carries the new and
-changed logic into the database without touching logic that stays, places the new cells beside their units with
-every start cell locked, removes fill only where new cells land, stitches the new flops into chains 8 and 9, routes
-the changed nets incrementally, repairs timing where needed, fills again and writes the final views. The GDS merge
-takes the tile's layout of release 1.1. ``signoff/mlse_top_eco1.toml`` signs the result off with the top's limits,
-and its ``[frozen]`` table holds the ports, pins, pin order, outline and the placement of every start cell against
-release 1.1's final top.
-
-No tool computes a functional patch, so ``scripts/eco_logic.py`` finds it. Registers keep their names from synthesis
-to the routed database, while gates and nets are renamed by every run, so the script simulates the database's
-netlist and the patched synthesis on the same random values of every register output, port and tile output, and
-knows a net by the values it takes. A register that is new, or whose inputs now take other values, is carried over
-with the part of its input cone that the database does not already compute, and every net of equal values on two
-independent sets of 16,384 patterns is taken from the database instead of copied. The sign-off's equivalence check
-then proves the final netlist equal to the patched synthesis. The stage script ``flow/eco1/patch.tcl`` does the
-rest:
-
-#. It takes out the fill, locks every start cell and makes the new cells at two anchors, the gearbox's alignment
-   registers for the counter and the ring node's data register for the synchronizers and the read path.
-#. It connects each new pin to the database's net of its value nearest the anchor. New flops that take a tree
-   clock hang on a leaf buffer of their own beside the leaf they would join, so that the start flops' clock
-   latency stays as it was.
-#. It moves the 16 changed data inputs of the ring node's data register to their new cones and removes the cells
-   that then drive nothing, searching only the cones that the moved pins left.
-#. It places the new cells in the nearest gaps, stitches the counter's flops into chain 8 after the chain's flop
-   nearest the gearbox and the synchronizers into chain 9 after the one nearest the ring node, each behind a buffer
-   of its own, and gives the clock gate's 32 flops three leaf buffers.
-#. With every start cell and net held, it repairs the new logic's slew, wire length and hold on placement
-   estimates, routes the touched nets again, and fills every gap.
-
-The final stage is release 1.1's ``flow/top/final.tcl`` on the ECO's folder. ``make gds-eco1`` runs all of it from
-``build/mlse_top/6_final.odb``, which make rebuilds from release 1.1's sources, and ``make signoff`` signs off the
-tile and release 1.2's top and runs every own check on the latter (``check-drc-eco1``, ``check-targets-eco1``,
-``check-unknown-eco1``, ``scan-shift-eco1``). Release 1.1's own top can still be signed off with
-``make signoff-top``.
+From release 2.0 the counter is ordinary RTL (``rtl/top/mlse_top_slip_counter.sv``), its tests are ordinary bench
+runs, and both levels are built from RTL. To rebuild release 1.0, 1.1 or 1.2, you check out its commit in a clean
+clone, where ``make signoff`` builds and signs it off as it was released.
 
 Open items
 ----------
