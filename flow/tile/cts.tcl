@@ -3,6 +3,7 @@
 source flow/tile/settings.tcl
 read_db $build/5_place.odb
 source flow/common/platform.tcl
+router_settings
 source flow/common/scan.tcl
 source flow/common/modes.tcl
 
@@ -44,7 +45,7 @@ set_mode func
 
 # repair setup, then hold with room for flat timing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # legalize
 detailed_placement

@@ -3,6 +3,7 @@
 source flow/tile/settings.tcl
 read_db $build/6_1_cts.odb
 source flow/common/platform.tcl
+router_settings
 source flow/common/modes.tcl
 
 set ::clock_tree_built 1
@@ -34,7 +35,7 @@ proc repair_design_with_scan_enable {} {
 }
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 repair_design_with_scan_enable
 detailed_placement
 check_placement -verbose

@@ -3,6 +3,7 @@
 source flow/tile/settings.tcl
 read_db $build/4_scan.odb
 source flow/common/platform.tcl
+router_settings
 source flow/common/scan.tcl
 
 read_sdc $func_sdc

@@ -3,6 +3,7 @@
 source flow/tile/settings.tcl
 read_db $build/6_2_groute.odb
 source flow/common/platform.tcl
+router_settings
 source flow/common/modes.tcl
 
 set ::clock_tree_built 1

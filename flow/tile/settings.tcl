@@ -57,6 +57,14 @@ set clock_max_skew 40
 set setup_margin 10
 set hold_margin 6
 
+# settings of the router in use
+# tools/ keeps what only one router understands, and the make include names the file. Options that only one
+# router's hold repair takes reach the stages through hold_repair_options.
+set hold_repair_options {}
+proc router_settings {} {
+    if {[info exists ::env(ROUTER_SETTINGS)]} { source $::env(ROUTER_SETTINGS) }
+}
+
 # fill
 # Fillers alone fill the rows: decap cells placed after routing can break spacing to the wires.
 # Each Vt has its own fillers, which the placer puts beside cells of that Vt.
