@@ -5,7 +5,8 @@ ROUTER := laypnr
 EQUIVALENCE := eqcheck
 
 TILE_STAGE_SCRIPTS := flow/common/platform.tcl flow/tile/settings.tcl $(FLOW_GRADE_SDC)
-TILE_REPAIR_SCRIPTS := $(TILE_STAGE_SCRIPTS) flow/common/modes.tcl flow/common/scan.tcl
+TILE_REPAIR_SCRIPTS := $(TILE_STAGE_SCRIPTS) flow/common/modes.tcl flow/common/scan.tcl tools/router_tile.tcl
+TILE_ENV := ROUTER_SETTINGS=tools/router_tile.tcl
 
 # tile synthesis
 # A constraint that synthesis cannot apply, an unmatched name among them, stops the flow.
@@ -26,18 +27,19 @@ $(TILE_BUILD)/3_pdn.odb: $(TILE_BUILD)/2_floorplan.odb flow/tile/pdn.tcl $(TILE_
 $(TILE_BUILD)/4_scan.odb: $(TILE_BUILD)/3_pdn.odb flow/tile/scan.tcl flow/common/scan.tcl $(TILE_STAGE_SCRIPTS)
 	$(ROUTER) -exit flow/tile/scan.tcl 2>&1 | tee $(TILE_BUILD)/4_scan.log
 
-$(TILE_BUILD)/5_place.odb: $(TILE_BUILD)/4_scan.odb flow/tile/place.tcl flow/common/scan.tcl $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC)
-	$(ROUTER) -exit flow/tile/place.tcl 2>&1 | tee $(TILE_BUILD)/5_place.log
+$(TILE_BUILD)/5_place.odb: $(TILE_BUILD)/4_scan.odb flow/tile/place.tcl flow/common/scan.tcl $(TILE_STAGE_SCRIPTS) $(TILE_FUNC_SDC) \
+    tools/router_tile.tcl
+	$(TILE_ENV) $(ROUTER) -exit flow/tile/place.tcl 2>&1 | tee $(TILE_BUILD)/5_place.log
 
 # tile clock tree, global and detailed route
 $(TILE_BUILD)/6_1_cts.odb: $(TILE_BUILD)/5_place.odb flow/tile/cts.tcl $(TILE_REPAIR_SCRIPTS) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC)
-	FLOW_CORNERS="$(TILE_REPAIR_CORNERS)" $(ROUTER) -exit flow/tile/cts.tcl 2>&1 | tee $(TILE_BUILD)/6_1_cts.log
+	$(TILE_ENV) FLOW_CORNERS="$(TILE_REPAIR_CORNERS)" $(ROUTER) -exit flow/tile/cts.tcl 2>&1 | tee $(TILE_BUILD)/6_1_cts.log
 
 $(TILE_BUILD)/6_2_groute.odb: $(TILE_BUILD)/6_1_cts.odb flow/tile/groute.tcl $(TILE_REPAIR_SCRIPTS) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC)
-	FLOW_CORNERS="$(TILE_REPAIR_CORNERS)" $(ROUTER) -exit flow/tile/groute.tcl 2>&1 | tee $(TILE_BUILD)/6_2_groute.log
+	$(TILE_ENV) FLOW_CORNERS="$(TILE_REPAIR_CORNERS)" $(ROUTER) -exit flow/tile/groute.tcl 2>&1 | tee $(TILE_BUILD)/6_2_groute.log
 
 $(TILE_FINAL) &: $(TILE_BUILD)/6_2_groute.odb flow/tile/route.tcl $(TILE_REPAIR_SCRIPTS) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC)
-	FLOW_CORNERS="$(TILE_REPAIR_CORNERS)" $(ROUTER) -exit flow/tile/route.tcl 2>&1 | tee $(TILE_BUILD)/6_final.log
+	$(TILE_ENV) FLOW_CORNERS="$(TILE_REPAIR_CORNERS)" $(ROUTER) -exit flow/tile/route.tcl 2>&1 | tee $(TILE_BUILD)/6_final.log
 
 # tile views, one corner a session
 # Each session leaves mlse_tile_CORNER.lib, and the slow one the abstract too, beside its mark.
