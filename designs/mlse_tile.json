@@ -85,6 +85,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
+      "constraints/grade_830mhz.sdc",
       "constraints/mlse_tile.func.sdc"
     ]
   },
