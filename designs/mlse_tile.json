@@ -54,6 +54,7 @@
       "rtl/top/mlse_top_input.sv",
       "rtl/top/mlse_top_rate.sv",
       "rtl/top/mlse_top_reset.sv",
+      "rtl/top/mlse_top_slip_counter.sv",
       "rtl/top/mlse_top_weakest.sv",
       "tb/models/ICGx1_ASAP7_75t_L.v",
       "tb/mlse_top_tb.sv"
