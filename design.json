@@ -25,6 +25,7 @@
     "rtl/top/mlse_top_input.sv",
     "rtl/top/mlse_top_rate.sv",
     "rtl/top/mlse_top_reset.sv",
+    "rtl/top/mlse_top_slip_counter.sv",
     "rtl/top/mlse_top_weakest.sv"
   ],
   "inc": [],

@@ -3,8 +3,7 @@ Anapaest-MLSE interface
 
 This page gives everything that can be seen at the ports and through the register ring of ``mlse_top`` and
 ``mlse_tile``. The arithmetic behind the outputs is in the specification (``plan.rst``). Bit 0 of a vector is its
-least significant bit. It holds for releases 1.1 and 1.2, which differ only in the top's ``SLIP_COUNT`` register
-(address 0x05), present in release 1.2. In release 1.1 that address is unlisted and reads 0.
+least significant bit.
 
 Top ports
 ---------
@@ -332,12 +331,12 @@ Top registers
      - ``SLIP_COUNT``
      - RO
      - 0x0000
-     - release 1.2: phase slips since the last core reset, modulo 2\ :sup:`16`
+     - phase slips since the last core reset, modulo 2\ :sup:`16`
 
 Phase slips
 ~~~~~~~~~~~
 
-Release 1.2 counts phase slips of the upstream alignment, so that you can see how often it moves while the gearbox
+The top counts phase slips of the upstream alignment, so that you can see how often it moves while the gearbox
 is aligned. A phase slip is a core cycle in which an accepted word reaches the gearbox with ``eq_align_lock`` at 1
 and ``eq_align_phase`` from 0 to 9, the gearbox is aligned, and the phase differs from the one that the gearbox
 predicts from its residue, so the gearbox realigns on that word. These are not slips:
@@ -443,6 +442,13 @@ Top node:
      - RW
      - shadow of the rate, 1 for half rate, taken into effect by the next commit. A write while a commit is pending
        is dropped
+   * - 0x05
+     - ``SLIP_COUNT`` (15:0)
+     - 16
+     - 0x0000
+     - RO
+     - number of phase slips since the last core reset, counting modulo 2\ :sup:`16`. Reads 0 while
+       ``core_in_reset`` is 1. A ring reset leaves it. Up to three ring cycles behind the core side
 
 Tile node:
 
@@ -531,26 +537,6 @@ Tile node:
      - nonlinear correction for current level index ``a`` and previous level index ``b``, where ``i = 4a + b``,
        two's complement
 
-Release 1.2 adds one field to the top node:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 9 22 8 9 9 43
-
-   * - address
-     - field (bits)
-     - width
-     - reset
-     - access
-     - effect
-   * - 0x05
-     - ``SLIP_COUNT`` (15:0)
-     - 16
-     - 0x0000
-     - RO
-     - number of phase slips since the last core reset, counting modulo 2\ :sup:`16`. Reads 0 while
-       ``core_in_reset`` is 1. A ring reset leaves it. Up to three ring cycles behind the core side
-
 Every RW field of a tile is a shadow. The datapath uses it from the commit after the write, and a shadow write
 while a commit is pending is dropped. A ring reset returns every shadow and ``RATE`` to its reset value, and a
 core reset returns the active registers and the rate in effect to theirs.
@@ -590,18 +576,18 @@ Where requests meet
      - ``ready`` falls when the commit of ``RATE`` reaches the core side, and every word until ``ready`` rises again is
        dropped. The host must hold ``eq_valid`` low from before the commit until ``STATUS`` shows the new
        ``half_rate`` and ``ready``, because the equalizer has no other way to learn which word is the first at the
-       new rate. The gearbox is cleared, so the first locked word aligns it again. In release 1.2 that alignment is
-       not a slip, and ``SLIP_COUNT`` keeps its count through the rate change
+       new rate. The gearbox is cleared, so the first locked word aligns it again. That alignment is not a slip,
+       and ``SLIP_COUNT`` keeps its count through the rate change
    * - a phase slip while locked
      - the gearbox realigns on the first locked word whose phase differs from its prediction, dropping the partial
        symbol in the residue and the word's bits before the new phase
    * - lock low while aligned
      - the gearbox keeps its alignment and predicted phase
-   * - a read of ``SLIP_COUNT`` during a slip (release 1.2)
+   * - a read of ``SLIP_COUNT`` during a slip
      - returns the count from before or after the slip, never a mix of the two, because one Gray bit changes per
        slip. A slip is seen by a read that starts at least three ring cycles after the slip's word reaches the
        gearbox
-   * - idle cycles after a locked word (release 1.2)
+   * - idle cycles after a locked word
      - no slip is counted, although lock and phase hold the last word's values and differ from the prediction
    * - a core reset alone, in traffic
      - clears the input stage, every valid chain, the gearbox, every node's active registers (to the reset values)
@@ -609,11 +595,10 @@ Where requests meet
        every running node is loaded again by a commit; there is no automatic commit. The ring, the shadows and any
        frame in flight are not touched. A commit that was pending is cancelled: the core side takes the toggle's
        level without a copy and acknowledges it, so ``commit_pending`` clears. The clocks of stopped tiles run during
-       the reset. In release 1.2 ``SLIP_COUNT`` is cleared, and reads 0 from the cycle in which ``core_in_reset``
-       reads 1
+       the reset. ``SLIP_COUNT`` is cleared, and reads 0 from the cycle in which ``core_in_reset`` reads 1
    * - the first access after a core reset ends
      - a ring access is served in every cycle; ``core_in_reset`` reads 1 until the release has passed the
-       synchronizers. The first word after the release is dropped until the nodes are loaded. In release 1.2 a read of
+       synchronizers. The first word after the release is dropped until the nodes are loaded. A read of
        ``SLIP_COUNT`` in the first ring cycle after the release returns 0, and the count starts again from 0 with the
        first slip after the gearbox is aligned again
    * - a ring reset alone, in traffic
@@ -621,14 +606,14 @@ Where requests meet
        frames in flight. Traffic runs on in the active registers. Each core side sees the ring reset through a
        synchronizer, ignores the commit toggle while it is asserted and takes its new level on release without a
        copy. The clocks of stopped tiles run during the ring reset and 16 core cycles after it, so that their core
-       sides do the same. In release 1.2 ``SLIP_COUNT`` keeps counting through the ring reset, because the count and
-       its Gray code are in the core domain and the synchronizer has no reset
+       sides do the same. ``SLIP_COUNT`` keeps counting through the ring reset, because the count and its Gray
+       code are in the core domain and the synchronizer has no reset
    * - a frame cut by a ring reset
      - dropped by every node; no write of it is applied unless its data word had passed that node before the reset
    * - the first access after a ring reset ends
      - ``ring_rst_n`` passes a two-flop synchronizer and a reset pipeline, so every node leaves reset on the same
        ring edge, the fourth at which ``ring_rst_n`` is sampled high. Ring words on those four edges are ignored,
-       and a header on the fifth edge, the first cycle after the reset ends, is taken. In release 1.2 a read of
+       and a header on the fifth edge, the first cycle after the reset ends, is taken. A read of
        ``SLIP_COUNT`` taken there returns the count, with every slip whose word reached the gearbox at least three
        ring cycles before the read's data word
    * - ``ring_in`` while the ring reset is asserted

@@ -303,7 +303,7 @@ class Gearbox:
 
 @dataclass
 class SlipCounter:
-    """SLIP_COUNT of release 1.2, one core cycle at a time as the gearbox meets it.
+    """The top's SLIP_COUNT, one core cycle at a time as the gearbox meets it.
 
     A slip is an accepted word that realigns an aligned gearbox. In the idle cycles after a word the side line still
     holds that word's lock and phase, which are passed here as they are and never count. A word that meets a core
