@@ -102,6 +102,7 @@ test-units:
 	tests/unit/ring/run.sh
 	tests/unit/top/run.sh
 	tests/unit/tile/run.sh
+	tests/unit/slip/run.sh
 	scripts/check_unknown_outputs.sh
 
 bench:

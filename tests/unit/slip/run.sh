@@ -1,23 +1,16 @@
 #!/usr/bin/env bash
-# Release 1.2 slip counter bench in Verilator and in the four-state simulator
+# Slip counter bench in Verilator and in the four-state simulator
 
 set -u
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
-out="$root/build/eco1/unit"
+out="$root/build/unit/slip"
 seed=${SEED:-1}
 top=slip_tb
 files="$here/files.f"
 mkdir -p "$out"
 passed=0
 failed=0
-
-# The bench reads the patched RTL, which make eco1-sources writes.
-if [ ! -f "$root/build/eco1/src/rtl/top/mlse_top_slip_counter.sv" ]; then
-    echo "no patched RTL under build/eco1/src: run make eco1-sources"
-    echo "0 passed, 2 failed"
-    exit 1
-fi
 
 # Count one run, passed when its last line reports no failure and no check fired
 judge() {
