@@ -26,7 +26,6 @@ export TILE_BUILD
 include tools/flow.mk
 -include flow/top.mk
 -include flow/targets.mk
--include flow/eco1.mk
 -include flow/handoff.mk
 
 .PHONY: synth-trials-tile synth-tile floorplan-tile pdn-tile scan-tile place-tile
@@ -118,17 +117,15 @@ function-tile:
 signoff-early: early-tile ci-top-early
 
 # continuous integration
-# Every stage runs at once: the mutants of the tile, release 1.1's top and release 1.2's top take longest, and the
-# quick checks and the tile's flow fit beside them. The patched sources are made first, because several stages read
-# them.
+# Every stage runs at once: the mutants of the tile and the top take longest, and the quick checks and the tile's
+# flow fit beside them.
 ci:
-	$(MAKE) --no-print-directory eco1-sources
-	$(MAKE) --no-print-directory -j6 --output-sync=line test-model test-units bench bench-eco1 ci-function ci-flow
+	$(MAKE) --no-print-directory -j6 --output-sync=line test-model test-units bench ci-function ci-flow
 	@echo "ci: every stage passed"
 
 # The mutants take longest, so each level's run goes beside the flow.
 .PHONY: ci-function ci-flow
-ci-function: function-top function-tile function-eco1
+ci-function: function-top function-tile
 
 ci-flow:
 	$(MAKE) --no-print-directory ci-tile

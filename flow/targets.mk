@@ -10,9 +10,6 @@ TARGET_TOP_DEF ?= $(TOP_BUILD)/6_final.def
 TARGET_TILE_SIGNOFF ?= build/signoff/mlse_tile
 TARGET_TOP_SIGNOFF ?= build/signoff/mlse_top
 
-# A patched copy of the sources (rtl/ and constraints/ under one folder) replaces the committed ones where it is set.
-TARGET_SOURCES ?=
-
 .PHONY: check-utilization check-vt check-clock-gating check-latency power-states check-power-states
 .PHONY: check-ir-drop check-flat-timing check-targets test-targets
 
@@ -27,15 +24,13 @@ check-clock-gating:
 	python3 scripts/check_clock_gating.py --tile-def $(TARGET_TILE_DEF) --top-def $(TARGET_TOP_DEF)
 
 # latency from the workload run on the RTL
-# A patched design gives its own file list and sources.
 LATENCY_BUILD := $(TARGETS_BUILD)/latency
 LATENCY_LOG := $(LATENCY_BUILD)/workload.log
-LATENCY_FILE_LIST ?= tb/mlse_top_tb.f
-LATENCY_SOURCES ?= $(TOP_RTL) tb/mlse_top_tb.sv
 
-$(LATENCY_LOG): $(LATENCY_SOURCES) $(LATENCY_FILE_LIST) $(wildcard tests/cases/workload/*.hex)
+$(LATENCY_LOG): $(TOP_RTL) tb/mlse_top_tb.f tb/mlse_top_tb.sv $(wildcard tb/eco1/*.sv) \
+    $(wildcard tests/cases/workload/*.hex)
 	mkdir -p $(LATENCY_BUILD)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -f $(LATENCY_FILE_LIST) --top-module mlse_top_tb \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -f tb/mlse_top_tb.f --top-module mlse_top_tb \
 	    -Mdir $(LATENCY_BUILD)/verilator -j $(TARGETS_THREADS) > $(LATENCY_BUILD)/verilator.log 2>&1
 	$(LATENCY_BUILD)/verilator/Vmlse_top_tb +test=workload +period_ns=1.205 > $@ 2>&1
 
@@ -53,8 +48,7 @@ $(POWER_LOGS) &: $(POWER_INPUTS) scripts/power_states.py scripts/power_states.sv
     tb/mlse_top_tb.sv $(TOP_RTL) $(TOP_FUNC_SDC)
 	python3 scripts/power_states.py --out $(POWER_BUILD) --timer "$(ROUTER)" --jobs $(TARGETS_THREADS) \
 	    --tile-netlist $(word 1,$(POWER_INPUTS)) --top-netlist $(word 2,$(POWER_INPUTS)) \
-	    --tile-spef $(word 3,$(POWER_INPUTS)) --top-spef $(word 4,$(POWER_INPUTS))$(if $(TARGET_SOURCES), \
-	    --sources $(TARGET_SOURCES))
+	    --tile-spef $(word 3,$(POWER_INPUTS)) --top-spef $(word 4,$(POWER_INPUTS))
 
 power-states: $(POWER_LOGS)
 
@@ -70,8 +64,7 @@ check-ir-drop: $(POWER_LOGS)
 # flat timing of both levels' final netlists and parasitics, one session a mode and corner
 check-flat-timing:
 	python3 scripts/check_flat_timing.py --tile-out $(TARGET_TILE_SIGNOFF) --top-out $(TARGET_TOP_SIGNOFF) \
-	    --timer "$(ROUTER)" --jobs $(TARGETS_THREADS) --out $(TARGETS_BUILD)/flat_timing$(if $(TARGET_SOURCES), \
-	    --constraints $(TARGET_SOURCES)/constraints)
+	    --timer "$(ROUTER)" --jobs $(TARGETS_THREADS) --out $(TARGETS_BUILD)/flat_timing
 
 # every target, each run to its end, so that one miss does not hide the others
 TARGET_CHECKS := check-utilization check-vt check-clock-gating check-latency check-power-states check-ir-drop \
