@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 top=mlse_top_tb
 filelist=tb/mlse_top_tb.f
-period_ns=1.205
+period_ns=${BENCH_PERIOD_NS:-1.205}
 seed=${SEED:-1}
 out=${BENCH_OUT:-build/bench}
 logs=$out/logs
@@ -55,6 +55,8 @@ record() {
 }
 
 # Compare the bench's file list with the design's
+# Leave the bound counter checks out of the comparison, because sign-off's bench refuses a bind and the design
+# file cannot list them.
 if [ -f design.json ]; then
     python3 - "$filelist" <<'PY'
 import json, sys
@@ -62,7 +64,7 @@ design = json.load(open("design.json"))
 listed = [line.strip() for line in open(sys.argv[1]) if line.strip()]
 wanted = design["files"] + design["bench"]["files"]
 missing = [f for f in wanted if f not in listed]
-extra = [f for f in listed if f not in wanted and not f.startswith("tb/models/")]
+extra = [f for f in listed if f not in wanted and not f.startswith(("tb/models/", "tb/eco1/"))]
 for f in missing:
     print(f"run_bench: {sys.argv[1]} lacks {f}, which design.json lists")
 for f in extra:
@@ -71,7 +73,7 @@ PY
 fi
 
 # Build once in Verilator
-echo "run_bench: building $top in Verilator"
+echo "run_bench: building $top in Verilator, core period $period_ns ns"
 if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -f "$filelist" --top-module "$top" -Mdir "$out/verilator" -j 2 \
         > "$logs/verilator_build.log" 2>&1; then
     echo "run_bench: the Verilator build failed, see $logs/verilator_build.log"
