@@ -105,7 +105,8 @@ module ring_tb;
         .half_rate_now (half_rate_now),
         .ready         (ready),
         .rate_half     (rate_half),
-        .top_loaded    (top_loaded)
+        .top_loaded    (top_loaded),
+        .slip_gray     (16'h0000)
     );
 
     assign pending[TOP] = u_top_config.commit_pending;
