@@ -15,9 +15,12 @@ You regenerate the runs and check that the committed files match the generator w
     python3 model/gen_cases.py
     python3 -m pytest -q tests/model
 
-You run every bench run in Verilator and in the four-state simulator with ``scripts/run_bench.sh``, or a few of
-them by name (``scripts/run_bench.sh align noiseless``). The sign-off command runs the same bench on the RTL, and
-its coverage and mutant checks, each into its own folder::
+You run every bench run in Verilator and in the four-state simulator with ``make bench``
+(``scripts/run_bench.sh``), or a few of them by name (``scripts/run_bench.sh align noiseless``). The script builds
+the bench from ``tb/mlse_top_tb.f``, which binds the slip counter checks into the design (see `Slip counter
+checks`_), and passes the core period in ``BENCH_PERIOD_NS`` to the bench (1.205 ns unless you set it). ``make
+test-model`` runs the model tests and ``make test-units`` the unit benches. The sign-off command runs the same bench
+on the RTL, without the bound checks, and its coverage and mutant checks, each into its own folder::
 
     signoff run signoff/mlse_top.toml --only bench --out build/signoff/verif_bench
     signoff run signoff/mlse_top.toml --only coverage --out build/signoff/verif_coverage
@@ -63,7 +66,8 @@ of the path metrics. The bench checks these in every run:
        1,000 core cycles, and gives the activity for power. Two words before the first commit must be dropped.
    * - ``half_rate``
      - Half rate from the first commit: 64-sample words, gaps of one to three cycles, a one-word burst and a phase
-       slip of seven bits.
+       slip of seven bits. ``SLIP_COUNT`` after the first alignment and after each group of slips (see `Slip
+       counter`_).
    * - ``idle_ring``
      - No traffic. 48 writes of random values to random registers of random tiles, each read back through the
        masks of the register map, with the top's ``STATUS`` and ``LOADED`` between them.
@@ -74,19 +78,22 @@ of the path metrics. The bench checks these in every run:
        header and its data word, a header in place of a data word, and a data word without a header.
    * - ``core_reset``
      - A core reset in traffic, a commit refused while the core is in reset, a ring access in the first cycle
-       after the release, words dropped until the reload, then traffic again from the untouched shadows.
+       after the release, words dropped until the reload, then traffic again from the untouched shadows. A second
+       core reset in traffic clears ``SLIP_COUNT``.
    * - ``ring_reset``
      - Three commits, then a ring reset in traffic that cuts a frame after its header. Traffic goes on with the
        active registers through the reset, the shadows read their reset values after it, and a broadcast commit
        works. Then a ring reset of one ring cycle in traffic, with every tile's commit toggle set, so that each
        core side sees the toggle and the reset fall in one cycle. Traffic must go on in the committed settings.
+       Slips before and during two ring resets, which leave ``SLIP_COUNT``.
    * - ``rate_change``
      - Full to half rate and back with traffic before and after, and valid words sent through each change (see
        `Rate changes in traffic`_), a ring reset at half rate, and a commit to a stopped tile that stays pending
-       until the tile's clock returns.
+       until the tile's clock returns. ``SLIP_COUNT`` is kept through both changes.
    * - ``align``
      - Lock rising late, phases 10 to 15 taken as no lock, a phase slip while locked, lock low while aligned, gaps
-       in traffic, and a new phase in every word.
+       in traffic, and a new phase in every word. ``SLIP_COUNT`` after each kind of word that is not a slip, after
+       slips back to back and with gaps, and in a read that meets a slip.
    * - ``noiseless``
      - The largest taps of the supported range (h0 22, h1 13, h2 6, nl of plus and minus 2) without noise. Every
        decided symbol must also equal the symbol sent.
@@ -161,8 +168,8 @@ RW field in four passes and reads all of them after each pass: all ones in risin
 distinct values (``0x25`` times the field's place) in falling order, its complement in rising order, and all
 zeros. A write that lands on a second register shows in one of the two pattern passes, whichever order puts the
 second register first. It then writes all ones to the read-only registers, ``COMMIT`` with bit 0 clear and the
-unlisted addresses, and reads them all again. The 314 reads of these passes do not wait, so that every frame
-takes two ring cycles.
+unlisted addresses, and reads them all again. The 316 reads of these passes do not wait, so that every frame
+takes two ring cycles. At the top the unlisted addresses include 0x06, next to ``SLIP_COUNT``.
 
 Rate changes in traffic
 -----------------------
@@ -625,104 +632,88 @@ Weak points of the tile bench:
   on one core edge. Where they resolve a cycle apart, which a zero-delay simulation never shows, it is untested.
 - The bench does not test the ring node's routing of frames between nodes, which the top's bench covers.
 
-Release 1.2
------------
+Slip counter
+------------
 
-Release 1.2 adds the phase-slip counter (``plan.rst``, Phase-slip counter) as patches to a copy of the sources, so
-its checks run on ``build/eco1/src/``, which ``make eco1-sources`` writes from release 1.1's files and
-``eco/eco1/*.patch``. The model patch adds ``SlipCounter`` to ``mlse_model.py``, which takes one core cycle at a
-time as the gearbox meets it, and ``--eco1`` to ``gen_cases.py``. Release 1.1's runs, model and tests stay as they
-were, and the patched generator still writes release 1.1's runs byte for byte without ``--eco1``. You run the
-checks of the release with::
+The top counts phase slips of the upstream alignment in ``SLIP_COUNT`` (``interface.rst``, Phase slips). The
+reference model holds the count in ``SlipCounter`` (``model/mlse_model.py``), which takes one core cycle at a time
+as the gearbox meets it, and the generator places reads of the count inside five of the ordinary runs. You run the
+counter's checks with the others::
 
-    make eco1-cases
-    make test-eco1-model
-    make test-eco1-units
-    make bench-eco1
-    make function-eco1 THREADS=4
+    make test-model
+    make test-units
+    make bench
 
-``make test-model`` and ``make test-units`` run the first two as well.
+Slip counter reads in the bench runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Bench runs of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ECO's design file (``designs/mlse_top_eco1.json``) lists twelve runs: seven of release 1.1 as they are, and five
-from ``tests/cases/eco1/`` that each extend the release 1.1 run of their name and take its place. An ECO run holds
-every operation and word of its release 1.1 run in the same order. The added operations draw their words and
-choices from generators of their own and leave the upstream phase as they found it, so the release 1.1 part keeps
-its words, phases and expected values. The first release 1.1 word after an addition usually takes its phase back,
-which is a slip, and the model counts it. In ``eco1/core_reset`` the added core reset opens a segment before the
-last drain, so that drain names segment 2 in place of 1.
+The operations around the count draw their words and choices from generators of their own (``slip_checks`` in
+``model/gen_cases.py``) and leave the upstream phase as they found it. The rest of each run therefore keeps its
+words, phases and expected values whatever the slip checks hold. The first word after a group of slip checks usually
+takes its phase back, which is a slip, and the model counts it. In ``core_reset`` the second core reset opens a
+segment before the last drain, so that drain names segment 2.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - run
-     - what it adds to the release 1.1 run
-   * - ``eco1/align``
-     - A read of the seven slips of the release 1.1 part (the slip while locked and the six new phases, not the
-       first alignment). Then idle cycles after locked words, some with lock high and another phase at the pins,
-       unlocked words with other phases, and phases 10 to 15, with a read after each group that finds the count
-       unchanged. Then eight slips back to back and three with gaps, a read that meets a slip, and a last read of 19.
-   * - ``eco1/core_reset``
-     - Nine slips before the release 1.1 core reset, whose read returns 9, and reads of 0 during that reset, after
-       its release and after the reload, where the first alignment is no slip. Then five slips, and a second core
-       reset in traffic, held for 44 core cycles (53 ns). ``SLIP_COUNT`` is read in the first ring cycle after it
-       ends (0), ``STATUS`` is polled until ``core_in_reset`` is 0, the count is read again (0), and after a commit,
-       an alignment and three slips it reads 3.
-   * - ``eco1/half_rate``
-     - Reads after the first alignment (0) and after the release 1.1 slip (1), then idle cycles after locked
+     - reads of ``SLIP_COUNT``
+   * - ``align``
+     - A read of the seven slips so far (the slip while locked and the six new phases, not the first alignment).
+       Then idle cycles after locked words, some with lock high and another phase at the pins, unlocked words with
+       other phases, and phases 10 to 15, with a read after each group that finds the count unchanged. Then eight
+       slips back to back and three with gaps, a read that meets a slip, and a last read of 19.
+   * - ``core_reset``
+     - Nine slips before the first core reset, whose read returns 9, and reads of 0 during that reset, after its
+       release and after the reload, where the first alignment is no slip. Then five slips, and a second core reset
+       in traffic, held for 44 core cycles (53 ns). ``SLIP_COUNT`` is read in the first ring cycle after it ends
+       (0), ``STATUS`` is polled until ``core_in_reset`` is 0, the count is read again (0), and after a commit, an
+       alignment and three slips it reads 3.
+   * - ``half_rate``
+     - Reads after the first alignment (0) and after the slip of seven bits (1), then idle cycles after locked
        half-rate words with lock high at the pins and phases 10 to 15 (still 1), six slips back to back (7) and
        three with gaps (10), all at half rate.
-   * - ``eco1/rate_change``
+   * - ``rate_change``
      - Four slips at full rate (4), then the change to half rate, after which the count is kept and the first
-       alignment is no slip (5, the fifth being the release 1.1 word that takes its phase back). Three slips at half
-       rate (8), and the count kept through the change back to full rate (9).
-   * - ``eco1/ring_reset``
-     - Slips before and during the release 1.1 ring reset, read as 7 after its first accesses. Then a second ring
-       reset in traffic with slips before and during it, whose last slip's word enters 66 core cycles before the
-       release, and ``SLIP_COUNT`` read in the first ring cycle after the reset ends, which must return the whole
-       count (12).
+       alignment is no slip (5, the fifth being the run's next word, which takes its phase back). Three slips at
+       half rate (8), and the count kept through the change back to full rate (9).
+   * - ``ring_reset``
+     - Slips before and during the first ring reset, read as 7 after its first accesses. Then a second ring reset in
+       traffic with slips before and during it, whose last slip's word enters 66 core cycles before the release,
+       and ``SLIP_COUNT`` read in the first ring cycle after the reset ends, which must return the whole count (12).
 
 The 26 reads of ``SLIP_COUNT`` are placed where their value is certain, but for one. The generator keeps the
 fewest core cycles that the bench can have taken since each slip (idle and word cycles, and nine ring cycles for a
 waited ring operation). A slip is seen by every read that starts 66 core cycles after its word: the word reaches
 the gearbox within the latency limit of ``WINDOW + 14`` cycles, the Gray register takes it one cycle later, the
 read returns it three ring cycles (25 core cycles) after that, and two cycles are margin. The generator adds idle
-cycles before a read until every slip has settled. The one exception, in ``eco1/align``, comes 24 idle cycles after
-a slip and is checked under the mask ``0xFFFE``, the bits that 18 and 19 share.
+cycles before a read until every slip has settled. The one exception, in ``align``, comes 24 idle cycles after a
+slip and is checked under the mask ``0xFFFE``, the bits that 18 and 19 share.
 
-The seven release 1.1 runs stay valid. ``ring_access`` reads the top's address 0x05 as unlisted and expects 0, and
-writes ones to it. In release 1.2 that is ``SLIP_COUNT``, which is read-only and 0 without traffic.
+``ring_access`` reads ``SLIP_COUNT`` as a read-only register of the top's map, 0 without traffic, and writes ones
+to it. The half-rate power window is the first burst of ``half_rate``, which ends before the run's first read of
+the count, so the slip checks leave that window as it was.
 
-In the sign-off bench the twelve runs took 9.5 s of simulation together, against the budget of 40. The ECO's runs
-took 0.40 s (``align``), 0.72 s (``core_reset``), 0.58 s (``half_rate``), 0.58 s (``rate_change``) and 0.79 s
-(``ring_reset``). Note that sign-off names each run's log without the folder, so ``run.test=align.log`` is that of
-``eco1/align``.
-
-Model tests of release 1.2
+Model tests of the counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/model/test_eco1.py`` imports the patched model from ``build/eco1/src/model/`` under its own module names,
-so that release 1.1's tests keep theirs. Every test that needs the copy fails when it is missing. It runs in about
-26 seconds and checks that:
+``tests/model/test_slip_counter.py`` runs with the other model tests in ``make test-model``. It checks that:
 
-- the copy is ``model/`` with ``eco/eco1/model.patch`` applied,
-- the committed ECO runs are what the patched generator writes, and release 1.1's twelve runs are unchanged
-  without ``--eco1``,
-- every ECO run holds its release 1.1 run's operations and words in order, and the design file lists at most twelve
-  runs, each within the format's limits,
-- the reads that follow the added core reset and ring reset are those of the review's rows C2 and C5,
-- ``SLIP_COUNT`` in the generator's map matches the release 1.2 table of ``interface.rst``,
+- the reads that follow the second core reset and the second ring reset are those of the review's rows C2 and
+  C5,
+- each of the five runs above reads the count,
 - short sequences of core cycles count a slip off the prediction at both rates and no slip for the first alignment,
   phases 10 to 15, unlocked words, idle cycles after a locked word, the first alignment after a rate change or a
   core reset, or a word in the cycle that a rate change or core reset clears, and that the count wraps from
   0xFFFF to 0 after 65,539 slips.
 
-To see it fail, a scratch copy of the patched model counted a slip in every idle cycle whose held lock and phase
-differ from the prediction. The test, pointed at that copy, failed twice: ``eco1/align/ops.hex`` differed from the
-committed file, and the idle-cycle rule failed. The copy was not committed.
+``tests/model/test_cases.py`` holds the committed runs to the generator and compares ``SLIP_COUNT`` in the
+generator's map with the top's table in ``interface.rst``, as it does every other register. To see the tests fail,
+a scratch copy of the model counted a slip in every idle cycle whose held lock and phase differ from the
+prediction. ``tests/model`` then failed twice, once because ``half_rate/ops.hex``, the first run in the generator's
+order that reads the count, differed from the committed file, and once on the idle-cycle rule. The copy was not
+committed.
 
 Slip counter checks
 ~~~~~~~~~~~~~~~~~~~
@@ -735,25 +726,37 @@ first core reset on and while ``scan_en`` is 0, that:
 - ``gray`` changes in at most one bit from one edge to the next. The edge that samples the core reset and the edge
   after it are left out, because the clear may change several bits at once.
 
-The sign-off bench may not reach inside the design (its ``bench/inside`` check failed on the bind), so the bind
-stands apart in ``tb/eco1/mlse_top_slip_bind.sv``, and the design file's bench list leaves both files out.
-``make bench-eco1`` builds the ECO's bench with the bind and runs its twelve runs in Verilator and in the
-simulator, and all 24 passed (about a minute and a half). The unit bench below compiles it too. The mutant check
-of sign-off builds a flattened copy of the design, in which no instance of the counter is left to bind to in any
-case. On a scratch copy of the counter that counted up by two, the unit bench's Verilator run stopped at the first
-slip with ``count 2 after 1 slips since the core reset``, and the simulator reported that error and ``Gray register
-went from 0000 to 0003 in one core cycle``.
+The bind stands apart in ``tb/eco1/mlse_top_slip_bind.sv``, and the bench's file list ``tb/mlse_top_tb.f`` names
+both files, so every run of ``make bench`` has the checks bound, in Verilator and in the four-state simulator.
+The sign-off bench refuses a bind into the design (its ``bench/inside`` check failed on it), so the design file's
+bench list holds ``tb/mlse_top_tb.sv`` alone, and the sign-off bench, its coverage and its mutants run without the
+checks. The mutant check builds a flattened copy of the design, in which no instance of the counter is left to
+bind to in any case. The unit bench below compiles the checks too. On a scratch copy of the counter that counted
+up by two, the unit bench's Verilator run stopped at the first slip with ``count 2 after 1 slips since the core
+reset``, and the simulator reported that error and ``Gray register went from 0000 to 0003 in one core cycle``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make bench``, commit ``44a5415``
+     - 24 of 24 (twelve runs in each simulator), 2 minutes 16 seconds in all
+   * - sign-off ``--only lock,design,bench``, commit ``44a5415`` (``fold_function``)
+     - lock 3 of 3, design 14 of 14 and bench 17 of 17 items (the twelve runs without the checks, and five items
+       on clocks and resets), ``SIGNOFF PARTIAL`` as a run limited by ``--only`` ends, 65 s for the bench
 
 Unit bench of the counter and its crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/unit/eco1/run.sh`` runs ``slip_tb.sv`` on the patched ``mlse_top_slip_counter`` and ``mlse_top_config``,
-with the checks bound, in Verilator and in the simulator, in about ten seconds. The core clock runs at 1.205 ns and
-the ring clock at 10 ns, with no edge of one on an edge of the other. Each Gray bit reaches its synchronizer 0.03 to
-1.08 ns after its flop (0.07 ns more for each bit) and the core reset reaches ``core_in_reset``'s synchronizer after
-0.4 ns, all within the one core period that the specification's budget allows. ``SLIP_COUNT`` is read in every ring cycle,
-and every read must be 0 while ``core_in_reset`` is 1, and otherwise the count before or after the last change that
-the first stage could have taken.
+``tests/unit/slip/run.sh`` runs ``slip_tb.sv`` on ``mlse_top_slip_counter`` and ``mlse_top_config`` from
+``rtl/``, with the checks bound, in Verilator and in the simulator, in about ten seconds, and ``make test-units``
+runs it with the other unit benches. The core clock runs at 1.205 ns and the ring clock at 10 ns, with no edge of
+one on an edge of the other. Each Gray bit reaches its synchronizer 0.03 to 1.08 ns after its flop (0.07 ns more
+for each bit) and the core reset reaches ``core_in_reset``'s synchronizer after 0.4 ns, all within the one core
+period that the specification's budget allows. ``SLIP_COUNT`` is read in every ring cycle, and every read must be
+0 while ``core_in_reset`` is 1, and otherwise the count before or after the last change that the first stage could
+have taken.
 
 .. list-table::
    :header-rows: 1
@@ -774,46 +777,20 @@ the first stage could have taken.
    * - a ring reset alone
      - seven slips, then a ring reset with five slips during it, and the count read in the first ring cycle after
 
-The bench reads about 12,000 times and ends with ``5 passed, 0 failed``. On a scratch copy of ``mlse_top_config``
-without the mask (``SLIP_COUNT`` read from the synchronizer alone), the reset case failed in both simulators, with 8
-and 7 reads returning the old count while ``core_in_reset`` was 1.
+The bench reads about 12,000 times and ends with ``5 passed, 0 failed`` in each simulator (11,983 reads in
+Verilator and 12,040 in the simulator at commit ``83de7e7``). On a scratch copy of ``mlse_top_config`` without the
+mask (``SLIP_COUNT`` read from the synchronizer alone), the reset case failed in both simulators, with 8 and 7
+reads returning the old count while ``core_in_reset`` was 1.
 
-Function checks of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Coverage and mutants of the counter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make function-eco1`` runs the sign-off command on ``signoff/mlse_top_eco1.toml`` with the checks that need only
-the sources, into ``build/signoff/mlse_top_eco1.function``. On the sources of commit ``51c7ac0`` it ended in
-``SIGNOFF PARTIAL`` with all five checks passed, which is the verdict of a run limited by ``--only``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-     - bar
-   * - ``design``
-     - 14 of 14 items
-     - \-
-   * - ``bench``
-     - 12 of 12 runs, 9.5 s of simulation
-     - 40 s
-   * - ``coverage``, lines
-     - 530 of 530 (100 %)
-     - 90 %
-   * - ``coverage``, branches
-     - 201 of 201 (100 %)
-     - 90 %
-   * - ``mutants``, all modules
-     - 30 of 30
-     - 26 of 30 (85 %)
-   * - ``mutants``, control logic
-     - 18 of 20, survivors 107 and 109
-     - 14 of 20 (70 %)
-
-Coverage needs no new exclusion. The one in the configuration is release 1.1's, for the lead-in sum's clamp in
-``mlse_trellis``. Two mutants of the draw fell in logic that release 1.2 adds, and ``eco1/align`` caught both.
-Three more fell in release 1.1's logic of ``mlse_top_config``, which the patch changes, and release 1.1's runs
-caught them.
+The counter's coverage and mutants were last measured when it was signed off as an engineering change on its own
+configuration, on the sources of commit ``51c7ac0``. The RTL is the same as now. The runs then held the same slip
+checks under other names, and ``ring_access`` has since gained three operations on address 0x06. Lines reached 530
+of 530 and branches 201 of 201 with the one exclusion of ``signoff/mlse_top.toml``. Mutants reached 30 of 30 over
+all modules (bar 26) and 18 of 20 in control logic (bar 14). Two mutants of that draw fell in the counter's logic,
+and ``align`` caught both.
 
 .. list-table::
    :header-rows: 1
@@ -824,30 +801,28 @@ caught them.
      - caught by
    * - 15
      - the counter's Gray register, bit 4 after the reset's multiplexer stuck at 0
-     - ``eco1/align``, whose count passes 16
+     - ``align``, whose count passes 16
    * - 101
      - the gearbox's slip term without the core reset's qualifier inverted
-     - ``eco1/align``
+     - ``align``
 
-The two survivors are in the tile, which release 1.2 does not change, and are of the kind that release 1.1's
-sign-off left (mutants 100 and 108 above). Mutant 107 holds the enable of tile 6's output stage gate at 1, so the
-output register loads zeros in every idle cycle instead of holding the zeros it loaded after the last window.
-Mutant 109 holds a delay bank's enable at 1 in the enable of one row gate of tile 5, so the row is written while
-no window needs it, and only a reader without a valid window, whose stage does not load, can see what it holds.
-Neither changes an output, so no test can catch them. The command did not try to prove it, because the design is
-too large for its proof.
+The two survivors, 107 and 109, are in the tile and of the kind that the earlier draws left (mutants 100 and 108
+above). Mutant 107 holds the enable of tile 6's output stage gate at 1, so the output register loads zeros in
+every idle cycle instead of holding the zeros it loaded after the last window. Mutant 109 holds a delay bank's
+enable at 1 in the enable of one row gate of tile 5, so the row is written while no window needs it, and only a
+reader without a valid window, whose stage does not load, can see what it holds. Neither changes an output, so no
+test can catch them. The command did not try to prove it, because the design is too large for its proof. Coverage
+and mutants have not been run again since the counter's runs took their ordinary names.
 
-Weak points of release 1.2's checks:
+Weak points of the counter's checks:
 
-- Verilator warns ALWCOMBORDER on ``slip_count`` in the patched ``mlse_top_config``, whose Gray decoder reads bits
-  of ``slip_count`` that the same block writes. The bench runs and the unit bench pass in both simulators, and
-  equivalence proves the netlist equal to the patched RTL, but the warning stands.
-- The four-state check of control outputs after reset never reads ``SLIP_COUNT``, so the new read path is seen there
-  only through every ring output. The power runs use release 1.1's workload, half-rate and idle runs, which hold no
-  slips.
-
-- The sign-off bench and its mutants run without the counter checks, which only ``make bench-eco1`` and the unit
-  bench bind. An assertion written into the counter's RTL would run in every bench run, mutants aside.
+- Verilator warns ALWCOMBORDER on ``slip_count`` in ``mlse_top_config``, whose Gray decoder reads bits of
+  ``slip_count`` that the same block writes. The bench runs and the unit bench pass in both simulators, but the
+  warning stands, and the ring's unit bench, which stops on warnings, turns that one off.
+- The four-state check of control outputs after reset never reads ``SLIP_COUNT``, so the read path is seen there
+  only through every ring output. The power runs measure windows that hold no slips.
+- The sign-off bench and its mutants run without the counter checks, which only ``make bench`` and the unit bench
+  bind. An assertion written into the counter's RTL would run in every bench run, mutants aside.
 - The bench runs count to 19 at most, so the Gray bits above bit 4 toggle only in the unit bench. A mutant that
   holds one of them at 0 would survive the bench runs.
 - The unit bench models the crossing with fixed delays and no metastability. The delays lie within the core
@@ -855,5 +830,5 @@ Weak points of release 1.2's checks:
   holds only as long as timing meets that bound.
 - A core reset shorter than 30 ns (review row C1) is outside the specification and is not driven.
 - The read in the first ring cycle after a core reset returns 0 whatever the count (review row C2). The reads that
-  follow it in ``eco1/core_reset`` and the unit bench's reads where ``core_in_reset`` leads the cleared count
-  cover the clear and the mask.
+  follow it in ``core_reset`` and the unit bench's reads where ``core_in_reset`` leads the cleared count cover the
+  clear and the mask.
