@@ -54,19 +54,26 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def flow/common/gds.py
 	klayout -zz -r flow/common/gds.py -rd design=$< -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lefs="$(TILE_LEFS)" -rd cells="$(TILE_CELL_GDS)" 2>&1 | tee $(TILE_BUILD)/6_final_gds.log
 
-# tile sign-off, the whole run
-# A whole run records its figures in runs/signoff.csv, which a release run then compares against.
+# tile sign-off, the whole run, one grade each
+# A whole run records its figures in runs/signoff.csv, which a release run then compares against. Each
+# configuration writes into a folder of its own name, which the top's run of the same grade reads as its levels.
 SIGNOFF_FLAGS ?= --record
+.PHONY: signoff-tile-1ghz
 signoff-tile: $(TILE_BUILD)/6_final.gds
 	signoff run signoff/mlse_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mlse_tile
+
+signoff-tile-1ghz: $(TILE_BUILD)/6_final.gds
+	signoff run signoff/mlse_tile_1ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mlse_tile_1ghz
 
 check-floorplan-tile: $(TILE_BUILD)/5_place.odb
 	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/5_place.def --settings flow/tile/settings.tcl
 
 check-constraints-tile: $(TILE_BUILD)/checks/func.ok $(TILE_BUILD)/checks/shift.ok
 
+# The layout is built for the 1.0 GHz grade, so the early checks judge it there.
 early-tile: $(TILE_BUILD)/5_place.odb
-	signoff run signoff/mlse_tile.toml -j $(THREADS) --early $(TILE_BUILD)/5_place.def --out build/signoff/mlse_tile.early
+	signoff run signoff/mlse_tile_1ghz.toml -j $(THREADS) --early $(TILE_BUILD)/5_place.def \
+	    --out build/signoff/mlse_tile_1ghz.early
 
 equivalence-tile: $(TILE_BUILD)/equivalence/pass
 
@@ -108,11 +115,15 @@ bench:
 	scripts/run_bench.sh
 
 # Each sign-off run gets its own folder, because a run empties the folder it writes.
+# The bench, coverage and mutants do not depend on the grade, so each level runs them once, and the 1.0 GHz
+# configurations are held to the lock alone.
 function-top:
 	signoff run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/mlse_top.function
+	signoff run signoff/mlse_top_1ghz.toml --only lock,design -j $(THREADS) --out build/signoff/mlse_top_1ghz.function
 
 function-tile:
 	signoff run signoff/mlse_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/mlse_tile.function
+	signoff run signoff/mlse_tile_1ghz.toml --only lock,design -j $(THREADS) --out build/signoff/mlse_tile_1ghz.function
 
 signoff-early: early-tile ci-top-early
 
@@ -132,12 +143,14 @@ ci-flow:
 	$(MAKE) --no-print-directory ci-top-early
 
 # release runs
-# After make signoff, the tile and release 1.2's top run again under the release bars, into folders of their own,
-# so that the recorded runs stay for the top's levels check.
+# After make signoff, all four configurations run again under the release bars, into folders of their own, so
+# that the recorded runs stay for the tops' levels checks. The tops run last and alone.
 .PHONY: release
 release:
+	signoff run signoff/mlse_tile_1ghz.toml -j $(THREADS) --release --out build/signoff/mlse_tile_1ghz.release
 	signoff run signoff/mlse_tile.toml -j $(THREADS) --release --out build/signoff/mlse_tile.release
-	signoff run signoff/mlse_top_eco1.toml -j $(THREADS) --release --out build/signoff/mlse_top_eco1.release
+	signoff run signoff/mlse_top_1ghz.toml -j $(THREADS) --release --out build/signoff/mlse_top_1ghz.release
+	signoff run signoff/mlse_top.toml -j $(THREADS) --release --out build/signoff/mlse_top.release
 
 # further draws of the DRC windows
 # Sign-off's deck runs on a random sample of windows at each level. Each further seed draws other windows, into a
@@ -152,21 +165,36 @@ drc-draw-%:
 	    --out build/signoff/$(word 1,$(subst -, ,$*)).drc_seed$(word 2,$(subst -, ,$*))
 
 # the whole sign-off
-# Both levels from the sources to GDS, the sign-off command on each, the tile first because the top's levels
-# check reads the tile's report, then the project's own checks of what the command does not judge. The top is
-# release 1.2's: release 1.1's routed top with the ECO on it. Its flow needs only the tile's views, so it runs
-# beside the tile's sign-off. The top's sign-off reached 31.7 GiB (run top_016) and runs with nothing beside it.
-.PHONY: signoff signoff-top
+# Both levels from the sources to GDS, built once for the 1.0 GHz grade, and the sign-off command on each at both
+# grades, the tile first because each top's levels check reads the tile's report of its grade. The top's flow needs
+# only the tile's views, so it runs beside the tile's first sign-off. A top's sign-off reached 33 GiB (run
+# top_016), so each runs with nothing beside it. Then the project's own checks of what the command does not judge,
+# the layout checks once and the rest at each grade.
+.PHONY: signoff signoff-top signoff-top-1ghz layout-top
+SIGNOFF_MEMORY = python3 scripts/peak_memory.py --log build/signoff/$(1).memory --
 signoff-top: build/mlse_top/6_final.gds signoff/mlse_top.bumps.toml
-	signoff run signoff/mlse_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/mlse_top
+	mkdir -p build/signoff
+	$(call SIGNOFF_MEMORY,mlse_top) signoff run signoff/mlse_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/mlse_top
+
+signoff-top-1ghz: build/mlse_top/6_final.gds signoff/mlse_top.bumps.toml
+	mkdir -p build/signoff
+	$(call SIGNOFF_MEMORY,mlse_top_1ghz) signoff run signoff/mlse_top_1ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/mlse_top_1ghz
+
+layout-top:
+	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory check-drc-top
 
 signoff:
 	$(MAKE) --no-print-directory views-tile gds-tile
-	$(MAKE) --no-print-directory -j2 signoff-tile gds-eco1 TOP_THREADS=6 ECO1_THREADS=6
-	$(MAKE) --no-print-directory check-drc-eco1
-	$(MAKE) --no-print-directory signoff-eco1
-	$(MAKE) --no-print-directory check-targets-eco1
+	$(MAKE) --no-print-directory -j2 signoff-tile-1ghz layout-top TOP_THREADS=6
+	$(MAKE) --no-print-directory signoff-tile
+	$(MAKE) --no-print-directory signoff-top-1ghz
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory check-targets GRADE=1ghz
+	$(MAKE) --no-print-directory check-targets GRADE=830mhz
 	$(MAKE) --no-print-directory check-crossing-ends-tile CROSSING_NETLIST=$(TILE_BUILD)/6_final.v
-	$(MAKE) --no-print-directory check-unknown-eco1
+	scripts/check_unknown_outputs.sh
 	scripts/scan_shift.sh mlse_tile
-	$(MAKE) --no-print-directory scan-shift-eco1
+	scripts/scan_shift.sh mlse_top

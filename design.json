@@ -92,6 +92,7 @@
   "flow": {
     "config": "flow/top.mk",
     "sdc": [
+      "constraints/grade_830mhz.sdc",
       "constraints/mlse_top.func.sdc"
     ]
   },

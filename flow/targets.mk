@@ -1,14 +1,28 @@
 # Targets that the sign-off command does not measure
 
-TARGETS_BUILD := build/targets
 TARGETS_THREADS := 3
+
+# grade of the checks
+# The checks of the layout alone (utilization, Vt, clock gating) give the same figures at both grades. Latency,
+# power, drop and flat timing come from bench activity at the grade's period and from its sign-off runs, so each
+# grade's checks run into build/targets/GRADE.
+GRADE ?= 1ghz
+GRADE_PERIOD_NS_1ghz := 1.000
+GRADE_PERIOD_NS_830mhz := 1.205
+GRADE_PERIOD_NS := $(GRADE_PERIOD_NS_$(GRADE))
+GRADE_SUFFIX := $(if $(filter 830mhz,$(GRADE)),,_$(GRADE))
+TARGETS_BUILD := build/targets/$(GRADE)
+
+# The 1.0 GHz grade caps full load at 1.25 times release 1.2's 255.1 mW; at 830 MHz it is reported alone.
+FULL_LOAD_MAX_MW_1ghz := 318.9
+FULL_LOAD_MAX_MW := $(FULL_LOAD_MAX_MW_$(GRADE))
 
 # Each check reads the routed views and the sign-off runs by default. Point these at other data to try a check
 # on an earlier stage, for example TARGET_TILE_DEF=build/mlse_tile/5_place.def.
 TARGET_TILE_DEF ?= $(TILE_BUILD)/6_final.def
 TARGET_TOP_DEF ?= $(TOP_BUILD)/6_final.def
-TARGET_TILE_SIGNOFF ?= build/signoff/mlse_tile
-TARGET_TOP_SIGNOFF ?= build/signoff/mlse_top
+TARGET_TILE_SIGNOFF ?= build/signoff/mlse_tile$(GRADE_SUFFIX)
+TARGET_TOP_SIGNOFF ?= build/signoff/mlse_top$(GRADE_SUFFIX)
 
 .PHONY: check-utilization check-vt check-clock-gating check-latency power-states check-power-states
 .PHONY: check-ir-drop check-flat-timing check-targets test-targets
@@ -32,7 +46,7 @@ $(LATENCY_LOG): $(TOP_RTL) tb/mlse_top_tb.f tb/mlse_top_tb.sv $(wildcard tb/eco1
 	mkdir -p $(LATENCY_BUILD)
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -f tb/mlse_top_tb.f --top-module mlse_top_tb \
 	    -Mdir $(LATENCY_BUILD)/verilator -j $(TARGETS_THREADS) > $(LATENCY_BUILD)/verilator.log 2>&1
-	$(LATENCY_BUILD)/verilator/Vmlse_top_tb +test=workload +period_ns=1.205 > $@ 2>&1
+	$(LATENCY_BUILD)/verilator/Vmlse_top_tb +test=workload +period_ns=$(GRADE_PERIOD_NS) > $@ 2>&1
 
 check-latency: $(LATENCY_LOG)
 	python3 scripts/check_latency.py $(LATENCY_LOG)
@@ -45,8 +59,8 @@ POWER_INPUTS := $(TARGET_TILE_SIGNOFF)/layout/final.v $(TARGET_TOP_SIGNOFF)/layo
     $(TARGET_TILE_SIGNOFF)/parasitics/TT.spef $(TARGET_TOP_SIGNOFF)/parasitics/TT.spef
 
 $(POWER_LOGS) &: $(POWER_INPUTS) scripts/power_states.py scripts/power_states.sv scripts/power_states.tcl \
-    tb/mlse_top_tb.sv $(TOP_RTL) $(TOP_FUNC_SDC)
-	python3 scripts/power_states.py --out $(POWER_BUILD) --timer "$(ROUTER)" --jobs $(TARGETS_THREADS) \
+    tb/mlse_top_tb.sv $(TOP_RTL) $(TOP_FUNC_SDC) constraints/grade_$(GRADE).sdc
+	python3 scripts/power_states.py --grade $(GRADE) --out $(POWER_BUILD) --timer "$(ROUTER)" --jobs $(TARGETS_THREADS) \
 	    --tile-netlist $(word 1,$(POWER_INPUTS)) --top-netlist $(word 2,$(POWER_INPUTS)) \
 	    --tile-spef $(word 3,$(POWER_INPUTS)) --top-spef $(word 4,$(POWER_INPUTS))
 
@@ -54,7 +68,8 @@ power-states: $(POWER_LOGS)
 
 check-power-states: $(POWER_LOGS)
 	python3 scripts/check_power_states.py --full $(POWER_BUILD)/workload.power.log \
-	    --half $(POWER_BUILD)/half_rate.power.log --idle $(POWER_BUILD)/idle_ring.power.log
+	    --half $(POWER_BUILD)/half_rate.power.log --idle $(POWER_BUILD)/idle_ring.power.log \
+	    $(if $(FULL_LOAD_MAX_MW),--full-max-mw $(FULL_LOAD_MAX_MW))
 
 # The sign-off drops come at the mean power of each level's workload run, and are scaled to full load.
 check-ir-drop: $(POWER_LOGS)
@@ -63,7 +78,7 @@ check-ir-drop: $(POWER_LOGS)
 
 # flat timing of both levels' final netlists and parasitics, one session a mode and corner
 check-flat-timing:
-	python3 scripts/check_flat_timing.py --tile-out $(TARGET_TILE_SIGNOFF) --top-out $(TARGET_TOP_SIGNOFF) \
+	python3 scripts/check_flat_timing.py --grade $(GRADE) --tile-out $(TARGET_TILE_SIGNOFF) --top-out $(TARGET_TOP_SIGNOFF) \
 	    --timer "$(ROUTER)" --jobs $(TARGETS_THREADS) --out $(TARGETS_BUILD)/flat_timing
 
 # every target, each run to its end, so that one miss does not hide the others
@@ -98,7 +113,7 @@ BREAKDOWN_LOG := $(BREAKDOWN_ACTIVITY)/workload.power.log
 
 $(BREAKDOWN_LOG): $(POWER_INPUTS) scripts/power_states.py scripts/power_states.sv scripts/power_states.tcl \
     tb/mlse_top_tb.sv $(TOP_RTL) $(TOP_FUNC_SDC)
-	python3 scripts/power_states.py --states workload --out $(BREAKDOWN_ACTIVITY) --timer "$(ROUTER)" \
+	python3 scripts/power_states.py --grade $(GRADE) --states workload --out $(BREAKDOWN_ACTIVITY) --timer "$(ROUTER)" \
 	    --jobs $(TARGETS_THREADS) --tile-netlist $(word 1,$(POWER_INPUTS)) --top-netlist $(word 2,$(POWER_INPUTS)) \
 	    --tile-spef $(word 3,$(POWER_INPUTS)) --top-spef $(word 4,$(POWER_INPUTS))
 

@@ -78,5 +78,5 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TILE_GDS) flow/top/gds.py
 	    -rd lefs="$(TILE_LEF)" -rd gds="$(TILE_GDS)" -rd platform=$(PLATFORM_DIR) 2>&1 | tee $(TOP_BUILD)/6_gds.log
 
 ci-top-early: $(TOP_BUILD)/1_synth.v
-	signoff run signoff/mlse_top.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/1_synth.v \
-	    --out build/signoff/mlse_top.ci-early
+	signoff run signoff/mlse_top_1ghz.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/1_synth.v \
+	    --out build/signoff/mlse_top_1ghz.ci-early

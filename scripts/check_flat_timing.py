@@ -29,7 +29,7 @@ def run_session(arguments, mode, corner, netlists, spefs):
         "FLAT_TOP_NETLIST": netlists[1],
         "FLAT_TILE_SPEF": spefs[0] if spefs else "",
         "FLAT_TOP_SPEF": spefs[1] if spefs else "",
-        "FLAT_SDC": sdc_path(arguments, mode),
+        "FLAT_SDC": sdc_list(arguments, mode),
         "FLAT_CROSSINGS": os.path.normpath(os.path.join(arguments.constraints, "mlse_tile.crossings.tcl")),
         "FLAT_CAPTURE_LIST": capture_list(arguments, corner),
     })
@@ -64,6 +64,14 @@ def run_session(arguments, mode, corner, netlists, spefs):
 
 def sdc_path(arguments, mode):
     return os.path.normpath(os.path.join(arguments.constraints, "mlse_top.%s.sdc" % mode))
+
+
+def sdc_list(arguments, mode):
+    """The mode's constraints, behind the grade's file where the mode reads the period."""
+    files = [sdc_path(arguments, mode)]
+    if mode == "func":
+        files.insert(0, os.path.normpath(os.path.join(arguments.constraints, "grade_%s.sdc" % arguments.grade)))
+    return " ".join(files)
 
 
 def capture_list(arguments, corner):
@@ -123,6 +131,8 @@ def main():
     parser.add_argument("--top-spef", help="one SPEF for every corner; default: TOP_OUT/parasitics/CORNER.spef")
     parser.add_argument("--constraints", default="constraints",
                         help="the folder of the top's mode constraints and the tile's crossing list")
+    parser.add_argument("--grade", choices=["830mhz", "1ghz"], default="1ghz",
+                        help="the speed grade, whose constraints file the functional mode reads first")
     parser.add_argument("--no-parasitics", action="store_true", help="time with ideal wires; never a pass")
     parser.add_argument("--modes", nargs="*", default=list(MODES))
     parser.add_argument("--corners", nargs="*", default=list(CORNERS))
@@ -135,6 +145,7 @@ def main():
     netlists = [arguments.tile_netlist or os.path.join(arguments.tile_out, "layout", "final.v"),
                 arguments.top_netlist or os.path.join(arguments.top_out, "layout", "final.v")]
     print("check_flat_timing: tile %s, top %s" % tuple(netlists))
+    print("check_flat_timing: grade %s" % arguments.grade)
     if os.path.normpath(arguments.constraints) != "constraints":
         print("check_flat_timing: constraints from %s" % arguments.constraints)
     missing = [path for path in netlists if not os.path.isfile(path)]
@@ -144,7 +155,7 @@ def main():
             spefs[corner] = [arguments.tile_spef or os.path.join(arguments.tile_out, "parasitics", "%s.spef" % corner),
                              arguments.top_spef or os.path.join(arguments.top_out, "parasitics", "%s.spef" % corner)]
             missing += [path for path in spefs[corner] if not os.path.isfile(path)]
-    missing += [path for path in [sdc_path(arguments, mode) for mode in arguments.modes]
+    missing += [path for path in [name for mode in arguments.modes for name in sdc_list(arguments, mode).split()]
                 + [os.path.join(arguments.constraints, "mlse_tile.crossings.tcl")] if not os.path.isfile(path)]
     if missing:
         for path in missing:

@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--full", required=True, help="power log of the workload run")
     parser.add_argument("--half", required=True, help="power log of the half-rate run")
     parser.add_argument("--idle", required=True, help="power log of the idle run with the ring alive")
+    parser.add_argument("--full-max-mw", type=float, help="the most that full load may take, where a grade sets it")
     arguments = parser.parse_args()
 
     print("check_power_states: full %s, half %s, idle %s" % (arguments.full, arguments.half, arguments.idle))
@@ -99,6 +100,11 @@ def main():
                                                                100 * limit))
         misses += 0 if passed else 1
         print("FIGURE %s_power_pct %.2f" % (name, 100 * share))
+    if arguments.full_max_mw is not None:
+        passed = 1000 * full <= arguments.full_max_mw
+        print("%s  full load takes %.2f mW, %.1f mW at most" % ("pass" if passed else "MISS", 1000 * full,
+                                                              arguments.full_max_mw))
+        misses += 0 if passed else 1
     print("FIGURE full_power_mw %.3f" % (1000 * full))
     print("check_power_states: %s" % ("pass" if misses == 0 else "%d misses" % misses))
     sys.exit(1 if misses else 0)

@@ -16,7 +16,7 @@ STATES = {
     "idle_ring": "ring",
 }
 FULL_LOAD_STATE = "workload"
-PERIOD_NS = 1.205
+GRADE_PERIODS_NS = {"830mhz": 1.205, "1ghz": 1.000}
 TILE_COUNT = 8
 # Two tiles run as netlists, and each stands for its group: tile 0 for tiles 0 to 3, which run at both
 # rates, and tile 7 for tiles 4 to 7, which stop at half rate.
@@ -139,7 +139,7 @@ def simulate(arguments, file_list, state):
     if os.path.exists(dump):
         os.remove(dump)
     command = ["tools/bench_sim.sh", file_list, "mlse_top_tb", str(arguments.seed), os.path.join(arguments.out, "cache"),
-               "+test=%s" % state, "+period_ns=%s" % PERIOD_NS, "+dump=%s" % dump, "+window=%s" % STATES[state]]
+               "+test=%s" % state, "+period_ns=%s" % GRADE_PERIODS_NS[arguments.grade], "+dump=%s" % dump, "+window=%s" % STATES[state]]
     say("%s: simulating" % state)
     with open(log, "w") as stream:
         status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=arguments.timeout).returncode
@@ -237,6 +237,10 @@ def rework_dump(raw, final):
                                                           " ".join(sorted(tile for tile in replaced if tile in blocks))))
 
 
+def grade_sdc(arguments):
+    return os.path.normpath(os.path.join(arguments.sources, "constraints", "grade_%s.sdc" % arguments.grade))
+
+
 def power_session(arguments, state, level, window):
     """One power report, of the block or of one tile alone, from the state's dump."""
     suffix = "" if level == "block" else "." + level
@@ -250,6 +254,7 @@ def power_session(arguments, state, level, window):
         "POWER_TOP_NETLIST": arguments.top_netlist,
         "POWER_TILE_SPEF": arguments.tile_spef or "",
         "POWER_TOP_SPEF": arguments.top_spef or "",
+        "POWER_GRADE_SDC": grade_sdc(arguments),
         "POWER_TOP_SDC": os.path.normpath(os.path.join(arguments.sources, "constraints", "mlse_top.func.sdc")),
         "POWER_TILE_SDC": os.path.normpath(os.path.join(arguments.sources, "constraints", "mlse_tile.func.sdc")),
     })
@@ -287,6 +292,8 @@ def main():
     parser.add_argument("--tile-spef", default="build/signoff/mlse_tile/parasitics/TT.spef")
     parser.add_argument("--top-spef", default="build/signoff/mlse_top/parasitics/TT.spef")
     parser.add_argument("--sources", default=".", help="the folder that holds rtl/ and constraints/")
+    parser.add_argument("--grade", choices=sorted(GRADE_PERIODS_NS), default="1ghz",
+                        help="the speed grade: its core period drives the bench, its constraints file the timing")
     parser.add_argument("--no-parasitics", action="store_true", help="leave wire loads out; the check then fails")
     parser.add_argument("--states", nargs="*", default=list(STATES))
     parser.add_argument("--timer", default="openroad", help="the command that runs the power script")
@@ -302,7 +309,8 @@ def main():
         arguments.tile_spef = arguments.top_spef = None
     constraints = os.path.join(arguments.sources, "constraints")
     inputs = [arguments.tile_netlist, arguments.top_netlist, "tb/mlse_top_tb.sv",
-              os.path.join(constraints, "mlse_top.func.sdc"), os.path.join(constraints, "mlse_tile.func.sdc"),
+              grade_sdc(arguments), os.path.join(constraints, "mlse_top.func.sdc"),
+              os.path.join(constraints, "mlse_tile.func.sdc"),
               "tools/bench_sim.sh"]
     inputs += [path for path in (arguments.tile_spef, arguments.top_spef) if path]
     missing = [path for path in inputs if not os.path.isfile(path)]
@@ -312,8 +320,9 @@ def main():
     if unknown:
         fail("cannot run: unknown state %s" % ", ".join(unknown))
     os.makedirs(arguments.out, exist_ok=True)
-    say("tile %s, top %s, parasitics %s" % (arguments.tile_netlist, arguments.top_netlist,
-                                            "none" if arguments.no_parasitics else "typical"))
+    say("tile %s, top %s, parasitics %s, grade %s at %.3f ns" % (
+        arguments.tile_netlist, arguments.top_netlist, "none" if arguments.no_parasitics else "typical",
+        arguments.grade, GRADE_PERIODS_NS[arguments.grade]))
     if os.path.normpath(arguments.sources) != ".":
         say("tile RTL and constraints from %s" % arguments.sources)
 

@@ -58,6 +58,7 @@ if {$::env(POWER_TILE_SPEF) ne ""} {
 }
 
 # apply the functional constraints with the clock tree built
+source $::env(POWER_GRADE_SDC)
 source $sdc
 set_propagated_clock [all_clocks]
 

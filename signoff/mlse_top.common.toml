@@ -64,6 +64,12 @@ reason = "asynchronous reset pins, each into a two-flop synchronizer in u_reset"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_slip_counter.gray"]
+modes = ["func"]
+reason = "the slip count's Gray code, one bit a slip, into u_config.u_slip_sync on every bit; a read returns 0 while core_in_reset is 1, because a core reset can clear several bits at once"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_config.commit_toggle", "u_reset.ring_stage2_n"]
 modes = ["func"]
 reason = "ring side to core side: the commit toggle into u_config.u_core_sync, and the released ring reset into u_config.u_core_sync and u_reset.u_ring_core_sync"

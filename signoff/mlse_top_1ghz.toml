@@ -17,3 +17,8 @@ input_ns = [0.0, 0.40]
 name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[8]"]
 modes = ["func"]
 output_ns = [0.0, 0.50]
+
+# full load at TT: at most 1.25 times release 1.2's 255.1 mW, the power on which the top's 1.7% drop share rests
+[[goal]]
+figure = "power_mw"
+max = 318.9
