@@ -4,17 +4,18 @@ HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES := func shift
+HANDOFF_GRADES := 1ghz 830mhz
+# The functional constraints come once for each grade, named with it, and the shift constraints once.
+HANDOFF_SDC := $(HANDOFF_GRADES:%=func_%) shift
 HANDOFF_TILE := $(HANDOFF)/mlse_tile
 HANDOFF_TOP := $(HANDOFF)/mlse_top
 
-# the top's build whose views are handed over: release 1.2's ECO, or release 1.1's with HANDOFF_TOP_BUILD=$(TOP_BUILD)
 HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
 
 # views of each level
-HANDOFF_TILE_VIEWS := $(foreach type,gds lef v $(HANDOFF_MODES:%=%.sdc),$(HANDOFF_TILE)/mlse_tile.$(type)) \
+HANDOFF_TILE_VIEWS := $(foreach type,gds lef v $(HANDOFF_SDC:%=%.sdc),$(HANDOFF_TILE)/mlse_tile.$(type)) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/mlse_tile_$(corner).lib $(HANDOFF_TILE)/mlse_tile_$(corner).spef)
-HANDOFF_TOP_VIEWS := $(foreach type,gds lef v $(HANDOFF_MODES:%=%.sdc),$(HANDOFF_TOP)/mlse_top.$(type)) \
+HANDOFF_TOP_VIEWS := $(foreach type,gds lef v $(HANDOFF_SDC:%=%.sdc),$(HANDOFF_TOP)/mlse_top.$(type)) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mlse_top_$(corner).lib $(HANDOFF_TOP)/mlse_top_$(corner).spef)
 
 .PHONY: handoff handoff-tile handoff-top

@@ -14,9 +14,9 @@ CORNERS = {
     "TT": "typical corner",
     "FF": "fast corner",
 }
-MODES = {
-    "func": "functional mode",
-    "shift": "scan shift mode",
+GRADES = {
+    "1ghz": ("1.0 GHz grade", "mlse_{level}_1ghz"),
+    "830mhz": ("830 MHz grade", "mlse_{level}"),
 }
 
 
@@ -56,12 +56,18 @@ def views(level, builds):
                         "parasitics at the %s: %s" % (about, scope),
                         "extracted by flow/handoff/spef.tcl from %s/6_final.odb with the platform's rules, "
                         "whose single model serves every corner" % build))
-    for mode, about in MODES.items():
-        entries.append(("%s.%s.sdc" % (level, mode), "sdc", mode,
-                        "constraints of the %s as the layout was signed off with" % about,
+    short = level.split("_")[1]
+    for grade, (about, configuration) in GRADES.items():
+        entries.append(("%s.func_%s.sdc" % (level, grade), "sdc", ("func", grade),
+                        "constraints of the functional mode at the %s, as signed off by signoff/%s.toml" % (
+                            about, configuration.format(level=short)),
                         "write_sdc by flow/handoff/sdc.tcl from %s/6_final.odb after reading the committed "
-                        "constraints/%s.%s.sdc with the slow and fast parasitics, so the port delays name their "
-                        "reference register" % (build, level, mode)))
+                        "constraints/grade_%s.sdc and constraints/%s.func.sdc with the slow and fast parasitics, "
+                        "so the port delays name their reference register" % (build, grade, level)))
+    entries.append(("%s.shift.sdc" % level, "sdc", ("shift", None),
+                    "constraints of the scan shift mode, the same at both grades",
+                    "write_sdc by flow/handoff/sdc.tcl from %s/6_final.odb after reading the committed "
+                    "constraints/%s.shift.sdc with the slow and fast parasitics" % (build, level)))
     return entries
 
 
@@ -110,7 +116,9 @@ def main():
             if kind in ("liberty", "spef"):
                 entry["corner"] = scope
             if kind == "sdc":
-                entry["mode"] = scope
+                entry["mode"], grade = scope
+                if grade:
+                    entry["grade"] = grade
             entry.update({"what": about, "source": source, "bytes": os.path.getsize(path), "sha256": digest(path)})
             files.append(entry)
             print("manifest: %-28s %12d bytes  %s" % (relative, entry["bytes"], entry["sha256"][:16]))
@@ -150,14 +158,27 @@ def main():
         return 1
 
     changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
+    grades = {}
+    for grade, (about, configuration) in GRADES.items():
+        grades[grade] = {
+            "about": about,
+            "sdc": ["%s/%s.func_%s.sdc" % (level, level, grade) for level in builds] +
+                   ["%s/%s.shift.sdc" % (level, level) for level in builds],
+            "signoff": ["signoff/%s.toml" % configuration.format(level=level.split("_")[1]) for level in builds],
+            "figures": ["build/signoff/%s/report.json" % configuration.format(level=level.split("_")[1])
+                        for level in builds] + ["build/targets/%s" % grade],
+        }
     manifest = {
         "design": "mlse_top with eight mlse_tile",
+        "grades": grades,
         "written": datetime.datetime.now(datetime.timezone.utc).isoformat(timespec="seconds"),
         "commit": git("rev-parse", "HEAD").strip(),
         "clean": not changed,
         "changed": changed,
         "databases": databases,
         "files": files,
+        "same_for_both_grades": "every file but the functional constraints: the layout, netlist, parasitics, "
+                                "abstract and timing views are one set, because the layout is built once",
     }
     with open(path, "w") as stream:
         json.dump(manifest, stream, indent=2)

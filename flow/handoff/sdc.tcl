@@ -24,5 +24,10 @@ foreach name $corners {
 set ::clock_tree_built 1
 set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 read_sdc $sdc
-write_sdc $handoff/$design.$mode.sdc
-puts "handoff: $handoff/$design.$mode.sdc from $sdc"
+# The functional constraints depend on the grade, whose name the file carries.
+set name $mode
+if {$mode eq "func"} {
+    append name _$grade
+}
+write_sdc $handoff/$design.$name.sdc
+puts "handoff: $handoff/$design.$name.sdc from $grade_sdc and $sdc"
