@@ -347,3 +347,127 @@ E5 and S1 to S5 apply to the counter. A second reading, of the specification as 
      - minor
      - The plan gives 462 of 480, and the ECO's global route is checked for overflow in the spine.
      - the ECO's run record
+
+Release 2.0
+-----------
+
+Release 2.0 adds the 1.0 GHz speed grade. Its plan was reviewed before the grade was built, which gave the rows G1
+to G5, and the specification as changed for the grade was reviewed again, which gave the rows R1 to R6. These ids
+belong to this table and not to the rows of the same names above. Fixes that rest on measured figures take them
+from the trial at 1.000 ns (runs tile_009 and top_017). At this commit ``make signoff`` has not run for release 2.0,
+so the sign-off configurations and target checks named in the last column are in place but have no recorded result
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At 1.000 ns the tile's worst path, ``pair_last_out`` through the table selection, subtraction and squarer
+       into the branch metric register, falls from +128.9 ps to about -76 ps, and the lead-in slicer from +105.2 ps
+       to about -100 ps at placement. Moving logic between registers cannot recover this. The slicer is a recurrence
+       of one step per stage like the add-compare-select loop. Moving the table selection back widens the pair
+       register by about 900 flops (300 um2) against about 10 um2 of room, and moving it forward lands in the
+       add-compare-select stage, itself projected at -13 to -42 ps.
+     - serious
+     - No retiming and no RTL change. The tile closes by cell choice, sizing and placement, and a trial at
+       1.000 ns recorded the SLVT count, hold cells and area before the grade was built.
+     - Run tile_009, the trial. At placement every class of path met, the worst being the pair stage at +39.7 ps,
+       with add-compare-select at +119.3 ps, the lead-in slicer at +62.5 ps and the branch metric at +82.9 ps. The
+       routed tile gave +38.2 ps in the flow and +45.1 ps setup and +6.2 ps hold in sign-off, with SLVT on 3.6% of
+       instances and cells at 58.36% of the core with 1,093 hold buffers (R1 brings this under 58%). Also the tile's
+       1.0 GHz sign-off (``mlse_tile_1ghz``) in ``make signoff``.
+   * - G2
+     - The top's VSS drop, 1.315% at 255.1 mW, grows to 1.585% with the clock alone and to 1.644% at the 318.9 mW
+       cap, above its 1.6% share. The M8 and M9 straps cannot take more, because they are already at their widest,
+       eight pairs to a bump pitch.
+     - serious
+     - The 1.0 GHz limits share the 2.4% as 0.7% in the tile, which is projected at 0.54%, and 1.7% in the top.
+       Any strap added for the top goes where R4 places it.
+     - ``ir`` of ``mlse_tile_1ghz`` and ``mlse_top_1ghz``, and ``check-ir-drop`` in ``make check-targets
+       GRADE=1ghz`` (3% at 1.25 times full load, both levels added)
+   * - G3
+     - Folding the slip counter into the RTL adds ``rtl/top/mlse_top_slip_counter.sv``, which the locked bench file
+       list did not name. ``make bench`` and the latency check would then stop at elaboration while sign-off's own
+       bench still passed.
+     - serious
+     - The locked list names the counter, its checker and the bind.
+     - ``make bench`` (24 of 24 runs pass with the checker bound) and ``check-latency``
+   * - G4
+     - The locked files now include some that no earlier release commit holds, so an earlier release rebuilt at its
+       commit would fail sign-off's ``lock`` check.
+     - minor
+     - An earlier release is built and signed off in a clean clone of its commit, where no locked files stand beside
+       the checkout and the check does not apply.
+     - Not yet run. No earlier release was rebuilt in the work on release 2.0.
+   * - G5
+     - The top's constraints bounded the crossings with a literal 1205 ps. At 1.000 ns a Gray bit could arrive
+       1.15 ns late while the next change follows 1.0 ns after the last, so the bound no longer proves that a read
+       returns the count from before or after the last slip.
+     - minor
+     - Every figure derived from the period is set in the grade file (``constraints/grade_1ghz.sdc`` or
+       ``constraints/grade_830mhz.sdc``) as ``core_period``, ``equalizer_delay``, ``fec_delay``,
+       ``tile_port_delay`` and ``core_crossing_bound``.
+     - ``crossings`` and ``slack`` of ``mlse_top_1ghz`` and ``mlse_tile_1ghz``
+   * - R1
+     - One layout for both grades makes the specification's own 830 MHz grade depend on closing 1.0 GHz. The tile
+       stood at 57.93% of its 14,137 um2 of rows (run tile_007), 9.9 um2 below 58%, and the swaps and hold cells of
+       the faster clock could push it over, leaving the 830 MHz grade short of a target that release 1.2 meets.
+     - serious
+     - The trial measured the cost. With hold repair limited to the endpoints that miss, the delay cells fell from
+       1,093 to 436 and the 1.0 GHz tile's cells fill 57.99% of the core (run tile_009), so one layout meets 58%
+       and serves both grades. The margin, about 1.5 um2, is small and remains a weakness of the release.
+     - ``check-utilization`` in ``make check-targets``
+   * - R2
+     - The grade reached the sign-off configurations but not the project's own checks. The 830 MHz top
+       configuration, ``design.json`` and the power and flat-timing checks read the top's functional constraints
+       without a grade file and stopped on the missing ``core_period``. With one added, the bench still ran at
+       1.205 ns and ``make check-targets`` read only the 830 MHz sign-off runs, so the 1.0 GHz drop would be scaled
+       by about 264.6 / 318.9 = 0.83 and read 2.11% on VSS where it is about 2.54%, and flat timing could not
+       judge 1.0 GHz at all.
+     - serious
+     - ``power_states.py`` and ``check_flat_timing.py`` take ``--grade``, which sets the bench period (1.000 or
+       1.205 ns) and reads the grade file ahead of the functional constraints. ``make check-targets`` runs at
+       ``GRADE=1ghz`` and ``GRADE=830mhz``, each on that grade's sign-off runs and into ``build/targets/GRADE``.
+     - ``make signoff``, which runs ``make check-targets`` at both grades
+   * - R3
+     - The top's 1.7% share rests on the 318.9 mW cap (1.316% times 318.9 / 254.78 gives 1.647%, 0.053 points
+       under the share), but nothing measured the cap. If the speed cells add 8% rather than the 4% allowed, full
+       load reaches about 332 mW and the top's drop 1.71%.
+     - minor
+     - ``signoff/mlse_top_1ghz.toml`` holds a ``power_mw`` goal of at most 318.9, and ``check-power-states`` at
+       1.0 GHz is given ``--full-max-mw 318.9``.
+     - ``goals`` of ``mlse_top_1ghz``, and ``check-power-states`` in ``make check-targets GRADE=1ghz``
+   * - R4
+     - The plan put the top's worst drop point at the right end of the right leg and aimed added straps there. The
+       measured worst VSS point is a clock buffer of the input stage beside the notch's left edge, so straps at the
+       right leg would leave 1.647% there, 0.053 points under the share.
+     - minor
+     - The specification names the worst points of release 1.2's top (run top_016), VSS at (325.6, 307.8) um beside
+       the notch's left edge and VDD at (486.3, 163.4) um below the notch, and any strap added at this grade goes
+       around them.
+     - ``ir`` of ``mlse_top_1ghz``
+   * - R5
+     - The projection table gave the top only ``eq_sample`` at about +72 ps, the one path that gets budget back,
+       while register-to-register and tile boundary paths lose the full 205 ps and the ``fec_*`` paths 105 ps. For
+       the tile it took the slicer and add-compare-select figures from release 1.0's placement with ideal clocks
+       (run 002), although the signed-off tile's worst path, +128.9 ps (run tile_008), bounds every path at about
+       -76 ps.
+     - minor
+     - The trial timed every class of path at 1.000 ns on the 1.0 GHz build itself rather than re-timing the
+       earlier databases. At placement the top met with input staging at +194.0 ps, the gearbox at +96.7 ps, tile
+       inputs at +325.8 ps and output ports at +240.9 ps, and its routed sign-off gave +65.0 ps setup and +8.3 ps
+       hold.
+     - runs tile_009 and top_017
+   * - R6
+     - The interface page, from which the testbench is written, gave ``core_clk`` at 830 MHz (1.205 ns) only. A
+       bench written from it had no 1.0 GHz period, and its timing statements, such as a commit taking 3 or 4 ring
+       cycles, did not say that they hold at 1.000 ns.
+     - minor
+     - The interface page gives ``core_clk`` for each grade and states that its timing holds at both periods.
+     - ``bench`` of ``mlse_top`` and ``mlse_top_1ghz``, whose design files run the bench at 1.205 and 1.000 ns
