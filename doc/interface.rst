@@ -2,8 +2,12 @@ Anapaest-MLSE interface
 =======================
 
 This page gives everything that can be seen at the ports and through the register ring of ``mlse_top`` and
-``mlse_tile``. The arithmetic behind the outputs is in the specification (``plan.rst``). Bit 0 of a vector is its
+``mlse_tile``. The arithmetic behind the outputs is in the Anapaest-MLSE specification. Bit 0 of a vector is its
 least significant bit.
+
+The core clock's period depends on the speed grade (``core_clk`` below, and the specification, section Budgets).
+Every timing statement on this page holds at both periods, and a time given in cycles counts core cycles unless the
+ring clock is named.
 
 Top ports
 ---------
@@ -22,7 +26,7 @@ asynchronous pass a synchronizer before use.
    * - ``core_clk``
      - \-
      - in
-     - core clock, 830 MHz (1.205 ns)
+     - core clock, 830 MHz (1.205 ns) or 1.000 GHz (1.000 ns) by grade
    * - ``ring_clk``
      - \-
      - in
@@ -355,8 +359,8 @@ unambiguous.
 
 A core reset clears the count in one core cycle, which can change several Gray bits at once, so ``SLIP_COUNT`` reads 0
 from the ring cycle in which ``core_in_reset`` reads 1 until the release has passed the synchronizers. This holds
-for a core reset of at least 30 ns (``integration.rst``, Resets), which ``core_in_reset`` always shows. A ring reset
-leaves the count, and the first read after the ring reset ends returns it.
+for a core reset of at least 30 ns (Integration notes, section Resets), which ``core_in_reset`` always shows. A ring
+reset leaves the count, and the first read after the ring reset ends returns it.
 
 Register map
 ~~~~~~~~~~~~
