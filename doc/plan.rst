@@ -580,10 +580,10 @@ is ``WINDOW + 14`` core cycles at both grades, and the pipeline uses ``WINDOW + 
 The specification's 3% at 1.25 times full load is 2.4% at full load at both grades, shared between the tile and the
 top because their drops add. At 1.0 GHz the top's share is larger, because its drop grows with the clock and its grid
 cannot grow with it. Its M8 and M9 straps are 2 um wide, the widest the rules allow, eight pairs to a 50 um bump
-pitch, and its worst point lies 53 um beyond the last bump column at the right end of the right leg. The top of
-release 1.1 measured 1.32% on VSS at full load (run top_015), which would become about 1.64% at the 1.0 GHz power
-limit. The tile measured about 0.43% (run tile_007), about 0.54% at that limit, so the tile gives 0.1 point to the
-top.
+pitch. The worst points of release 1.2's top (run top_016) are on VSS at (325.6, 307.8) um, beside the notch's left
+edge, and on VDD at (486.3, 163.4) um, below the notch. The top of release 1.1 measured 1.32% on VSS at full load
+(run top_015), which would become about 1.64% at the 1.0 GHz power limit. The tile measured about 0.43% (run
+tile_007), about 0.54% at that limit, so the tile gives 0.1 point to the top.
 
 Release 1.2 draws 255.1 mW at full load at TT (run top_016). At 1.0 GHz the limit is 1.25 times that figure. The
 clock alone raises the power 1.205 times, to about 307 mW, so the cells chosen for speed may add at most about 4%.
@@ -640,8 +640,8 @@ Closing timing
    buffers. The outline does not change, and a miss of 58% would be listed as such.
 #. The top closes by repeater spacing and sizing in its bands, and keeps at least 60% of the period on every
    top-to-tile and tile-to-top path. The spare latency cycle is kept as margin.
-#. The top's drop at this grade is judged against 1.7%. Where it falls short, the gain comes from M7, M5 and M6
-   straps at the right leg, because the M8 and M9 straps cannot widen.
+#. The top's drop at this grade is judged against 1.7%. Where it falls short, M7, M5 and M6 straps are added in
+   the strips around the worst points given in `Budgets`_, because the M8 and M9 straps cannot widen.
 #. The layout is built once, constrained at 1.0 GHz, and signed off at both grades.
 
 Selecting a grade
