@@ -3,9 +3,9 @@ Target checks
 
 The sign-off command judges each level on its own: timing, power and drop of the tile, then of the top with the
 tile as a macro. Seven targets of the specification lie outside what it measures, or need both levels at once.
-Each has a short script of its own, and ``make check-targets`` runs them all on the routed block and the sign-off
-runs, then prints ``N passed, M failed``. A check that cannot run, because an input is missing or a tool fails,
-counts as failed.
+Each has a short script of its own, and ``make check-targets`` runs them all for one speed grade on the routed block
+and that grade's sign-off runs, then prints ``N passed, M failed``. A check that cannot run, because an input is
+missing or a tool fails, counts as failed.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ counts as failed.
      - ``check-latency``
      - ``scripts/check_latency.py``
    * - power in three states
-     - idle at most 15% and half rate at most 60% of full load
+     - idle at most 15% and half rate at most 60% of full load, and at 1.0 GHz full load at most 318.9 mW
      - ``check-power-states``
      - ``scripts/power_states.py``, then ``scripts/check_power_states.py``
    * - static IR drop
@@ -46,31 +46,41 @@ counts as failed.
 Running the checks
 ------------------
 
-By default the checks read the routed DEFs (``build/mlse_tile/6_final.def``, ``build/mlse_top/6_final.def``) and
-the sign-off folders ``build/signoff/mlse_tile`` and ``build/signoff/mlse_top``, whose ``layout/final.v``,
-``parasitics/*.spef`` and ``report.json`` they take. You can point a check at other data through make variables,
-for example a placed tile:
+You choose the grade with ``GRADE``, ``1ghz`` (the default) or ``830mhz``, and each grade's results go to
+``build/targets/GRADE``. ``make signoff`` runs both:
+
+.. code-block:: text
+
+   make check-targets GRADE=1ghz
+   make check-targets GRADE=830mhz
+
+There is one layout for both grades, so every check reads the same routed DEFs (``build/mlse_tile/6_final.def``,
+``build/mlse_top/6_final.def``), and utilization, Vt mix and clock gating give the same figures at both grades.
+Latency, power, drop and flat timing are judged at each grade. The bench runs at the grade's core period, the power
+and flat-timing sessions read the grade's constraints file ahead of the functional constraints, and the checks take
+``layout/final.v``, ``parasitics/*.spef`` and ``report.json`` from the grade's sign-off folders. These are
+``build/signoff/mlse_tile_1ghz`` and ``build/signoff/mlse_top_1ghz`` at 1.0 GHz, and ``build/signoff/mlse_tile`` and
+``build/signoff/mlse_top`` at 830 MHz. At 1.0 GHz the power check also holds full load to the grade's cap, because
+the top's drop share is derived from it.
+
+You can point a check at other data through make variables, for example a placed tile:
 
 .. code-block:: text
 
    make check-utilization TARGET_TILE_DEF=build/mlse_tile/5_place.def
-   make check-flat-timing TARGET_TOP_SIGNOFF=build/signoff/mlse_top.layout
+   make check-flat-timing GRADE=830mhz TARGET_TOP_SIGNOFF=build/signoff/mlse_top.layout
 
-Release 1.2's top is checked by ``make check-targets-eco1``, which runs the same checks on the ECO's final DEF
-(``build/eco1/mlse_top/6_final.def``), its sign-off folder ``build/signoff/mlse_top_eco1``, the patched sources
-under ``build/eco1/src`` and the ECO's design file, with release 1.1's tile, into ``build/targets/eco1``.
-
-The checks use at most three threads. Flat timing takes about four minutes for its nine sessions (three modes at three corners), and the
-power states about 19 minutes for three bench runs and nine power sessions. Each check prints a ``pass`` or ``MISS``
-line for every rule it judges and ``FIGURE`` lines with its results. ``tools/README.rst`` names the tools that
-run the timing and power sessions and the bench runs.
+The checks use at most three threads. At each grade flat timing takes about four minutes for its nine sessions
+(three modes at three corners), and the power states about 19 minutes for three bench runs and nine power sessions.
+Each check prints a ``pass`` or ``MISS`` line for every rule it judges and ``FIGURE`` lines with its results. The
+Tools page in ``tools/`` names the tools that run the timing and power sessions and the bench runs.
 
 Utilization and channels
 ------------------------
 
-The tile's utilization is the area of its cells, taps included and filler and decap cells left out, over the
-area of its rows, as the sign-off placement check counts it. The outline is sized so that the final cells fill
-58% of the core (``floorplan_tile.rst``), so the check holds the routed tile between 55% and 58%. A tile that ends
+The tile's utilization is the area of its cells, taps included and filler and decap cells left out, over the area of
+its rows, as the sign-off placement check counts it. The outline is sized so that the final cells fill 58% of the
+core (Tile floorplan, section Outline), so the check holds the routed tile between 55% and 58%. A tile that ends
 lower has room to spare, and one that ends higher breaks the specification.
 
 In the top, two tiles face each other when their spans across the gap overlap and no tile fits between them. The
@@ -95,16 +105,16 @@ tile's clock pin. Both block figures are printed, with and without those top gat
 Latency
 -------
 
-``check-latency`` builds the bench on the RTL in Verilator, runs the workload case and reads its ``FIGURE
-latency_cycles`` and ``FIGURE window_symbols``. The run must end with ``BENCH PASS``, and the latency must be at
-most the window plus 14 cycles.
+``check-latency`` builds the bench on the RTL in Verilator, runs the workload case at the grade's period and reads
+its ``FIGURE latency_cycles`` and ``FIGURE window_symbols``. The run must end with ``BENCH PASS``, and the latency
+must be at most the window plus 14 cycles.
 
 Power in three states
 ---------------------
 
-The bench runs ``workload`` (full load), ``half_rate`` and ``idle_ring`` on the routed netlists in the
-simulator: the top's netlist, the tile's netlist in ``u_tile0`` and ``u_tile7``, and the RTL tile in the other
-six. A module bound into the bench (``scripts/power_states.sv``) dumps a steady window to VCD.
+The bench runs ``workload`` (full load), ``half_rate`` and ``idle_ring`` at the grade's period on the routed
+netlists in the simulator: the top's netlist, the tile's netlist in ``u_tile0`` and ``u_tile7``, and the RTL tile in
+the other six. A module bound into the bench (``scripts/power_states.sv``) dumps a steady window to VCD.
 
 - The traffic window is the bench's own. It opens at the first cycle in which words go in and symbols come out,
   so the pipeline is full, and closes when either stops. In ``workload`` it is the full-load window that sign-off
@@ -139,14 +149,14 @@ each other.
 Flat timing
 -----------
 
-``flat_timing.tcl`` reads both levels' netlists from the sign-off runs, links the top with the tiles as
-netlists, reads the tile's parasitics once under each of ``u_tile0`` to ``u_tile7`` and the top's own, and
-sources the top's constraints with propagated clocks. One session runs for each mode (``func``, ``shift``) and
-corner (SS, TT, FF). The check judges setup and hold on every path inside the block, tile boundaries included.
-Paths from input ports and to output ports form groups of their own and are printed but not judged, because
-their budgets count from the mean clock arrival at the registers, which moves when the tiles' registers join the
-top's. Each level's sign-off judges its own ports. The results give the tile's own slack from its ``report.json``
-beside the flat figures.
+``flat_timing.tcl`` reads both levels' netlists from the sign-off runs, links the top with the tiles as netlists,
+reads the tile's parasitics once under each of ``u_tile0`` to ``u_tile7`` and the top's own, and sources the top's
+constraints with propagated clocks, in the functional mode after the grade's constraints file. One session runs for
+each mode (``func``, ``shift``) and corner (SS, TT, FF). The check judges setup and hold on every path inside the
+block, tile boundaries included. Paths from input ports and to output ports form groups of their own and are printed
+but not judged, because their budgets count from the mean clock arrival at the registers, which moves when the
+tiles' registers join the top's. Each level's sign-off judges its own ports. The results give the tile's own slack
+from its ``report.json`` beside the flat figures.
 
 In shift mode the session also lifts hold on the ``D`` pins of the registers that
 ``constraints/mlse_tile.crossings.tcl`` names (169 in each tile), under each of the eight tiles, as the tile's own
@@ -157,14 +167,28 @@ them is a scan flop enabled by ``scan_en``, so in that mode it takes its scan in
 Results
 -------
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0's figures at each grade are given here once ``make signoff`` has run on a clean checkout of the
+release. At this commit it has not run, so no check on this page has a release 2.0 result yet, and the tables
+below hold the figures of earlier releases, all at 830 MHz.
+
+Releases 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~
+
 Release 1.1 is ``make signoff`` on a clean checkout of commit ``5ee9d97``: the tile's run tile_007, the top's run
 top_015 and the flat timing of run flat_004. Release 1.0 is the tile's run tile_005 at commit ``b3e716d`` and the
 top's run top_013 at commit ``75fb092`` (flat timing flat_002), as released at commit ``4189f7a``. Every check passed
-on both releases. Release 1.2 (``make check-targets-eco1``, with the scripts of commit ``3942fad``, on run top_016's final views) passed
-every check with release 1.1's figures but for these: 99.16% of 76,076 flops behind clock gates, because the slip
-count's 32 synchronizer flops are ungated, and 255.105 mW at full load, 0.03 mW above release 1.1. Idle (4.65%), half
-rate (51.89%), drop, latency, utilization, Vt and flat timing (+128.6 ps and +7.1 ps) read as in release 1.1. At the
-same commit ``make check-targets`` on release 1.1's top gave release 1.1's figures again, 7 of 7.
+on both releases.
+
+Release 1.2's results were taken at commit ``3942fad`` by that commit's ``make check-targets-eco1``, which ran the
+same checks on run top_016's final views, the ECO on release 1.1's top. That target went with the ECO flow when the
+slip counter became ordinary RTL. Release 1.2 passed every check with release 1.1's figures but for these: 99.16%
+of 76,076 flops behind clock gates, because the slip count's 32 synchronizer flops are ungated, and 255.105 mW at
+full load, 0.03 mW above release 1.1. Idle (4.65%), half rate (51.89%), drop, latency, utilization, Vt and flat
+timing (+128.6 ps and +7.1 ps) read as in release 1.1. At the same commit ``make check-targets`` on release 1.1's
+top gave release 1.1's figures again, 7 of 7.
 
 .. list-table::
    :header-rows: 1
@@ -223,8 +247,8 @@ that the specification names, and also flops that it does not list: the ring nod
 configuration control flops in each tile, and in the top 31 flops of the side delay line, 29 of the gearbox and
 11 of the input stage. The delay banks of release 1.1 add no ungated flop: each row and the pointers have gates.
 
-Drop at full load
-~~~~~~~~~~~~~~~~~
+Drop at full load in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives sign-off's drop of each level at full load in release 1.1 and their sum at 1.25 times full load.
 The power states and sign-off read nearly the same full-load power (255.08 against 254.75 mW for the block), and
@@ -252,8 +276,8 @@ the check scales each level's drop by the ratio. Release 1.0's figures are in ru
 Each level also stays within its own share in sign-off, 0.8% in the tile and 1.6% in the top. The top's worst VSS
 drop lies at a clock buffer of the input stage near the top edge (325.6, 307.8 um).
 
-Flat timing figures
-~~~~~~~~~~~~~~~~~~~
+Flat timing in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives worst slack in ps from run flat_004: flat on the paths inside the block, the tile's own from its
 sign-off run, and the port paths of the flat session, which are shown but not judged. The top's own sign-off gave
@@ -376,4 +400,4 @@ Open points
 - Latency is read from the RTL run. The netlists' runs stop at the end of the power window and give no latency.
 - Flat timing judges the functional and shift modes against their limits. Capture is timed and its hold misses
   are listed, not judged: the registers between a tile's two trees miss hold in capture at SS and FF, and a test
-  program masks them (``integration.rst``, Capture).
+  program masks them (Integration notes, section Capture).
