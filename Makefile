@@ -188,7 +188,7 @@ layout-top:
 
 signoff:
 	$(MAKE) --no-print-directory views-tile gds-tile
-	$(MAKE) --no-print-directory -j2 signoff-tile-1ghz layout-top TOP_THREADS=6
+	$(MAKE) --no-print-directory -j2 signoff-tile-1ghz layout-top
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-top-1ghz
 	$(MAKE) --no-print-directory signoff-top

@@ -7,7 +7,8 @@ TOP_SHIFT_SDC := constraints/mlse_top.shift.sdc
 TOP_SDC := $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
 TOP_SCRIPTS := flow/top/setup.tcl $(FLOW_GRADE_SDC)
 
-# Four threads while the tile's own flow runs beside it, eight afterwards.
+# The top's flow runs on four threads, beside the tile's first sign-off. The router's results change with the
+# thread count, so the count stays fixed.
 TOP_THREADS ?= 4
 
 # tile views
