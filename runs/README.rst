@@ -508,6 +508,28 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
      - 0
      - 5,770.3
      - ``top_016_release_1_2_eco.rst``
+   * - tile_009
+     - tile
+     - ``e235943``
+     - the tile at 1.0 GHz: trial (sign-off timing +45.1 / +6.2 ps, cells at 58.36%), three attempts at the area, hold repair of missed endpoints alone kept (57.99%)
+     - 24.3 (flow)
+     - 0
+     - 4.2 (flow)
+     - 0
+     - 0
+     - 8,198
+     - ``tile_009_trial_1ghz.rst``
+   * - top_017
+     - top
+     - ``f7f0e87``
+     - the top at 1.0 GHz against the trial tile (sign-off +65.0 / +8.3 ps) and the kept tile (+22.7 / +7.6 ps); equalizer inputs at the notch bind
+     - 22.7
+     - 0
+     - 7.6
+     - 0
+     - 0
+     - 6,082.6
+     - ``top_017_trial_1ghz.rst``
 
 The rows ``tile_*`` and ``top_*`` come from ``tile_runs.csv`` and ``top_runs.csv``, which also hold the cell counts
 and a note on each run. The area of a top row is the top's own cells, the tiles aside.

@@ -7,3 +7,4 @@ tile_005,2026-12-20,b3e716d,signoff,132.5,0,7.0,0,0,7973.1,53555,"make signoff o
 tile_006,2026-12-20,3540b73,global route (trials a to d); route for d,121.6,0,7.5,0,0,8189.8,,"delay banks: trial a (one bank gate) 28.25 mW at global route but 58.09% utilization; b and c dropped; d (row gates on the core clock) 28.31 mW, 57.93%; 1.0 measured the same way 32.59 mW"
 tile_007,2026-12-21,53fba86,signoff,128.9,0,7.5,0,0,8135,51768,"make signoff on a clean checkout with --record: SIGNOFF PASS, 27 checks; full load 27.64 mW (1.0: 31.84), drop VDD 0.43% and VSS 0.31%; release run SIGNOFF PASS, 28 checks, mutants 28 of 30; the same figures again from a clean checkout at 5ee9d97"
 tile_008,2026-12-21,cf2f571,signoff,128.9,0,7.5,0,0,8135,51768,"window_edges added to the tile's bench list; make signoff on a clean checkout with --record: SIGNOFF PASS, 27 checks, every figure of tile_007 again, mutants 30 of 30 and 20 of 20; release run SIGNOFF PASS, 28 checks, 29 of 30 from the top's bench alone"
+tile_009,2026-12-21,e235943,final,24.3,0,4.2,0,0,8198,51556,"1.0 GHz: trial at 1.000 ns met every class of path, sign-off timing +45.1 / +6.2 ps, but cells at 58.36% with 1,093 hold buffers; a (power recovery) taken back, b (hold repair of missed endpoints alone) 436 hold buffers and 57.99%, kept; c (slack given to area) 58.17%, dropped; flow figures of b"

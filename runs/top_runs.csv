@@ -22,3 +22,4 @@ top_013,2026-12-20,75fb092,signoff,167.3,0,10.2,4,0,5636.2,35783,"make signoff o
 top_014,2026-12-21,0f38bfb,grid (design rule check only),,,,,0,,,"router's check of the final database: 26 M8 spacing faults between VDD strap ends and the notch, left out of the route's count; with V7 kept 1 um off the notch and narrower V7 arrays there, 0 at the grid stage; full flow not run"
 top_015,2026-12-21,cf2f571,signoff,197.9,0,10.0,4,0,5727.4,37790,"release 1.1, make signoff on a clean checkout with --record: SIGNOFF PASS, 29 checks; full load 255.08 mW by check-power-states (1.0: 287.53), drop VDD 1.09% and VSS 1.32%; 6,286 hold cells; hold ECO added or resized 998 cells; check-drc-top 0 violations; DRC on 463 of 2312 windows"
 top_016,2026-12-21,0764413,signoff,197.3,0,8.5,,0,5770.3,38084,"release 1.2: ECO on top_015 adding the slip counter (335 cells added, 41 removed, 0 moved, 505 nets routed again); SIGNOFF PASS, 30 checks with the frozen table and goals; the first build failed equivalence on 10 wrongly reused nets and clock slew at the counter (158 ps at TT); peak memory 31.7 GiB"
+top_017,2026-12-21,f7f0e87,final,22.7,0,7.6,0,0,6082.6,37152,"1.0 GHz against the kept tile of tile_009: sign-off timing +22.7 / +7.6 ps (against the trial tile +65.0 / +8.3 ps); worst path eq_sample at the notch through four or five hold cells; 5,588 hold cells; same DEF from synthesis on four threads"
