@@ -102,7 +102,13 @@ check-targets:
 	[ $$failed -eq 0 ]
 
 # each check shown failing on a bad input
-test-targets:
+# The placed early runs of both levels give the netlists that the flat-timing cases time without parasitics.
+.PHONY: early-top-placed
+early-top-placed: $(TOP_BUILD)/5_place.odb
+	signoff run signoff/mlse_top_1ghz.toml -j $(TARGETS_THREADS) --early $(TOP_BUILD)/5_place.def \
+	    --out build/signoff/mlse_top_1ghz.placed-early
+
+test-targets: early-tile early-top-placed
 	FLAT_TIMER="$(ROUTER)" tests/targets/run.sh
 
 # full-load power by class and by unit

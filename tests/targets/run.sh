@@ -9,6 +9,8 @@ out=build/targets/bad
 tile_def=${BAD_TILE_DEF:-build/mlse_tile/5_place.def}
 top_def=${BAD_TOP_DEF:-build/mlse_top/5_place.def}
 tile_lef=${BAD_TILE_LEF:-build/mlse_tile/views/mlse_tile.lef}
+tile_early=${BAD_TILE_EARLY:-build/signoff/mlse_tile_1ghz.early}
+top_early=${BAD_TOP_EARLY:-build/signoff/mlse_top_1ghz.placed-early}
 mkdir -p "$out"
 
 passed=0
@@ -64,6 +66,9 @@ expect_miss latency_missing "cannot run: .* is missing" \
 expect_miss power_idle "^MISS  idle is" \
     python3 scripts/check_power_states.py --full $here/power_full.log --half $here/power_half.log \
     --idle $here/power_idle.log
+expect_miss power_over_cap "^MISS  full load takes 100.00 mW, 90.0 mW at most" \
+    python3 scripts/check_power_states.py --full $here/power_full.log --half $here/power_half.log \
+    --idle $here/power_idle.log --full-max-mw 90
 expect_miss power_missing "cannot run: .* is missing" \
     python3 scripts/check_power_states.py --full $here/power_full.log --half $out/none.log --idle $here/power_idle.log
 expect_miss power_no_netlist "cannot run: .* missing" \
@@ -71,25 +76,34 @@ expect_miss power_no_netlist "cannot run: .* missing" \
 expect_miss power_no_sources "cannot run: .*mlse_top.func.sdc.* missing" \
     python3 scripts/power_states.py --sources $out/none --out $out/power
 
+# constraints without the grade files
+rm -rf "$out/no_grade" && mkdir -p "$out/no_grade/constraints"
+cp constraints/mlse_t* "$out/no_grade/constraints/"
+expect_miss power_no_grade "cannot run: .*grade_1ghz.sdc.* missing" \
+    python3 scripts/power_states.py --grade 1ghz --sources $out/no_grade --out $out/power
+
 expect_miss ir_sum "^MISS  VSS drops 3.050%" \
     python3 scripts/check_ir_drop.py --tile $here/ir_tile.json --top $here/ir_top.json --full-power $here/power_full.log
 expect_miss ir_tile_as_top "cannot run: .* counts no tile power" \
     python3 scripts/check_ir_drop.py --tile $here/ir_tile.json --top $here/ir_tile.json --full-power $here/power_full.log
 expect_miss ir_not_run "cannot run: .* has no ir check" \
-    python3 scripts/check_ir_drop.py --tile build/signoff/mlse_tile.early/report.json --top $here/ir_top.json \
+    python3 scripts/check_ir_drop.py --tile $tile_early/report.json --top $here/ir_top.json \
     --full-power $here/power_full.log
 
 # Placed netlists without a clock tree or parasitics miss both setup and hold
 expect_miss flat_placed "^MISS  setup slack" \
-    python3 scripts/check_flat_timing.py --tile-out build/signoff/mlse_tile.early \
-    --top-out build/signoff/mlse_top.placed-early --no-parasitics --modes func --corners SS --jobs 1 \
+    python3 scripts/check_flat_timing.py --tile-out $tile_early \
+    --top-out $top_early --no-parasitics --modes func --corners SS --jobs 1 \
     --timer "${FLAT_TIMER:-openroad}" --out $out/flat
 expect_miss flat_no_parasitics "cannot run: .*spef is missing" \
-    python3 scripts/check_flat_timing.py --tile-out build/signoff/mlse_tile.early \
-    --top-out build/signoff/mlse_top.placed-early --out $out/flat
+    python3 scripts/check_flat_timing.py --tile-out $tile_early \
+    --top-out $top_early --out $out/flat
 expect_miss flat_no_constraints "cannot run: .*mlse_tile.crossings.tcl is missing" \
-    python3 scripts/check_flat_timing.py --tile-out build/signoff/mlse_tile.early \
-    --top-out build/signoff/mlse_top.placed-early --no-parasitics --constraints $out/none --out $out/flat
+    python3 scripts/check_flat_timing.py --tile-out $tile_early \
+    --top-out $top_early --no-parasitics --constraints $out/none --out $out/flat
+expect_miss flat_no_grade "cannot run: .*grade_830mhz.sdc is missing" \
+    python3 scripts/check_flat_timing.py --tile-out $tile_early --top-out $top_early --no-parasitics \
+    --grade 830mhz --constraints $out/no_grade/constraints --out $out/flat
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
