@@ -80,6 +80,18 @@ foreach {name instances pitch} [list crossed $crossed_tiles 5.4 free $free_tiles
     add_pdn_connect -grid tile_$name -layers {M7 M8} -cut_pitch 0.08
 }
 
+# VSS straps at the right edge
+# The pattern's last VSS strap on M5 and M7 stands 10.3 um inside the core's right edge, and at 1.0 GHz the input
+# registers of the notch's right end drew 16.7 mV along the M1 rails there (run top_018). One more VSS strap on each
+# layer, a quarter pitch past the last VDD strap, brings every cell there within 2.2 um of one.
+set core_right [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+set strap_pitch 10.8
+set strap_offset 2.7
+set edge_offset [expr {$strap_offset + $strap_pitch * floor(($core_right - $core_x - $strap_offset) / $strap_pitch) \
+    + $strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $strap_pitch -offset $edge_offset -number_of_straps 1 -nets VSS
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $strap_pitch -offset $edge_offset -number_of_straps 1 -nets VSS
+
 # keep V7 clear of the notch
 # The router takes the notch for an obstruction on every layer, which a 2 um M8 strap must clear by 1 um. The grid
 # stops the upper half's M8 straps 1 um short of it, but where such an end lies on an M7 strap of its rail, it draws
@@ -152,26 +164,44 @@ foreach net_name {VDD VSS} {
 puts "pdn: $notch_vias V7 arrays narrowed to fit at the notch"
 
 # lowest row under the FEC pins
-# The M5 straps stop short of the M5 pins on the bottom edge, above the lowest row's VSS rail, so under the FEC
-# pins that rail meets no strap and carries its cells' current along M1 to the next strap. A trial put hold cells
-# there at 23 mV of drop, so no cell is placed in that row between the outer FEC pins.
-set fec_low {}
-set fec_high {}
-foreach bterm [$block getBTerms] {
-    if {![string match fec_* [$bterm getName]]} continue
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set x [ord::dbu_to_microns [$box xMin]]
-            if {$fec_low eq "" || $x < $fec_low} { set fec_low $x }
-            if {$fec_high eq "" || $x > $fec_high} { set fec_high $x }
+# The M5 straps stop short of the M5 pins on the bottom edge, above the lowest row's VSS rail, so under the FEC pins
+# that rail meets no strap and carries its cells' current along M1 to the next strap. At 1.0 GHz the hold cells of the
+# FEC outputs sat on it at 33 mV of drop (run top_018). Each VSS strap there gets an M3 stub down to that rail, from
+# its via stack on the next VSS rail up, with the grid's own M2 to M3 via at the lower end.
+set m2 [$tech findLayer M2]
+set m3 [$tech findLayer M3]
+set m5 [$tech findLayer M5]
+set stack_via ""
+set vss_straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia]} {
+            set via [$box getBlockVia]
+            if {$stack_via eq "" && $via ne "NULL" && [$via getBottomLayer] eq $m2 && [$via getTopLayer] eq $m3} {
+                set stack_via $via
+            }
+        } elseif {[$box getTechLayer] eq $m5} {
+            lappend vss_straps [list $swire $box]
         }
     }
 }
-if {$fec_low eq ""} { error "pdn: no fec_ pins found" }
+if {$stack_via eq ""} { error "pdn: no M2 to M3 via found on VSS" }
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-set fec_row [list [expr {$fec_low - 10.8}] $core_y [expr {$fec_high + 10.8}] [expr {$core_y + $row_height}]]
-create_blockage -region $fec_row
-puts [format "pdn: no cells in the lowest row from %.2f to %.2f um" [lindex $fec_row 0] [lindex $fec_row 2]]
+set low_rail [ord::microns_to_dbu $core_y]
+set next_rail [ord::microns_to_dbu [expr {$core_y + 2 * $row_height}]]
+set stub_half [ord::microns_to_dbu 0.045]
+set landing [ord::microns_to_dbu 0.017]
+set stubs 0
+foreach strap $vss_straps {
+    lassign $strap swire box
+    if {[$box yMin] <= $low_rail + $landing || [$box yMin] > $next_rail} continue
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    odb::dbSBox_create $swire $m3 [expr {$x - $stub_half}] [expr {$low_rail - $landing}] [expr {$x + $stub_half}] \
+        [expr {$next_rail + $landing}] STRIPE
+    odb::dbSBox_create $swire $stack_via $x $low_rail STRIPE
+    incr stubs
+}
+puts "pdn: $stubs M3 stubs join the lowest VSS rail to the straps that stop above it"
 
 # mesh straps under a bump
 # Returns the M9 boxes of a net that lie wholly inside the pad at x, y, each as its x centre and y span.
