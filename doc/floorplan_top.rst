@@ -255,6 +255,20 @@ density follows the top's own M7 wires: tiles 3 and 4 carry the upper row's resu
 about 12% of their M7 tracks, and no other tile carries any top wire (run top_012). A tile's current leaves its
 M6 supply straps at their crossings with these straps, so the denser they are, the shorter the M6 path.
 
+Edges of the core grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two edges of the core get more than the regular pattern, because at 1.0 GHz the cells there drew their current
+along the M1 rails over distances that the pattern does not foresee (run top_018).
+
+- Under the FEC pins the M5 straps must keep their spacing to the M5 pins on the bottom edge, so they stop 32 nm
+  above the lowest row's VSS rail, which then meets no via stack there. The FEC outputs' hold cells sit on that
+  rail, and they dropped 33 mV. Each VSS strap in that span gets an M3 stub down to the rail, from its via stack on
+  the next VSS rail up, with an M2 to M3 via at the lower end.
+- The regular pattern's last VSS strap on M5 and M7 lies 10.3 um inside the core's right edge, beside the input
+  registers of the notch's right end, which dropped 16.7 mV. One more VSS strap on each layer, a quarter pitch past
+  the last VDD strap, leaves every cell there within 2.2 um of one.
+
 Bumps and feed
 ~~~~~~~~~~~~~~
 

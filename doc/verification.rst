@@ -35,6 +35,18 @@ The two scripts of the project are run from the repository's root::
 Each script prints its progress and ends with a line ``N passed, N failed``. It exits with a nonzero status when
 anything failed, could not run, or gave no result.
 
+Speed grades
+------------
+
+The bench takes the core period from ``+period_ns``, so one bench serves both grades. Each grade has its own design
+file (``design.json`` and ``designs/mlse_tile.json`` at 1.205 ns, ``designs/mlse_top_1ghz.json`` and
+``designs/mlse_tile_1ghz.json`` at 1.000 ns), from which the sign-off command runs the bench at that period, so each
+grade's whole sign-off run checks the bench and the gate-level simulation at its own clock, and takes power and drop
+from activity at that clock. The runs check cycles, not times, apart from the ring's and the resets' fixed
+durations, which hold at both periods. The coverage and mutant checks do not depend on the grade, so CI runs them
+once a level, with the 830 MHz configurations, and holds the 1.0 GHz configurations to the lock and design checks.
+``make check-targets GRADE=1ghz`` and ``GRADE=830mhz`` run the latency and power runs at each grade's period.
+
 Bench runs
 ----------
 
@@ -235,7 +247,7 @@ Coverage
 --------
 
 All runs together reach every line and every branch of the RTL but one, which no input reaches. It is excluded in
-``signoff/mlse_top.toml`` with its reason, which takes the line and both of its arms out of the count.
+``signoff/mlse_top.common.toml``, which both grades' configurations of the top include, with its reason, which takes the line and both of its arms out of the count.
 
 .. list-table::
    :header-rows: 1
