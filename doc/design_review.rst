@@ -354,9 +354,9 @@ Release 2.0
 Release 2.0 adds the 1.0 GHz speed grade. Its plan was reviewed before the grade was built, which gave the rows G1
 to G5, and the specification as changed for the grade was reviewed again, which gave the rows R1 to R6. These ids
 belong to this table and not to the rows of the same names above. Fixes that rest on measured figures take them
-from the trial at 1.000 ns (runs tile_009 and top_017). At this commit ``make signoff`` has not run for release 2.0,
-so the sign-off configurations and target checks named in the last column are in place but have no recorded result
-yet.
+from the trial at 1.000 ns (runs tile_009 and top_017). ``make signoff`` on a clean clone of commit ``51e6c6f``
+with an empty build folder ran every sign-off configuration and target check named in the last column, and each
+passed at both grades (runs tile_010 and top_018).
 
 .. list-table::
    :header-rows: 1

@@ -593,16 +593,25 @@ clone, where ``make signoff`` builds and signs it off as it was released.
 Open items
 ----------
 
-- DRC ran on samples of windows at each level: three draws each, 80 distinct windows of the tile's 150 and
-  at least 708 of the top's 2,312 (run drc_001). The router's own check of the top's whole final database, faults
+- DRC ran on samples of windows at each level: three draws each in release 1.1, 80 distinct windows of the tile's
+  150 and at least 708 of the top's 2,312 (run drc_001), and the sign-off run's own draw of 463 windows in release
+  2.0, whose further draws were not run. The router's own check of the top's whole final database, faults
   among fixed shapes included, found none on release 1.1's top (``make check-drc-top``, run top_015) nor on release
-  1.2's (``make check-drc-eco1``).
+  1.2's (``make check-drc-eco1``), nor on release 2.0's (``make check-drc-top``, run top_018).
 - Power rests on two simulated tiles and leaves out glitches (``check-power-states`` on tile_007 and top_015).
 - Idle power rose from 5.07 mW in release 1.0 to 11.86 mW in release 1.1, of it 10.76 mW in the clock network
   (4.01 mW in release 1.0). A tile's clock network draws 1.05 mW at idle against 0.22 mW, because its 306 clock
   gates (53 in release 1.0), one a bank row, sit on the core clock's tree, which keeps running at idle. It is 4.65%
   of full load against the limit of 15% (``check-power-states`` on both releases).
-- The right end of the right leg lies 53 um beyond the last bump column, so the top's worst VSS drop is there.
+- The top's worst drop at 1.0 GHz is 1.46% on VDD and 1.52% on VSS against 1.7% (run top_018), at the notch's
+  lower edge near the right leg's end. Two edges of the core grid got extra metal (the top's floorplan, Edges of
+  the core grid); the left edge keeps the pattern, where cells stand up to 8.1 um from a VSS strap, and no drop
+  was measured there above the rest.
+- Release 2.0 keeps small margins in three places: the tile's cells stand 1.5 um2 under 58% of its core, the
+  tile's hold meets by 3.4 ps (flat 3.6 ps), and the top's setup at 1.0 GHz by 28.5 ps, on the equalizer's upper
+  inputs at the notch, whose paths carry the hold cells that the input delay's minimum of 0 ps calls for (runs
+  tile_009, tile_010, top_017 and top_018). A change of the tile's netlist or of the top's input staging must be
+  judged against them first.
 - Capture cycles are timed only by flat timing, not by either level's sign-off, and their hold misses are masked
   rather than fixed (`Capture`_). No capture cycle was simulated on the netlists, and the coverage that the mask
   costs is not known.

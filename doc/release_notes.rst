@@ -10,9 +10,51 @@ release so far.
 Release 2.0
 -----------
 
-Release 2.0 is a 1.0 GHz speed grade of the detector and a drop-in replacement for release 1.2. Each level is built
-once and that one build is signed off at both grades, 1.0 GHz and 830 MHz. The release is in progress and has no
-results yet.
+Release 2.0 is a 1.0 GHz speed grade of the detector and a drop-in replacement for release 1.2, with its function,
+slip counter included, ports, pins, outlines, bumps and layers. Both levels are built again from RTL, once, with the
+core clock at 1.000 ns, and the one layout of each level is signed off at both grades, 1.0 GHz and 830 MHz. A grade
+file in ``constraints/`` sets the period and every figure derived from it, and each level has a sign-off
+configuration and a design file per grade. The slip counter of release 1.2 is ordinary RTL, and its bench runs are
+ordinary runs.
+
+The RTL did not change for the grade. The trial at 1.000 ns met timing in every class of path (run tile_009, run
+top_017), and two changes of the flow closed the rest: the tile's hold repair mends only the endpoints that miss its
+margin, which brought the tile's cells from 58.36% to 57.99% of its core (run tile_009), and the top's grid gets
+M3 stubs under the FEC pins and a VSS strap at the core's right edge, which brought the top's VSS drop at 1.0 GHz
+from 4.73% to 1.52% (run top_018). ``make signoff`` on a clean clone of commit ``51e6c6f`` with an empty build folder
+gave SIGNOFF PASS for all four configurations, and every own check passed at both grades (runs tile_010 and
+top_018).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz
+     - 830 MHz
+   * - tile setup / hold
+     - +33.1 / +3.4 ps
+     - +169.0 / +3.4 ps
+   * - top setup / hold
+     - +28.5 / +8.3 ps
+     - +153.5 / +8.3 ps
+   * - flat setup / hold
+     - +32.3 / +3.6 ps
+     - +237.3 / +3.6 ps
+   * - full load at TT
+     - 303.2 mW (318.9 mW at most)
+     - 251.8 mW
+   * - idle, half rate
+     - 4.75%, 51.78%
+     - 4.81%, 51.81%
+   * - top drop at full load, VDD / VSS
+     - 1.46% / 1.52% (1.7% at most)
+     - 1.21% / 1.26% (1.6% at most)
+   * - drop at 1.25 times full load, worst rail
+     - 2.37%
+     - 1.96%
+   * - tile utilization, SLVT, gated flops
+     - 57.99%, 2.79%, 99.16%
+     - the same layout
 
 Release 1.2
 -----------

@@ -170,9 +170,61 @@ Results
 Release 2.0
 ~~~~~~~~~~~
 
-Release 2.0's figures at each grade are given here once ``make signoff`` has run on a clean checkout of the
-release. At this commit it has not run, so no check on this page has a release 2.0 result yet, and the tables
-below hold the figures of earlier releases, all at 830 MHz.
+Release 2.0 is ``make signoff`` on a clean clone of commit ``51e6c6f`` with an empty build folder, which ran
+``make check-targets`` at ``GRADE=1ghz`` and ``GRADE=830mhz`` on its own sign-off runs (runs tile_010 and top_018).
+Each run passed 7 of 7 checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.0 GHz
+     - 830 MHz
+   * - tile utilization
+     - 58% at most
+     - 57.99%
+     - 57.99%
+   * - widest channel
+     - 12 um at most
+     - 12.00 um
+     - 12.00 um
+   * - SLVT share of instances
+     - 32% at most
+     - 2.79%
+     - 2.79%
+   * - flops behind clock gates
+     - 95% at least
+     - 99.16%
+     - 99.16%
+   * - latency
+     - 38 cycles at most
+     - 37
+     - 37
+   * - full load at TT
+     - 318.9 mW at most at 1.0 GHz
+     - 303.210 mW
+     - 251.776 mW
+   * - idle, share of full load
+     - 15% at most
+     - 4.75%
+     - 4.81%
+   * - half rate, share of full load
+     - 60% at most
+     - 51.78%
+     - 51.81%
+   * - drop at 1.25 times full load, VDD / VSS
+     - 3% at most
+     - 2.366% / 2.315%
+     - 1.963% / 1.921%
+   * - flat timing, setup / hold
+     - met
+     - +32.3 / +3.6 ps
+     - +237.3 / +3.6 ps
+
+The layout's own figures (utilization, channels, SLVT, gating) agree at both grades, because the grades share one
+layout. Full load differs from the sign-off command's figure (302.85 and 251.47 mW) by the power script's own
+window and sessions, as in earlier releases.
 
 Releases 1.0 to 1.2
 ~~~~~~~~~~~~~~~~~~~

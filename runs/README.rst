@@ -530,6 +530,28 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
      - 0
      - 6,082.6
      - ``top_017_trial_1ghz.rst``
+   * - tile_010
+     - tile
+     - ``51e6c6f``
+     - release 2.0's tile signed off at both grades by make signoff on a clean clone with an empty build folder; 1.0 GHz setup shown, 830 MHz +169.0 ps
+     - 33.1
+     - 0
+     - 3.4
+     - 0
+     - 0
+     - 8,143.4
+     - ``tile_010_release_2_0.rst``
+   * - top_018
+     - top
+     - ``51e6c6f``
+     - release 2.0: the first make signoff failed the top's drop at 1.0 GHz (4.73%); the grid's edges mended; the second passed all four configurations and every own check at both grades; 1.0 GHz setup shown, 830 MHz +153.5 ps
+     - 28.5
+     - 0
+     - 8.3
+     - 0
+     - 0
+     - 5,770.0
+     - ``top_018_release_2_0.rst``
 
 The rows ``tile_*`` and ``top_*`` come from ``tile_runs.csv`` and ``top_runs.csv``, which also hold the cell counts
 and a note on each run. The area of a top row is the top's own cells, the tiles aside.

@@ -8,3 +8,4 @@ tile_006,2026-12-20,3540b73,global route (trials a to d); route for d,121.6,0,7.
 tile_007,2026-12-21,53fba86,signoff,128.9,0,7.5,0,0,8135,51768,"make signoff on a clean checkout with --record: SIGNOFF PASS, 27 checks; full load 27.64 mW (1.0: 31.84), drop VDD 0.43% and VSS 0.31%; release run SIGNOFF PASS, 28 checks, mutants 28 of 30; the same figures again from a clean checkout at 5ee9d97"
 tile_008,2026-12-21,cf2f571,signoff,128.9,0,7.5,0,0,8135,51768,"window_edges added to the tile's bench list; make signoff on a clean checkout with --record: SIGNOFF PASS, 27 checks, every figure of tile_007 again, mutants 30 of 30 and 20 of 20; release run SIGNOFF PASS, 28 checks, 29 of 30 from the top's bench alone"
 tile_009,2026-12-21,e235943,final,24.3,0,4.2,0,0,8198,51556,"1.0 GHz: trial at 1.000 ns met every class of path, sign-off timing +45.1 / +6.2 ps, but cells at 58.36% with 1,093 hold buffers; a (power recovery) taken back, b (hold repair of missed endpoints alone) 436 hold buffers and 57.99%, kept; c (slack given to area) 58.17%, dropped; flow figures of b"
+tile_010,2026-12-21,51e6c6f,signoff,33.1,0,3.4,0,0,8143.4,51556,"release 2.0: make signoff on a clean clone with an empty build folder; SIGNOFF PASS mlse_tile_1ghz 27 and mlse_tile 27; 1.0 GHz setup +33.1 ps, 830 MHz +169.0 ps, hold +3.4 ps; 32.90 / 27.31 mW; drop 0.43 / 0.36% VDD; release run of mlse_tile_1ghz PASS 28"
