@@ -71,8 +71,8 @@ Sign-off
 
 The worst hold path, ``sample[132]`` into a delay bank row, meets by 3.4 ps at FF in both modes. Release 1.1 kept
 7.5 ps: the hold repair now mends only the endpoints that miss its 6 ps margin (run tile_009), and routing takes
-a few picoseconds from some of them. Flat timing, which times the tile inside the top, gives the same path the same
-margin (run top_018). The 1.0 GHz sign-off took 21 minutes and peaked at 22.4 GiB in a run on the same layout
+a few picoseconds from some of them. Flat timing, which times the tile inside the top, gives +3.6 ps at both grades
+(run top_018). The 1.0 GHz sign-off took 21 minutes and peaked at 22.4 GiB in a run on the same layout
 before the first ``make signoff``.
 
 What went unchecked
