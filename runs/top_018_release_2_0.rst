@@ -146,9 +146,11 @@ alone:
 
    SIGNOFF PASS mlse_tile_1ghz: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    PASS  record       21 of 21 items passed
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The runs of ``mlse_tile``, ``mlse_top_1ghz`` and ``mlse_top`` under the release bars had not ended when this record
-was written.
+The tops' runs under the release bars had not ended when this record was written. ``make handoff`` in the same clone
+wrote both levels' views with the functional constraints of each grade, 24 files and the manifest, in 70 seconds.
+``.ci/run`` passed in 8.5 minutes on a clean clone of commit ``48132e4`` with an empty HOME.
 
 What went unchecked
 -------------------
