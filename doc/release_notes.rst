@@ -23,7 +23,9 @@ margin, which brought the tile's cells from 58.36% to 57.99% of its core (run ti
 M3 stubs under the FEC pins and a VSS strap at the core's right edge, which brought the top's VSS drop at 1.0 GHz
 from 4.73% to 1.52% (run top_018). ``make signoff`` on a clean clone of commit ``51e6c6f`` with an empty build folder
 gave SIGNOFF PASS for all four configurations, and every own check passed at both grades (runs tile_010 and
-top_018).
+top_018). Under the release bars, ``make release`` in a clean clone of commit ``a1926c5``, which has the same build
+inputs, gave SIGNOFF PASS for all four configurations, 28 checks at each tile and 30 at each top, every figure
+equal to the recorded ones (run top_018).
 
 .. list-table::
    :header-rows: 1

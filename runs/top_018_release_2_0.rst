@@ -138,19 +138,43 @@ enable at 1, as in release 1.2, which changes power only.
 Release runs
 ------------
 
-``make release`` runs the four configurations again under the release bars, in the same clone, each into a folder of
-its own. Its first two runs, the tiles', ran beside the last own checks of ``make signoff``, and the tops' after it,
-alone:
+``make release`` runs the four configurations again under the release bars, each into a folder of its own. In the
+clone of ``51e6c6f`` its first two runs, the tiles', ran beside the last own checks of ``make signoff`` and passed;
+the tops' runs had started alone when the machine was shut down, and their results were lost with its build folder.
+``make release`` then ran whole in a new clean clone of commit ``a1926c5``, whose build inputs are those of
+``51e6c6f`` (the commits between them change records, documents and the tools' README only). Its build folder was
+new and empty: the clone ran the tile's flow and views, the tile's sign-off at 1.0 GHz beside the top's flow and
+``check-drc-top``, the tile's sign-off at 830 MHz, which the tops' configurations read as their levels input, and
+then ``make release``, the tops' runs alone on the machine. The tiles' sign-offs with ``--record`` wrote the same
+figures to ``runs/signoff.csv`` as the committed ones (the file was unchanged), and ``check-drc-top`` again found 0
+violations. ``make release`` took 99 minutes (21:01 to 22:40 UTC):
 
 .. code-block:: text
 
    SIGNOFF PASS mlse_tile_1ghz: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    PASS  record       21 of 21 items passed
    SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS mlse_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  goals        4 of 4 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS mlse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  goals        3 of 3 items passed
+   PASS  record       22 of 22 items passed
 
-The tops' runs under the release bars had not ended when this record was written. ``make handoff`` in the same clone
-wrote both levels' views with the functional constraints of each grade, 24 files and the manifest, in 70 seconds.
-``.ci/run`` passed in 8.5 minutes on a clean clone of commit ``48132e4`` with an empty HOME.
+The record check compares each run's figures with the recorded ones in ``runs/signoff.csv``: the tops gave setup
++28.5 ps at 1.0 GHz and +153.5 ps at 830 MHz, hold +8.3 ps, and 302.85 and 251.47 mW, as in the clone of
+``51e6c6f``. The final DEFs of that clone have these sha256 sums, for a later rebuild to compare:
+
+.. code-block:: text
+
+   e519a6d7742d05d8b8c637904655b53d94ef74888e3dd419eab1511d153aac3e  build/mlse_tile/6_final.def
+   f58b362c1e05ec9d6301e962faef45d439a1dd98c40a9b696d7d4f01a5f208fb  build/mlse_top/6_final.def
+
+``make handoff`` in the clone of ``51e6c6f`` wrote both levels' views with the functional constraints of each
+grade, 24 files and the manifest, in 70 seconds. ``.ci/run`` passed on clean clones with an empty HOME, in 8.5
+minutes at commit ``48132e4`` and in 12.4 minutes at ``a1926c5``, the second beside the flows and the tile's
+sign-off of the clone above.
 
 What went unchecked
 -------------------
