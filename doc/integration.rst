@@ -594,9 +594,9 @@ Open items
 ----------
 
 - DRC ran on samples of windows at each level: three draws each in release 1.1, 80 distinct windows of the tile's
-  150 and at least 708 of the top's 2,312 (run drc_001), and the sign-off run's own draw of 463 windows in release
-  2.0, whose further draws were not run. The router's own check of the top's whole final database, faults
-  among fixed shapes included, found none on release 1.1's top (``make check-drc-top``, run top_015) nor on release
+  150 and at least 708 of the top's 2,312 (run drc_001), and in release 2.0 six draws of the tile, 115 distinct
+  windows, and four of the top, at least 790 (run drc_002), all clean. The router's own check of the top's whole
+  final database, faults among fixed shapes included, found none on release 1.1's top (``make check-drc-top``, run top_015) nor on release
   1.2's (``make check-drc-eco1``), nor on release 2.0's (``make check-drc-top``, run top_018).
 - Power rests on two simulated tiles and leaves out glitches (``check-power-states`` on tile_007 and top_015).
 - Idle power rose from 5.07 mW in release 1.0 to 11.86 mW in release 1.1, of it 10.76 mW in the clock network

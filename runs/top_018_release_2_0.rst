@@ -180,6 +180,6 @@ What went unchecked
 -------------------
 
 DRC ran on the deck's sample of 463 of the top's 2,312 windows and 0 violations came from the router's check of the
-whole final database (``make check-drc-top``); the further draws of run drc_001 were not run for this release. Power
+whole final database (``make check-drc-top``); further draws, after this record, are run drc_002. Power
 rests on two simulated tiles and leaves out glitches. The left edge of the core keeps the strap pattern, where cells
 stand up to 8.1 um from a VSS strap, with no drop above the rest measured there.

@@ -54,7 +54,8 @@ synthesized), and the specification (Size) gives the reason. The runs are record
 
 The integration notes (Open items) give each in full.
 
-- DRC ran on the deck's sampled windows; the further draws of run drc_001 were not repeated for release 2.0.
+- DRC ran on the deck's sampled windows: six draws saw 115 of the tile's 150 and four at least 790 of the top's
+  2,312 (run drc_002), all clean.
 - Power rests on two simulated tiles and leaves out glitches.
 - Idle power is 4.75% of full load at 1.0 GHz against 1.76% in release 1.0, because the bank rows' clock gates sit
   on the core clock's tree, which runs at idle (run top_015).
