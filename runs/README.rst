@@ -552,6 +552,17 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
      - 0
      - 5,770.0
      - ``top_018_release_2_0.rst``
+   * - drc_002
+     - both
+     - ``a1926c5``
+     - sign-off's DRC on seeds 2 to 6 at the tile and 2 to 4 at the top, on release 2.0's layouts, beside the release runs' own draw
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in every draw
+     - \-
+     - ``drc_002_draws_2_0.rst``
 
 The rows ``tile_*`` and ``top_*`` come from ``tile_runs.csv`` and ``top_runs.csv``, which also hold the cell counts
 and a note on each run. The area of a top row is the top's own cells, the tiles aside.
