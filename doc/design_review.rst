@@ -404,7 +404,10 @@ passed at both grades (runs tile_010 and top_018).
      - minor
      - An earlier release is built and signed off in a clean clone of its commit, where no locked files stand beside
        the checkout and the check does not apply.
-     - Not yet run. No earlier release was rebuilt in the work on release 2.0.
+     - Run top_018, Earlier releases in a clean clone: the lock check did not apply at ``4189f7a``, ``0244900`` and
+       ``def5b4b``, and ``make signoff`` from an empty build folder passed at ``def5b4b`` (release 1.2, building
+       release 1.1's layouts with their DEF checksum) and at ``4189f7a`` (release 1.0), each with every figure of
+       its record.
    * - G5
      - The top's constraints bounded the crossings with a literal 1205 ps. At 1.000 ns a Gray bit could arrive
        1.15 ns late while the next change follows 1.0 ns after the last, so the bound no longer proves that a read

@@ -176,6 +176,58 @@ grade, 24 files and the manifest, in 70 seconds. ``.ci/run`` passed on clean clo
 minutes at commit ``48132e4`` and in 12.4 minutes at ``a1926c5``, the second beside the flows and the tile's
 sign-off of the clone above.
 
+Earlier releases in a clean clone
+---------------------------------
+
+The locked limits now hold files that no earlier release's commit holds (design review, release 2.0, G4). Each
+earlier release was cloned into a folder with nothing beside it, each with its own empty build folder, and sign-off's
+``lock`` check said for each configuration of each (``signoff run CONFIG --only lock``):
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+
+for ``mlse_tile`` and ``mlse_top`` at ``4189f7a`` (1.0) and ``0244900`` (1.1), and for ``mlse_tile``, ``mlse_top``
+and ``mlse_top_eco1`` at ``def5b4b`` (1.2). ``make signoff`` then ran at ``def5b4b`` from the empty build folder,
+in 85 minutes beside the further DRC draws of run drc_002. It built release 1.1's tile and top, the start of the
+ECO, whose top DEF has release 1.1's sha256 ``6e458db3...``, and the ECO's top, whose DEF has release 1.2's
+``0f40569d7f75...``, and passed every step:
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   drc_list: PASS, no violations in build/eco1/mlse_top/6_final.odb
+   SIGNOFF PASS mlse_top_eco1: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   check-targets: failed: none
+   7 passed, 0 failed
+   check_crossing_ends: 169 registers checked, 0 misses
+   unknown_outputs: 2821 core cycles and 340 ring cycles checked, 0 and 0 with an unknown output, 1729 symbols
+   scan_shift mlse_tile: 2 passed, 0 failed
+   scan_shift mlse_top (ECO): 11 passed, 0 failed
+
+Each run has one check fewer than at release 1.2 (run top_016), the lock check, which does not apply there. The
+figures equal release 1.2's recorded ones: tile setup +128.9 ps, hold +7.5 ps, 27.641 mW; top setup +197.3 ps,
+hold +8.5 ps, 254.78 mW.
+
+``make signoff`` also ran at ``4189f7a`` from an empty build folder, in 70 minutes, beside the last further DRC
+draw, and passed every step; its sign-off runs with ``--record`` left the committed ``runs/signoff.csv`` unchanged,
+so every recorded figure of release 1.0 came out again (tile +132.5 / +7.0 ps and 31.84 mW, top +167.3 / +10.2 ps
+and 287.27 mW):
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mlse_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   check-targets: failed: none
+   7 passed, 0 failed
+   check_crossing_ends: 169 registers checked, 0 misses
+   unknown_outputs: 2821 core cycles and 340 ring cycles checked, 0 and 0 with an unknown output, 1729 symbols
+   scan_shift mlse_tile: 2 passed, 0 failed
+   scan_shift mlse_top: 11 passed, 0 failed
+
+Release 1.1 was not signed off again at its own commit: its tile and its top are the start of release 1.2's ECO,
+which the run at ``def5b4b`` rebuilt with the same DEF checksum, and the lock check at ``0244900`` did not apply.
+
 What went unchecked
 -------------------
 

@@ -14,7 +14,8 @@ four under the release bars in a clean clone of `a1926c5`. Release 2.0 is the co
 build inputs are those of `51e6c6f`. It is a 1.0 GHz speed grade and a drop-in
 replacement for release 1.2, whose function, ports, pins, outlines, bumps and layers it keeps.
 Releases 1.0 (commit `4189f7a`), 1.1 (`0244900`) and 1.2 (`def5b4b`) are each built in a clean clone at their
-commit, for example `git checkout def5b4b && make signoff`. The release notes in `doc/` describe each one.
+commit, for example `git checkout def5b4b && make signoff`, which passed so for 1.2 and 1.0 with their recorded
+figures (run top_018). The release notes in `doc/` describe each one.
 
 ## Targets and results
 
