@@ -30,7 +30,7 @@ module mlse_top_reset (
     );
 
     // One register per tile pin, so that each can sit next to its tile. The tile
-    // registers the pin once more, which matches core_stage2_n here.
+    // registers the pin once more, which matches core_stage3_n here.
     always_ff @(posedge core_clk) begin
         core_stage0_n <= core_sync_n;
         tile_core_rst_n <= {8{core_stage0_n}};
@@ -38,7 +38,7 @@ module mlse_top_reset (
         core_stage3_n <= core_stage2_n;
     end
 
-    // The input stage leaves reset one cycle after the tiles and the rest of the top.
+    // The input stage and the tiles leave reset one cycle after the rest of the top.
     assign core_reset = ~core_stage2_n;
     assign input_reset = ~core_stage3_n;
 
@@ -49,8 +49,8 @@ module mlse_top_reset (
         .q   (ring_sync_n)
     );
 
-    // Every ring node leaves reset on the same edge: the top's node takes the third
-    // stage, the tiles take the second at their pins and register it once inside.
+    // The tiles register their pin once more, so their nodes leave reset one edge after
+    // the top's node, on the edge at which the top's node takes its first word.
     always_ff @(posedge ring_clk) begin
         ring_stage0_n <= ring_sync_n;
         tile_ring_rst_n <= {8{ring_stage0_n}};
