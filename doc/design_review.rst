@@ -70,8 +70,9 @@ of release 1.1, before their RTL was written, added the rows B1 to B8.
    * - R9
      - The top node leaves ring reset two edges before tile 0, which then parses a data word as a header.
      - serious
-     - Frames carry ``sof``, every ring node leaves reset on the same ring edge, and the core reset releases the
-       top's input stage last.
+     - Frames carry ``sof``. The tiles' nodes leave reset one ring edge after the top's node, on the edge at which
+       the top's node takes its first word, so tile 0 sees every word from that one on. The core reset releases the
+       top's input stage and the tiles one cycle after the rest of the top.
      - ``ring_reset`` (reset in mid-frame, access in the first cycle after it)
    * - R10
      - Stopping tiles 4 to 7 at a change to half rate freezes WINDOW+5 windows, which later leave paired with

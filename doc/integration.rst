@@ -401,12 +401,12 @@ Rate change and alignment
 -------------------------
 
 The host selects the rate by writing ``RATE`` in the top node and committing it. At half rate only
-``eq_sample[511:0]`` (samples 0 to 63) is read, tiles 4 to 7 are stopped, and 12 or 13 symbols leave a word.
-``ready`` falls when the commit reaches the core side and rises once the new rate is in effect. The host must hold
-``eq_valid`` low from before the commit until the top's ``STATUS`` shows the new ``half_rate`` and ``ready``,
-because the equalizer has no other way to learn which word is the first at the new rate. The full sequence is in
-the Anapaest-MLSE specification, section Rate, and the outcome of a rate change with traffic in the Anapaest-MLSE
-interface, section Where requests meet.
+``eq_sample[511:0]`` (samples 0 to 63) is read, tiles 4 to 7 are stopped, and 12 or 13 symbols leave a word in
+steady state, 11 or 12 on a realignment. ``ready`` falls when the commit reaches the core side and rises once the new
+rate is in effect. The host must hold ``eq_valid`` low from before the commit until the top's ``STATUS`` shows the
+new ``half_rate`` and ``ready``, because the equalizer has no other way to learn which word is the first at the new
+rate. The full sequence is in the Anapaest-MLSE specification, section Rate, and the outcome of a rate change with
+traffic in the Anapaest-MLSE interface, section Where requests meet.
 
 The equalizer's alignment lock gives the block the position of the first RS symbol boundary of each word on
 ``eq_align_lock`` and ``eq_align_phase``. The gearbox aligns on the first locked word, follows the phase from word to

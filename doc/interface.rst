@@ -214,7 +214,7 @@ after the header. Idle words may stand between them.
      - 0 none, 1 write, 2 read, 3 none
    * - 13
      - ``bcast``
-     - broadcast: a write is taken by every tile, a read by no node
+     - broadcast: a write is taken by every tile and not by the top's node, a read by no node
    * - 12:9
      - ``hops``
      - hop count: 0 addresses the top's node, ``k+1`` addresses tile ``k``
@@ -292,8 +292,8 @@ datapath reads them. Reads return the shadows. Unlisted addresses read 0 and ign
      - 0x00
      - ``nl[addr-0x10]``, bits 7:0
 
-The active registers reset to the same values as the shadows. ``STATUS`` bits 1 and 3 are synchronized from the
-core side, so they follow it by up to three ring cycles.
+The active registers reset to the same values as the shadows. ``STATUS`` bits 1 and 3 pass synchronizers from the
+core side. Bit 1 follows ``cfg_loaded`` and bit 3 follows ``core_rst_n``, each by up to three ring cycles.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -420,7 +420,7 @@ Top node:
      - 1
      - 0
      - RO
-     - the core reset is asserted, up to three ring cycles late
+     - the core reset is asserted, up to three ring cycles after ``core_rst_n`` changes
    * - 0x02
      - ``half_rate`` (4)
      - 1
@@ -502,7 +502,7 @@ Tile node:
      - 1
      - 0
      - RO
-     - the core reset is asserted, up to three ring cycles late
+     - the core reset is asserted, up to three ring cycles after ``core_rst_n`` changes
    * - 0x04
      - ``h0`` (7:0)
      - 8
@@ -570,18 +570,25 @@ Where requests meet
    * - a commit while the core reset is asserted (``core_in_reset``)
      - the request is dropped and ``write_error`` is set
    * - a commit during traffic
-     - taken at once. The windows inside the tile during the copy, which belong to the words accepted from about
-       ``WINDOW+8`` cycles before the copy until the copy, may be decided with a mix of the old and new settings.
-       Every other word is decided with one of them. The testbench compares only the words accepted before the
-       commit frame and those accepted ``WINDOW+16`` cycles after ``commit_pending`` reads 0
+     - taken at once. Words accepted from ``WINDOW+12`` core cycles before the frame's data word reaches the node
+       until 4 ring cycles and 8 core cycles after it may be decided with a mix of the old and new settings. Every
+       other word is decided with one of them
    * - a commit to a stopped tile (half rate)
-     - stays pending until the tile's clock restarts, then completes
+     - stays pending until the tile's clock restarts, then completes. A commit that meets the clock stop completes
+       before it or stays pending until the restart, and ``commit_pending`` shows which. A ring reset wakes the
+       tile, and a commit waiting on it completes with the shadows from before the reset
    * - a rate change with traffic
      - ``ready`` falls when the commit of ``RATE`` reaches the core side, and every word until ``ready`` rises again is
-       dropped. The host must hold ``eq_valid`` low from before the commit until ``STATUS`` shows the new
-       ``half_rate`` and ``ready``, because the equalizer has no other way to learn which word is the first at the
-       new rate. The gearbox is cleared, so the first locked word aligns it again. That alignment is not a slip,
-       and ``SLIP_COUNT`` keeps its count through the rate change
+       dropped. Words accepted before ``ready`` falls are decided at the old rate, and their RS symbols leave before
+       the gearbox is cleared. The clear drops the residue, the last word's bits that fill no whole symbol. The host
+       must hold ``eq_valid`` low from before the commit until ``STATUS`` shows the new ``half_rate`` and ``ready``,
+       because the equalizer has no other way to learn which word is the first at the new rate. The first locked
+       word after the clear aligns the gearbox again. That alignment is not a slip, and ``SLIP_COUNT`` keeps its
+       count through the rate change
+   * - a commit of ``RATE`` that keeps the rate in effect
+     - changes nothing. ``ready`` stays 1 and the gearbox keeps its alignment
+   * - a commit back to half rate while a change to full rate waits for ``cfg_loaded`` of tiles 4 to 7
+     - takes effect as a change to half rate, and ``ready`` rises with tiles 0 to 3 and the top loaded
    * - a phase slip while locked
      - the gearbox realigns on the first locked word whose phase differs from its prediction, dropping the partial
        symbol in the residue and the word's bits before the new phase
@@ -599,7 +606,9 @@ Where requests meet
        every running node is loaded again by a commit; there is no automatic commit. The ring, the shadows and any
        frame in flight are not touched. A commit that was pending is cancelled: the core side takes the toggle's
        level without a copy and acknowledges it, so ``commit_pending`` clears. The clocks of stopped tiles run during
-       the reset. ``SLIP_COUNT`` is cleared, and reads 0 from the cycle in which ``core_in_reset`` reads 1
+       the reset. ``SLIP_COUNT`` is cleared, and reads 0 from the cycle in which ``core_in_reset`` reads 1. Symbols
+       of earlier words can leave until ``fec_valid`` falls, on the fifth core edge at which ``core_rst_n`` is
+       sampled low
    * - the first access after a core reset ends
      - a ring access is served in every cycle; ``core_in_reset`` reads 1 until the release has passed the
        synchronizers. The first word after the release is dropped until the nodes are loaded. A read of
@@ -610,15 +619,20 @@ Where requests meet
        frames in flight. Traffic runs on in the active registers. Each core side sees the ring reset through a
        synchronizer, ignores the commit toggle while it is asserted and takes its new level on release without a
        copy. The clocks of stopped tiles run during the ring reset and 16 core cycles after it, so that their core
-       sides do the same. ``SLIP_COUNT`` keeps counting through the ring reset, because the count and its Gray
+       sides see it too. ``SLIP_COUNT`` keeps counting through the ring reset, because the count and its Gray
        code are in the core domain and the synchronizer has no reset
    * - a frame cut by a ring reset
-     - dropped by every node; no write of it is applied unless its data word had passed that node before the reset
+     - dropped by every node that its data word has not reached when that node's reset acts. A commit whose data
+       word reaches a node in the ring cycle before that node's reset acts may be cancelled without a copy, and an
+       earlier one completes
    * - the first access after a ring reset ends
-     - ``ring_rst_n`` passes a two-flop synchronizer and a reset pipeline, so every node leaves reset on the same
-       ring edge, the fourth at which ``ring_rst_n`` is sampled high. Ring words on those four edges are ignored,
-       and a header on the fifth edge, the first cycle after the reset ends, is taken. A read of
-       ``SLIP_COUNT`` taken there returns the count, with every slip whose word reached the gearbox at least three
-       ring cycles before the read's data word
+     - ``ring_rst_n`` passes a two-flop synchronizer and a reset pipeline. The top's node leaves reset on the fourth
+       ring edge at which ``ring_rst_n`` is sampled high, and each tile's node one edge later, together with the
+       first word that the top's node takes. Ring words on those four edges are ignored, and a header on the fifth
+       edge, the first cycle after the reset ends, is taken. A read of ``SLIP_COUNT`` taken there returns the count,
+       with every slip whose word reached the gearbox at least three ring cycles before the read's data word
    * - ``ring_in`` while the ring reset is asserted
-     - ignored; ``ring_out`` stays idle
+     - the reset acts in the top's node on the fifth ring edge at which ``ring_rst_n`` is sampled low and in each
+       tile's node one edge later. Words on ``ring_in`` from the fifth edge on are ignored, words still in the ring
+       then are dropped, and ``ring_out_valid`` falls on the sixth edge and stays low until words pass again after
+       the release

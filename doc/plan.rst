@@ -188,6 +188,9 @@ reference, section 2, Eq. (2):
 - if the decided level is the leader, ``rel = min(15, r + offset)``,
 - otherwise ``rel = max(0, offset - r)``.
 
+``dec_bit`` keeps the traced-back decision, so where the shifted value still favours the other bit, the reliability
+is 0.
+
 The other bit is shared by both candidates, so the reduced trellis holds no path in which it differs. Its
 reliability is 15. This overstates its confidence when the candidate pair itself is wrong, which happens only when
 the tentative level is off by two levels.
@@ -199,7 +202,7 @@ Input staging
 ~~~~~~~~~~~~~
 
 The top registers ``eq_valid``, ``eq_sample``, ``eq_align_lock`` and ``eq_align_phase`` at the notch pins. A word is
-accepted when ``eq_valid`` is 1 and the block is ready (every running node has ``cfg_loaded``, no reset is in
+accepted when ``eq_valid`` is 1 and the block is ready (every running node has ``cfg_loaded``, no core reset is in
 progress and no rate change is in progress, see ``interface.rst``). A word that is not accepted is dropped and counts
 as not valid. The neighbours of a word are the words sampled one cycle before and one cycle after it. Word ``N`` is
 cut into windows one cycle after its next neighbour is sampled. Each word carries its valid bit, its rate and the
@@ -229,11 +232,11 @@ gap in traffic moves nothing. For each accepted word in order:
 #. The available bits are cut into as many whole RS symbols as they hold, which leave in the same cycle on lanes 0
    upward, in stream order. The rest is the new residue.
 
-A phase of 10 to 15 with lock high is treated as no lock. At full rate 25 or 26 symbols leave per word in steady
-state (24 to 26 on a realignment), at half rate 12 or 13. With a correct upstream lock the phase moves by 4 modulo 10
-per full-rate word (256 bits) and by 2 per half-rate word (128 bits), which the prediction follows. A core reset and
-a rate change clear ``aligned`` and the residue. ``fec_valid`` is a thermometer code, and every output lane that is
-not valid is zero.
+A phase of 10 to 15 with lock high is treated as no lock. At full rate 25 or 26 symbols leave a word in steady
+state and 24 or 25 on a realignment, at half rate 12 or 13, and 11 or 12 on a realignment. With a correct upstream
+lock the phase moves by 4 modulo 10 per full-rate word (256 bits) and by 2 per half-rate word (128 bits), which the
+prediction follows. A core reset and a rate change clear ``aligned`` and the residue. ``fec_valid`` is a thermometer
+code, and every output lane that is not valid is zero.
 
 Phase-slip counter
 ~~~~~~~~~~~~~~~~~~
@@ -282,9 +285,11 @@ accepts words again. The rate of each word travels with it through the top.
 Pipeline and latency
 --------------------
 
-Latency is counted in core cycles from the edge that samples a word at the ``eq_*`` ports to the edge that presents
-an RS symbol holding that word's bits at the ``fec_*`` ports, in continuous traffic. The specification's limit is
-``WINDOW + 14`` cycles.
+Latency is counted in core cycles from the edge that samples a word at the ``eq_*`` ports to the edge at which the
+FEC decoder samples the last RS symbol holding that word's bits at the ``fec_*`` ports, in continuous traffic, so
+every register stage on the way counts one cycle. The specification's limit is ``WINDOW + 14`` cycles. A word's own
+symbols are sampled ``WINDOW + 12`` cycles after the word, and a symbol that starts in its residue leaves with the
+next word, one cycle later.
 
 .. list-table::
    :header-rows: 1
