@@ -110,8 +110,9 @@ of the path metrics. The bench checks these in every run:
      - The largest taps of the supported range (h0 22, h1 13, h2 6, nl of plus and minus 2) without noise. Every
        decided symbol must also equal the symbol sent.
    * - ``commit_traffic``
-     - A broadcast commit of new taps while words flow. The words that pass the tiles while the copy lands are
-       "don't care", every other word must match the model with the old or the new settings.
+     - A broadcast commit of new taps while words flow. The words from the first one accepted after the commit
+       frame is queued until a bound past the latest copy are "don't care", and every other word must match the
+       model with the old or the new settings.
    * - ``burst_edges``
      - The first word after the load alone, then bursts of one to six words with gaps, so that lead-ins and tails
        come from words that were not valid and must be zero samples. Then two rounds of windows chosen for faults
@@ -441,6 +442,13 @@ Skipped and weak checks
   side, which the specification does not state (see `Rate changes in traffic`_). Words that the host sends after
   ready rises and before it reads ``STATUS`` are taken at the new rate, so the run sends only unlocked words there
   and cannot tell whether they were taken.
+- ``commit_traffic`` compares every word accepted before its commit frame is queued with the old settings. The
+  interface lets a word accepted up to ``WINDOW+12`` core cycles before the frame's data word reaches a tile be
+  decided with a mix of the two. The ring is free when the frame is queued, so its data word reaches tile 0 two to
+  three ring cycles later, and the last words compared can still be in the first tiles when their copies land.
+  They matched the old settings in this run's data, so the run passes, but a block that follows the interface
+  could fail it on other data. The "don't care" range would have to start ``WINDOW+12`` core cycles before the data
+  word can reach tile 0.
 - The register map is swept at the top, tile 0 and tile 7. Tiles 1 to 6 are reached by broadcast writes and by the
   random writes of ``idle_ring`` only.
 - ``burst_edges`` takes its windows from the tile bench's committed ``datapath`` run and its fault model. A new
