@@ -15,7 +15,7 @@ slip counter included, ports, pins, outlines, bumps and layers. Both levels are 
 core clock at 1.000 ns, and the one layout of each level is signed off at both grades, 1.0 GHz and 830 MHz. A grade
 file in ``constraints/`` sets the period and every figure derived from it, and each level has a sign-off
 configuration and a design file per grade. The slip counter of release 1.2 is ordinary RTL, and its bench runs are
-ordinary runs.
+ordinary runs. Release 2.0 is commit ``6598be3``.
 
 The RTL did not change for the grade. The trial at 1.000 ns met timing in every class of path (run tile_009, run
 top_017), and two changes of the flow closed the rest: the tile's hold repair mends only the endpoints that miss its
