@@ -69,7 +69,7 @@ The integration notes (Open items) give each in full.
 
 You need the sign-off command `signoff`, whose SIGNOFF PASS alone signs a level off, and the synthesis, router,
 simulator and equivalence tools that `tools/README.rst` lists with their versions. The flow also uses OpenROAD,
-Yosys, Verilator, KLayout and Python 3.11 with NumPy and pytest, and reads the ASAP7 platform from
+Yosys, Verilator, KLayout and Python 3.11 or newer with NumPy and pytest, and reads the ASAP7 platform from
 `/opt/orfs/flow/platforms/asap7`.
 
 | command | what it does |
