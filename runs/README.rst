@@ -544,7 +544,7 @@ route gcell edges over capacity, and DRC the router's markers. A dash marks a fi
    * - top_018
      - top
      - ``51e6c6f``
-     - release 2.0: the first make signoff failed the top's drop at 1.0 GHz (4.73%); the grid's edges mended; the second passed all four configurations and every own check at both grades; 1.0 GHz setup shown, 830 MHz +153.5 ps
+     - release 2.0: the first make signoff failed the top's drop at 1.0 GHz (4.73%); the grid's edges mended; the second passed all four configurations and every own check at both grades; 1.0 GHz setup shown, 830 MHz +153.5 ps; make signoff at ``d29ad82`` rebuilt the same DEFs and passed
      - 28.5
      - 0
      - 8.3

@@ -228,6 +228,31 @@ and 287.27 mW):
 Release 1.1 was not signed off again at its own commit: its tile and its top are the start of release 1.2's ECO,
 which the run at ``def5b4b`` rebuilt with the same DEF checksum, and the lock check at ``0244900`` did not apply.
 
+The head after release 2.0, on Debian 13
+----------------------------------------
+
+Commits after ``6598be3`` change documents, the reset pipeline's comments and CI's package install only. The
+machine had meanwhile moved to Debian 13, whose system ``python3`` is 3.13. ``make signoff`` ran at ``d29ad82`` in a
+clean clone with an empty build folder and no locked files beside it, in 167 minutes at a peak of 31.0 GiB. Both
+final DEFs came out with the sha256 sums above, the sign-off runs with ``--record`` left ``runs/signoff.csv``
+unchanged, and every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_tile_1ghz: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mlse_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mlse_top_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS mlse_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   drc_list: PASS, no violations in build/mlse_top/6_final.odb
+   check-targets: failed: none
+   check_crossing_ends: 169 registers checked, 0 misses
+   unknown_outputs: 2821 core cycles and 340 ring cycles checked, 0 and 0 with an unknown output, 1729 symbols
+   scan_shift mlse_tile: 2 passed, 0 failed
+   scan_shift mlse_top: 11 passed, 0 failed
+
+``check-targets`` ran at both grades. The lock check does not apply in such a clone, which is why each level shows
+one check fewer than in the first clone of ``51e6c6f``.
+
 What went unchecked
 -------------------
 

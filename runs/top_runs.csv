@@ -23,4 +23,4 @@ top_014,2026-12-21,0f38bfb,grid (design rule check only),,,,,0,,,"router's check
 top_015,2026-12-21,cf2f571,signoff,197.9,0,10.0,4,0,5727.4,37790,"release 1.1, make signoff on a clean checkout with --record: SIGNOFF PASS, 29 checks; full load 255.08 mW by check-power-states (1.0: 287.53), drop VDD 1.09% and VSS 1.32%; 6,286 hold cells; hold ECO added or resized 998 cells; check-drc-top 0 violations; DRC on 463 of 2312 windows"
 top_016,2026-12-21,0764413,signoff,197.3,0,8.5,,0,5770.3,38084,"release 1.2: ECO on top_015 adding the slip counter (335 cells added, 41 removed, 0 moved, 505 nets routed again); SIGNOFF PASS, 30 checks with the frozen table and goals; the first build failed equivalence on 10 wrongly reused nets and clock slew at the counter (158 ps at TT); peak memory 31.7 GiB"
 top_017,2026-12-21,f7f0e87,final,22.7,0,7.6,0,0,6082.6,37152,"1.0 GHz against the kept tile of tile_009: sign-off timing +22.7 / +7.6 ps (against the trial tile +65.0 / +8.3 ps); worst path eq_sample at the notch through four or five hold cells; 5,588 hold cells; same DEF from synthesis on four threads"
-top_018,2026-12-21,51e6c6f,signoff,28.5,0,8.3,0,0,5770.0,38114,"release 2.0: first make signoff (f7f0e87) failed the top's 1.0 GHz drop, VSS 4.73% on the lowest row under the FEC pins and 2.39% at the right edge; M3 stubs and a right-edge VSS strap; second make signoff (51e6c6f) SIGNOFF PASS mlse_top_1ghz 29 and mlse_top 29, every own check at both grades; 1.0 GHz 302.85 mW, drop 1.46 / 1.52%; 830 MHz setup +153.5 ps, 251.47 mW; 182 minutes, peak 30.8 GiB; make release in a clean clone of a1926c5 (same build inputs): SIGNOFF PASS 28, 28, 30, 30 with every figure equal to the record"
+top_018,2026-12-21,51e6c6f,signoff,28.5,0,8.3,0,0,5770.0,38114,"release 2.0: first make signoff (f7f0e87) failed the top's 1.0 GHz drop, VSS 4.73% on the lowest row under the FEC pins and 2.39% at the right edge; M3 stubs and a right-edge VSS strap; second make signoff (51e6c6f) SIGNOFF PASS mlse_top_1ghz 29 and mlse_top 29, every own check at both grades; 1.0 GHz 302.85 mW, drop 1.46 / 1.52%; 830 MHz setup +153.5 ps, 251.47 mW; 182 minutes, peak 30.8 GiB; make release in a clean clone of a1926c5 (same build inputs): SIGNOFF PASS 28, 28, 30, 30 with every figure equal to the record; make signoff at d29ad82 on Debian 13 rebuilt the same DEFs and passed every step, 167 minutes, peak 31.0 GiB"

@@ -11,8 +11,9 @@ the FEC decoder. The tiles sit in an L-shaped top (`mlse_top`), which a daisy-ch
 empty build folder built each level once and gave SIGNOFF PASS for `mlse_tile_1ghz`, `mlse_top_1ghz`, `mlse_tile`
 and `mlse_top`, and every own check passed at both grades (runs tile_010 and top_018); `make release` passed all
 four under the release bars in a clean clone of `a1926c5`. Release 2.0 is commit `6598be3`, whose build inputs
-are those of `51e6c6f`. Later commits change documents and RTL comments only, and the top's synthesized netlist is
-byte-equal. Release 2.0 is a 1.0 GHz speed grade and a drop-in replacement for release 1.2, whose function, ports,
+are those of `51e6c6f`. Later commits change documents, RTL comments and CI's package install only, and
+`make signoff` at `d29ad82` rebuilt both final DEFs with release 2.0's checksums and passed every step (run
+top_018). Release 2.0 is a 1.0 GHz speed grade and a drop-in replacement for release 1.2, whose function, ports,
 pins, outlines, bumps and layers it keeps.
 Releases 1.0 (commit `4189f7a`), 1.1 (`0244900`) and 1.2 (`def5b4b`) are each built in a clean clone at their
 commit, for example `git checkout def5b4b && make signoff`, which passed so for 1.2 and 1.0 with their recorded
